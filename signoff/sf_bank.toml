@@ -1,0 +1,42 @@
+# Bank partition sign-off
+include = "signoff/sf_bank.limits.toml"
+design = "designs/sf_bank.json"
+
+[files]
+synth = "build/sf_bank/synth.v"
+def = "build/sf_bank/final.def"
+gds = "build/sf_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_bank.sdc"]
+
+# port budgets of the partition: the outside takes 0.68 ns of each crossing
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/sf_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched by the flow after the first global placement"
