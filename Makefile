@@ -19,7 +19,7 @@ $(BUILD):
 lint: | $(BUILD)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-MULTITOP \
 	  $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
-	  models/sf_sram_fault_pkg.sv models/fakeram_256x128.sv models/fakeregfile_128x64.sv \
+	  models/cells/ICGx1_ASAP7_75t_L.sv models/sf_sram_fault_pkg.sv models/fakeram_256x128.sv models/fakeregfile_128x64.sv \
 	  --top-module sf_slice
 
 # protocol model check (outside CI)

@@ -305,9 +305,18 @@ order is free the outcome is the same either way.
    * - ring access to a core register while the core is in reset
      - answered with status 1 (error); nothing is written
 
-The mesh must deliver a cluster's notice for a line before that cluster's
-later request for the same region, on the west pins (a notice arriving in the
-same cycle as the request counts as earlier).
+Two rules bind the clusters and the mesh, because the slice can't tell an
+old copy of a region from a new one:
+
+- The mesh delivers a cluster's notice for a line at the west pins before that
+  cluster's later request to the same region (a notice arriving in the same
+  cycle as the request counts as earlier).
+- A cluster sends no notice for a region while it has a request to that region
+  outstanding, that is, sent and not yet answered.
+
+Without either rule a notice that belongs to an evicted copy of a region can
+decrement the count of the copy allocated after it, while another cluster
+holds the line. The protocol model check found both cases.
 
 Register ring
 -------------
