@@ -1,0 +1,76 @@
+# Bank partition constraints, in ps and fF
+source /opt/signoff/sdc.tcl
+
+# Sign-off reads this file once per mode. The flow reads it with no mode and
+# leaves scan_en free, so that shift paths get hold repair as well.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# clk_core
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1111
+}
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# mode select
+# scan_en is held at 0 in func and at 1 in shift, because it selects between
+# the functional and the scan paths of every flop and the test enable of
+# every clock gate.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# drivers and loads
+# The scan ports are driven and loaded as the top's chain wiring, which is
+# weaker and longer than a spine crossing.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in*}]
+set_load 5 [all_outputs]
+set_load 10 [get_ports scan_out*]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The tag arrays have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# bank ports
+# The outside gets 680 ps of every crossing, counted from the mean clock
+# arrival at the bank's registers.
+set outside [at_mean_arrival clk_core]
+set bank_inputs [get_ports {rst_core_n req_valid req_notice req_replay req_id* req_hdr* req_line* req_set* req_tag* pend_* ecc_enable spare_in*}]
+set bank_outputs [get_ports {req_credit cpl_* rsp_* vic_* err_* init_done spare_out*}]
+set_input_delay {*}$outside -max 680 $bank_inputs
+set_input_delay {*}$outside -min 0 $bank_inputs
+set_output_delay {*}$outside -max 680 $bank_outputs
+set_output_delay {*}$outside -min 0 $bank_outputs
+
+# scan ports
+# In shift mode the scan ports have 4 ns each way. Elsewhere they keep the
+# bank's own share, which the flow then closes for scan_en's buffer tree.
+if {$mode eq "shift"} {
+  set scan_budget 4000
+} else {
+  set scan_budget 680
+}
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

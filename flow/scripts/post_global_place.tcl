@@ -1,0 +1,8 @@
+# After global placement: spare groups, then the scan chains through them
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# timing with the chains in
+estimate_parasitics -placement
+report_tns
+report_wns
