@@ -14,6 +14,7 @@ $(BUILD):
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/slice.mk
 
 # RTL lint
 lint: | $(BUILD)

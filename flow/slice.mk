@@ -1,0 +1,84 @@
+# Layout flow of the slice top level, through detailed placement
+#
+#   slice-abstract   placeholder views of the bank, until its flow writes them
+#   slice-synth      netlist and cell counts of the top's own logic
+#   slice-floorplan  floorplan, scan flops, banks and SRAMs, taps and grid
+#   slice-place-gp   global placement, spares and scan chains
+#   slice-place      placement through detailed placement, placed DEF
+#   slice-timing     placed top in the func and shift modes of sign-off
+#   slice-check      placed top against its floorplan and scan targets
+#   slice-picture    picture of the placed top
+
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+include tools/slice.mk
+
+# The bank's own views once its flow has written them, else a placeholder
+# abstract of its floorplan size with its pins on the spine edge.
+SLICE_BANK_VIEWS = build/sf_bank/views
+SLICE_BANK_PLACEHOLDER = build/sf_slice/abstract
+SLICE_BANK_PLACEHOLDER_SIZE = 175 110
+ifneq ($(wildcard $(SLICE_BANK_VIEWS)/sf_bank.lef),)
+SLICE_BANK_LEF = $(CURDIR)/$(SLICE_BANK_VIEWS)/sf_bank.lef
+SLICE_BANK_LIB = $(CURDIR)/$(SLICE_BANK_VIEWS)/sf_bank_slow.lib
+else
+SLICE_BANK_LEF = $(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef
+SLICE_BANK_LIB = $(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lib
+endif
+export SLICE_BANK_LEF SLICE_BANK_LIB
+
+REGFILE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+REGFILE_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+# Every top unit, the package first: all RTL but the bank's own files.
+sf_slice_RTL = $(RTL_DIR)/sf_pkg.sv \
+  $(filter-out $(RTL_DIR)/sf_pkg.sv $(RTL_DIR)/sf_bank%.sv $(RTL_DIR)/sf_sram_tag.sv $(RTL_DIR)/sf_slice.sv,$(sort $(wildcard $(RTL_DIR)/sf_*.sv))) \
+  $(RTL_DIR)/sf_slice.sv
+sf_slice_MACRO_LIBS = $(REGFILE_LIB) $(SLICE_BANK_LIB)
+sf_slice_LEFS = $(REGFILE_LEF) $(SLICE_BANK_LEF)
+
+.PHONY: slice-abstract
+
+slice-abstract: $(SLICE_BANK_PLACEHOLDER)/sf_bank.lef
+
+$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef: $(sf_bank_RTL) flow/sf_slice/bank_abstract.tcl tools/slice.mk
+	mkdir -p $(SLICE_BANK_PLACEHOLDER)
+	$(call port_list,sf_bank,$(SLICE_BANK_PLACEHOLDER)/sf_bank_ports.json,$(sf_bank_RTL))
+	tclsh flow/sf_slice/bank_abstract.tcl $(SLICE_BANK_PLACEHOLDER)/sf_bank_ports.json $(SLICE_BANK_PLACEHOLDER_SIZE) \
+	  $@ $(SLICE_BANK_PLACEHOLDER)/sf_bank.lib
+
+$(eval $(call flow_level,sf_slice,slice))
+
+# the slice's own hooks
+build/sf_slice/synth/sf_slice.v: $(SLICE_BANK_LEF)
+$(sf_slice_RESULTS)/2_floorplan.odb: flow/sf_slice/config.mk flow/sf_slice/macro_place.tcl flow/sf_slice/pins.tcl \
+  flow/sf_slice/tapcell.tcl flow/sf_slice/pdn.tcl flow/sf_slice/post_pdn.tcl $(SLICE_BANK_LEF)
+$(sf_slice_RESULTS)/3_3_place_gp.odb: flow/sf_slice/post_global_place.tcl flow/sf_slice/spares.tcl flow/sf_slice/scan_stitch.tcl
+$(sf_slice_RESULTS)/3_place.odb: flow/sf_slice/post_detail_place.tcl
+
+.PHONY: slice-timing
+slice-timing: $(sf_slice_RESULTS)/3_place.odb flow/sf_slice/mode_timing.tcl constraints/sf_slice.sdc
+	for mode in func shift; do \
+	  DESIGN_SDC=constraints/sf_slice.sdc TIMING_MODE=$$mode \
+	    $(call orfs_run,sf_slice,run RUN_SCRIPT=$(CURDIR)/flow/sf_slice/mode_timing.tcl) > build/sf_slice/timing_$$mode.log 2>&1 || exit 1; \
+	  grep '^mode\|^tns\|^wns\|^worst slack' build/sf_slice/timing_$$mode.log; \
+	done
+
+# Picture of the placed top, drawn without the GUI: under -gui save_image
+# does not write its file here (GUI-0078).
+.PHONY: slice-picture
+slice-picture: build/sf_slice/placed.def flow/sf_slice/layout_image.tcl
+	mkdir -p doc/images
+	LAYOUT_DEF=build/sf_slice/placed.def LAYOUT_IMAGE=$(CURDIR)/doc/images/sf_slice_placed.png \
+	  LAYOUT_LEFS="$(FLOW_LEFS) $(sf_slice_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/layout_image.tcl
+	test -s doc/images/sf_slice_placed.png
+
+.PHONY: slice-check
+slice-check: build/sf_slice/placed.def flow/sf_slice/check_floorplan.tcl
+	CHECK_DEF=build/sf_slice/placed.def CHECK_LEFS="$(FLOW_LEFS) $(sf_slice_LEFS)" \
+	  CHECK_MAX_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/sf_slice/config.mk) \
+	  CHECK_SCAN_CHAINS=$$(sed -n 's/^export SCAN_CHAINS = //p' flow/sf_slice/config.mk) \
+	  CHECK_RING_CHAIN=$$(sed -n 's/^export SCAN_RING_CHAIN = //p' flow/sf_slice/config.mk) \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/check_floorplan.tcl
