@@ -32,12 +32,14 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-# The scan ports are driven and loaded as the top's chain wiring, which is
-# weaker and longer than a spine crossing.
+# In shift the scan ports are driven and loaded as the top's chain wiring,
+# which is weaker and longer than a spine crossing.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in*}]
 set_load 5 [all_outputs]
-set_load 10 [get_ports scan_out*]
+if {$mode eq "shift"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in*}]
+  set_load 10 [get_ports scan_out*]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -15,15 +15,7 @@ sdc = ["constraints/sf_bank.sdc"]
 name = "shift"
 sdc = ["constraints/sf_bank.sdc"]
 
-# port budgets of the partition: the outside takes 0.68 ns of each crossing
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.68]
-output_ns = [0.0, 0.68]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
+# scan ports first: the first entry that matches a port binds
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -31,6 +23,14 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# port budgets of the partition: the outside takes 0.68 ns of each crossing
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[macro]]
 name = "fakeram_256x128"

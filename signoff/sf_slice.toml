@@ -15,6 +15,48 @@ sdc = ["constraints/sf_slice.sdc"]
 name = "shift"
 sdc = ["constraints/sf_slice.sdc"]
 
+# Port entries beside the locked ones: the first entry that matches binds,
+# so these add the modes that the locked entries leave out.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "west_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "east_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 15
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_L"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/sf_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
