@@ -243,11 +243,12 @@ So credits are never lost or duplicated across a reset of either end.
 The slice holds eight entries for each west channel. ``west_link_up`` rises
 after the core reset ends and every bank has cleared its tag arrays (see
 `Resets`_), and the slice then returns eight credits on each west channel in
-eight consecutive cycles. The slice ignores ``west_*_valid`` while
-``west_link_up`` is low.
+eight consecutive cycles. The slice ignores ``west_*_valid`` while the west
+link is down.
 
 On the east edge the slice starts with no credits and counts up to 31 on each
-channel. ``east_link_up`` is high while the core is out of reset.
+channel, so the next stop must never give it more than 31 on one channel.
+``east_link_up`` is high while the core is out of reset.
 
 Snoop filter function
 ---------------------
@@ -267,11 +268,21 @@ clear, and dropped and counted as a zero decrement when count L is zero. A
 count that reaches 15 stays at 15: later requests and notices to that line
 leave it unchanged, so the region leaves only by back-invalidation.
 
+Every stored entry carries a SEC-DED code, and with ``CONTROL`` bit 0 set a
+transfer that reads an error in any way of its set is delayed by four cycles
+while the erring ways are corrected in place. A correctable error changes
+nothing else. An entry with an uncorrectable error is dropped, so its region
+is no longer tracked and a later request allocates it again with an empty
+vector. Each transfer adds at most one to each of ``ERR_CORRECTED``,
+``ERR_UNCORRECTABLE`` and ``ERR_HARD``, however many of its ways erred. With
+``CONTROL`` bit 0 clear, entries are used as read and these three counters
+do not count.
+
 Ordering
 --------
 
 Transfers that meet on one region or resource are ordered as below. Where the
-order is free the outcome is the same either way.
+order is free, either outcome is correct and a testbench must accept both.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +296,10 @@ order is free the outcome is the same either way.
      - the notice is taken first
    * - a request that arrives after a notice from any cluster to its region
      - the request is not dispatched before that notice
+   * - a notice that arrives after another cluster's request to its region
+     - order free. Served first, the notice can take the region's last count
+       to zero, and the request then allocates the region again with a zero
+       vector.
    * - a request or notice to a region chosen as a victim
      - waits until the victim's last invalidate has left the east pins, then
        is served against a filter that no longer tracks the region; the
@@ -346,8 +361,11 @@ most one request to a node outstanding.
 A node forwards every packet not addressed to it after one ``clk_ring`` cycle.
 A read or write addressed to it is taken off the ring, and its response goes
 to the source node with the same register address. The response's data word
-holds the value read, or zero after a write. A response is inserted between
-packets. A packet that arrives while a response is being inserted waits in a
+holds the value read, or zero after a write. A read or write addressed to the
+node while it is still serving an earlier one is forwarded unchanged. An
+access to an address other than 0x00 to 0x07 and 0x10 is answered with
+status 2, and a write to a read-only register changes nothing and is answered
+with status 0. A response is inserted between packets. A packet that arrives while a response is being inserted waits in a
 one-packet buffer, and forwarded words then lag by two cycles until the ring
 has a gap.
 
@@ -373,23 +391,25 @@ has a gap.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 initialization done, bit 1 victim store not empty, bit 2
-       reserved (0), bit 3 any hard or uncorrectable error since reset
+     - bit 0 initialization done, bit 1 a victim is still staged, stored or
+       being invalidated, bit 2 reserved (0), bit 3 any hard or uncorrectable
+       error since the core reset
    * - 0x03
      - ``ERR_CORRECTED``
      - RW1C-all
      - 0
-     - corrected single-bit errors, saturating at 0xFFFF_FFFF; any write clears
+     - transfers whose first read found a correctable error in some way
    * - 0x04
      - ``ERR_HARD``
      - RW1C-all
      - 0
-     - errors still present on the second read
+     - transfers whose second read still found an error
    * - 0x05
      - ``ERR_UNCORRECTABLE``
      - RW1C-all
      - 0
-     - entries with a double-bit error
+     - transfers whose first read found an uncorrectable entry, which is
+       dropped
    * - 0x06
      - ``NTC_STALE``
      - RW1C-all
@@ -406,8 +426,14 @@ has a gap.
      - 0
      - ring-domain register: bit 0 core in reset
 
+The five counters saturate at 0xFFFF_FFFF and are cleared by any write,
+whatever its data. Events of the cycle in which the write takes effect are
+lost. An event reaches its counter a few core cycles after the transfer that
+caused it, so a testbench compares counters only once the slice is idle.
+
 Registers 0x00 to 0x07 are in the core domain. While the core is in reset an
-access to them is answered with status 1 and nothing is written.
+access to them is answered with status 1 and nothing is written. An access
+that a core reset interrupts is also answered with status 1.
 
 Resets
 ------
@@ -417,16 +443,19 @@ into both clock domains.
 
 ``rst_core_n`` alone clears every core-domain register, the ingress buffers,
 the in-flight table, the banks' pLRU and pending bits, the victim store
-pointers and the credits, and the core half of the ring handshake. The ring
-node keeps forwarding and answers core-register accesses with status 1 until
+pointers and the credits, and both halves of the ring handshake. Every
+tracked region and every victim not yet invalidated is forgotten, and both
+links go down. The ring node keeps forwarding and answers core-register accesses with status 1 until
 the core is out of reset. After it ends every bank writes an invalid entry
 (all 128 bits zero, a valid SEC-DED codeword) to all 256 sets of every way,
 which takes 256 core cycles plus the pipeline. ``west_link_up`` rises when all
 four banks are done, at most 300 core cycles after the synchronized reset ends.
 Minimum length: 40 ns (three ring periods and the core synchronizer).
 
-``rst_ring_n`` alone clears the ring node and the ring half of the handshake.
-A packet being received or inserted is lost. The core keeps serving the mesh.
+``rst_ring_n`` alone clears the ring node and both halves of the handshake.
+A packet being received or inserted is lost. A core-register access in
+progress loses its response, and a write that the core had already taken
+stays applied. The core keeps serving the mesh.
 Minimum length: 30 ns (three ring periods).
 
 Asserted together, both resets clear everything. No port takes a transfer
