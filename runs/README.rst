@@ -1,0 +1,83 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Times are ns, areas
+um². WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+and the SRAMs' 10% derate, hold is the worst hold slack, overflow the global
+router's, DRC the router's violations. A dash means the stage was not reached.
+Figures that rest on the SRAMs' typical-only view, or on the placeholder bank
+view at the top, are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - ``WAYS``
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - b1
+     - ``sf_bank``
+     - 8
+     - detailed placement, 175 x 110 um
+     - not read
+     - not read
+     - \-
+     - \-
+     - \-
+     - 39.7% used
+     - `bank_first_placement.rst`_
+   * - b2
+     - ``sf_bank``
+     - 8
+     - detailed placement, 168.3 x 108.2 um
+     - 0 (+0.069)
+     - 0
+     - -0.010 ideal
+     - \-
+     - \-
+     - 3,318 (52.2%)
+     - `bank_first_placement.rst`_
+   * - b3
+     - ``sf_bank``
+     - 6
+     - detailed placement, 8.1 um channels
+     - 0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,646 (55.3%)
+     - `way_count.rst`_
+   * - t1
+     - ``sf_slice``
+     - 8
+     - global placement
+     - -1.089
+     - not read
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_first_placement.rst`_
+   * - t2
+     - ``sf_slice``
+     - 8
+     - detailed placement, 520 x 260 um
+     - 0 (+0.093)
+     - 0
+     - +0.021 ideal
+     - \-
+     - \-
+     - 3,174 after synthesis
+     - `top_first_placement.rst`_
+
+.. _bank_first_placement.rst: bank_first_placement.rst
+.. _way_count.rst: way_count.rst
+.. _top_first_placement.rst: top_first_placement.rst
