@@ -44,26 +44,17 @@ ci-function: | $(BUILD)
 	signoff run signoff/sf_bank.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/sf_bank.function
 	signoff run signoff/sf_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/sf_slice.function
 
+# The bank is carried through detailed placement, since the floorplan check
+# judges keep-outs and utilization on legal placement.
 ci-flow: | $(BUILD)
 	$(MAKE) bank-ci
-	$(MAKE) bank-check-gp bank-check-bad-gp
+	$(MAKE) bank-place bank-check bank-check-bad
 
-# early sign-off: the bank on its globally placed DEF, the top on its netlist
-ci-early: $(BUILD)/sf_bank/place_gp.def $(BUILD)/sf_slice/synth.v
-	signoff run signoff/sf_bank.toml --early $(BUILD)/sf_bank/place_gp.def -j $(THREADS) --out $(CI_OUT)/sf_bank.early
+# early sign-off: the bank on its placed DEF, the top on its netlist
+ci-early: $(BUILD)/sf_slice/synth.v
+	$(MAKE) bank-place
+	signoff run signoff/sf_bank.toml --early $(BUILD)/sf_bank/placed.def -j $(THREADS) --out $(CI_OUT)/sf_bank.early
 	signoff run signoff/sf_slice.toml --early $(BUILD)/sf_slice/synth.v -j $(THREADS) --out $(CI_OUT)/sf_slice.early
-
-$(BUILD)/sf_bank/place_gp.def: $(sf_bank_RESULTS)/3_3_place_gp.odb flow/scripts/stage_def.tcl
-	STAGE_DB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc STAGE_DEF=$(CURDIR)/$@ \
-	  $(call orfs_run,sf_bank,run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_def.tcl) > $(BUILD)/sf_bank/place_gp_def.log 2>&1
-
-.PHONY: bank-check-gp bank-check-bad-gp
-bank-check-gp: $(BUILD)/sf_bank/place_gp.def
-	$(call floorplan_check,sf_bank,$(BUILD)/sf_bank/place_gp.def,)
-
-bank-check-bad-gp: $(BUILD)/sf_bank/place_gp.def
-	! $(call floorplan_check,sf_bank,$(BUILD)/sf_bank/place_gp.def,tests/cases/sf_bank_flipped_array.tcl) > $(BUILD)/sf_bank/check_bad_gp.log 2>&1
-	grep '^check orientation: FAIL' $(BUILD)/sf_bank/check_bad_gp.log
 
 $(BUILD)/sf_slice/synth.v: $(BUILD)/sf_slice/synth/sf_slice.v
 	cp $< $@

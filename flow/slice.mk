@@ -18,15 +18,28 @@ include tools/slice.mk
 # abstract of its floorplan size with its pins on the spine edge.
 SLICE_BANK_VIEWS = build/sf_bank/views
 SLICE_BANK_PLACEHOLDER = build/sf_slice/abstract
-SLICE_BANK_PLACEHOLDER_SIZE = 175 110
+SLICE_BANK_PLACEHOLDER_SIZE = 129.48 108.16
 ifneq ($(wildcard $(SLICE_BANK_VIEWS)/sf_bank.lef),)
 SLICE_BANK_LEF = $(CURDIR)/$(SLICE_BANK_VIEWS)/sf_bank.lef
 SLICE_BANK_LIB = $(CURDIR)/$(SLICE_BANK_VIEWS)/sf_bank_slow.lib
+SLICE_BANK_FAST_LIB = $(CURDIR)/$(SLICE_BANK_VIEWS)/sf_bank_fast.lib
 else
 SLICE_BANK_LEF = $(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef
 SLICE_BANK_LIB = $(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lib
+SLICE_BANK_FAST_LIB = $(SLICE_BANK_LIB)
 endif
-export SLICE_BANK_LEF SLICE_BANK_LIB
+export SLICE_BANK_LEF SLICE_BANK_LIB SLICE_BANK_FAST_LIB
+
+# The bank's layout goes into the GDS once its flow has written it with its
+# views. Until then the bank is a black box, like the victim store SRAMs.
+ifneq ($(and $(wildcard build/sf_bank/final.gds),$(wildcard $(SLICE_BANK_VIEWS)/sf_bank.lef)),)
+SLICE_BANK_GDS = $(CURDIR)/build/sf_bank/final.gds
+SLICE_GDS_ALLOW_EMPTY = fakeregfile.*
+else
+SLICE_BANK_GDS =
+SLICE_GDS_ALLOW_EMPTY = fakeregfile.*|sf_bank
+endif
+export SLICE_BANK_GDS SLICE_GDS_ALLOW_EMPTY
 
 REGFILE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 REGFILE_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
@@ -40,9 +53,9 @@ sf_slice_LEFS = $(REGFILE_LEF) $(SLICE_BANK_LEF)
 
 .PHONY: slice-abstract
 
-slice-abstract: $(SLICE_BANK_PLACEHOLDER)/sf_bank.lef
+slice-abstract: $(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef
 
-$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef: $(sf_bank_RTL) flow/sf_slice/bank_abstract.tcl tools/slice.mk
+$(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef: $(sf_bank_RTL) flow/sf_slice/bank_abstract.tcl tools/slice.mk
 	mkdir -p $(SLICE_BANK_PLACEHOLDER)
 	$(call port_list,sf_bank,$(SLICE_BANK_PLACEHOLDER)/sf_bank_ports.json,$(sf_bank_RTL))
 	tclsh flow/sf_slice/bank_abstract.tcl $(SLICE_BANK_PLACEHOLDER)/sf_bank_ports.json $(SLICE_BANK_PLACEHOLDER_SIZE) \
@@ -82,3 +95,49 @@ slice-check: build/sf_slice/placed.def flow/sf_slice/check_floorplan.tcl
 	  CHECK_SCAN_CHAINS=$$(sed -n 's/^export SCAN_CHAINS = //p' flow/sf_slice/config.mk) \
 	  CHECK_RING_CHAIN=$$(sed -n 's/^export SCAN_RING_CHAIN = //p' flow/sf_slice/config.mk) \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/check_floorplan.tcl
+
+# Clock tree, routing and finish
+#   slice-cts     clock trees, victim store clocks, setup and hold repair
+#   slice-grt     global route, with repair on its wires
+#   slice-route   detailed route and fill cells
+#   slice-final   final database, DEF, netlist and the merged GDS
+SLICE_REPORTS = build/sf_slice/reports
+
+# $(1) stage, $(2) its constraints
+slice_stage_report = REPORT_STAGE=$(1) REPORT_SDC=$(2) \
+  $(call orfs_run,sf_slice,run RUN_SCRIPT=$(CURDIR)/flow/sf_slice/stage_report.tcl) > $(SLICE_REPORTS)/$(1).log 2>&1 && \
+  grep '^slack\|^cells' $(SLICE_REPORTS)/$(1).log | tee $(SLICE_REPORTS)/$(1).txt
+
+.PHONY: slice-cts slice-grt slice-route slice-final
+
+slice-cts: $(sf_slice_RESULTS)/4_cts.odb
+
+$(sf_slice_RESULTS)/4_cts.odb: $(sf_slice_RESULTS)/3_place.odb constraints/sf_slice.sdc tools/slice.mk \
+    flow/sf_slice/wire_rc.tcl flow/sf_slice/sram_clock_detach.tcl flow/sf_slice/sram_clock_attach.tcl \
+    flow/sf_slice/post_cts.tcl flow/sf_slice/stage_report.tcl
+	mkdir -p $(SLICE_REPORTS)
+	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-cts) > build/sf_slice/cts.log 2>&1
+	grep '^sram clocks\|^hold cells' build/sf_slice/cts.log
+	$(call slice_stage_report,4_cts,4_cts.sdc)
+
+slice-grt: $(sf_slice_RESULTS)/5_1_grt.odb
+
+$(sf_slice_RESULTS)/5_1_grt.odb: $(sf_slice_RESULTS)/4_cts.odb
+	$(call orfs_run,sf_slice,do-5_1_grt) > build/sf_slice/grt.log 2>&1
+	$(call slice_stage_report,5_1_grt,5_1_grt.sdc)
+
+slice-route: $(sf_slice_RESULTS)/5_route.odb
+
+$(sf_slice_RESULTS)/5_route.odb: $(sf_slice_RESULTS)/5_1_grt.odb
+	$(call orfs_run,sf_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/sf_slice/route.log 2>&1
+
+slice-final: build/sf_slice/final.gds
+
+build/sf_slice/final.gds: $(sf_slice_RESULTS)/5_route.odb
+	$(call orfs_run,sf_slice,do-finish) > build/sf_slice/final.log 2>&1
+	$(call orfs_run,sf_slice,do-gds) > build/sf_slice/gds.log 2>&1
+	$(call slice_stage_report,6_final,6_final.sdc)
+	cp $(sf_slice_RESULTS)/6_final.odb build/sf_slice/final.odb
+	cp $(sf_slice_RESULTS)/6_final.def build/sf_slice/final.def
+	cp $(sf_slice_RESULTS)/6_final.v build/sf_slice/final.v
+	cp $(sf_slice_RESULTS)/6_final.gds $@
