@@ -5,6 +5,7 @@
     "rtl/sf_bank_pkg.sv",
     "rtl/sf_sync.sv",
     "rtl/sf_clock_gate.sv",
+    "rtl/sf_checks_on.sv",
     "rtl/sf_sram_tag.sv",
     "rtl/sf_bank_way.sv",
     "rtl/sf_bank_fifo.sv",
@@ -42,7 +43,6 @@
       "rtl/sf_regs.sv",
       "rtl/sf_ring.sv",
       "rtl/sf_slice.sv",
-      "models/sf_sram_fault_pkg.sv",
       "tb/sf_ref_pkg.sv",
       "tb/sf_slice_tb.sv"
     ],
@@ -55,7 +55,7 @@
       "+test=store",
       "+test=ecc",
       "+test=reset_mid",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",

@@ -358,7 +358,8 @@ most one request to a node outstanding.
    * - 31:30
      - type: 1 read, 2 write, 3 response, 0 never sent
 
-A node forwards every packet not addressed to it after one ``clk_ring`` cycle.
+A node forwards every packet not addressed to it three ``clk_ring`` cycles
+after it reached the input pins (two input registers and the output register).
 A read or write addressed to it is taken off the ring, and its response goes
 to the source node with the same register address. The response's data word
 holds the value read, or zero after a write. A read or write addressed to the

@@ -3,6 +3,7 @@
 ifndef TOOLS_MK
 include tools/tools.mk
 endif
+include tools/layout.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 # the database that the equivalence check reads: CI's last stage by default
@@ -15,32 +16,56 @@ SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 # The RTL folder may point at another checkout of the same files.
 RTL_DIR ?= rtl
 sf_bank_RTL = $(RTL_DIR)/sf_pkg.sv $(wildcard $(RTL_DIR)/sf_bank_pkg.sv) \
-  $(RTL_DIR)/sf_sram_tag.sv $(RTL_DIR)/sf_clock_gate.sv $(RTL_DIR)/sf_sync.sv \
+  $(RTL_DIR)/sf_sram_tag.sv $(RTL_DIR)/sf_clock_gate.sv $(RTL_DIR)/sf_sync.sv $(RTL_DIR)/sf_checks_on.sv \
   $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/sf_bank_*.sv))) $(RTL_DIR)/sf_bank.sv
 sf_bank_MACRO_LIBS = $(SRAM_LIB)
 
 # $(1) level, $(2) ORFS targets
 orfs_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk FLOW_DIR=flow WORK_HOME=build/$(1)/orfs \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(2)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) $(2)
+
+# Content stamps
+# A stamp holds the checksums of its inputs and is rewritten only when one of
+# them changes, so a stage that depends on it is redone for a change of
+# content, never for a new date alone.
+.PHONY: FORCE
+FORCE:
+
+# $(1) stamp, $(2) inputs
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
 # $(1) level, $(2) short name
 define flow_level
 $(1)_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+$(1)_STAMPS = build/$(1)/stamps
+
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/synth.sum,$$($(1)_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk))
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/netlist.sum,build/$(1)/synth/$(1).v constraints/$(1).sdc))
+$$($(1)_STAMPS)/netlist.sum: build/$(1)/synth/$(1).v
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/floorplan.sum,flow/$(1)/config.mk tools/layout.mk \
+  flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl))
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/place_gp.sum,flow/scripts/post_global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl))
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/place.sum,flow/scripts/post_resize.tcl))
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place-gp $(2)-place $(2)-check $(2)-check-bad $(2)-equiv $(2)-image $(2)-ci
 
 # synthesis, with every cell counted
 $(2)-synth: build/$(1)/synth/$(1).v
 
-build/$(1)/synth/$(1).v: $$($(1)_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk
+build/$(1)/synth/$(1).v: $$($(1)_STAMPS)/synth.sum
 	mkdir -p build/$(1)/synth
 	$$(call synth_run,$(1),$$($(1)_RTL),constraints/$(1).sdc,build/$(1)/synth,$$($(1)_MACRO_LIBS))
 	$$(call cell_count,$(1),$$@,build/$(1)/synth/cells.txt,$$($(1)_MACRO_LIBS))
 	flow/scripts/cell_summary.sh build/$(1)/synth/cells.txt | tee build/$(1)/synth/summary.txt
 	cp $$@ build/$(1)/synth.v
 
-$$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/$(1).v constraints/$(1).sdc
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/netlist.sum
 	mkdir -p $$($(1)_RESULTS)
 	cp build/$(1)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
 	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
@@ -49,21 +74,19 @@ $$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/$(1).v constraints/$(1).sdc
 # floorplan: scan flops, pins, arrays, taps and grid
 $(2)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/config.mk \
-    flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_STAMPS)/floorplan.sum
 	$$(call orfs_run,$(1),do-floorplan)
 
 # global placement, then spares and scan chains
 $(2)-place-gp: $$($(1)_RESULTS)/3_3_place_gp.odb
 
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb \
-    flow/scripts/post_global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_STAMPS)/place_gp.sum
 	$$(call orfs_run,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # repair and detailed placement, the placed DEF and its report
 $(2)-place: build/$(1)/placed.def
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb flow/scripts/post_resize.tcl
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_STAMPS)/place.sum
 	$$(call orfs_run,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 build/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb flow/scripts/placed_report.tcl
@@ -113,3 +136,85 @@ floorplan_check = CHECK_DEF=$(2) CHECK_LEFS="$(FLOW_LEFS) $($(1)_LEFS)" CHECK_BR
   openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/check_floorplan.tcl
 
 $(eval $(call flow_level,sf_bank,bank))
+
+# Clock tree, routing, finish and the views for the top
+# $(1) level, $(2) short name, $(3) longest setup miss at global route that
+# still goes on to detailed routing, in ps
+define route_level
+$(1)_REPORTS = build/$(1)/reports
+$(1)_VIEWS = build/$(1)/views
+$(1)_ORFS_REPORTS = build/$(1)/orfs/reports/asap7/$(1)/base
+
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-views $(2)-signoff $(2)-signoff-quick
+
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/cts.sum,flow/$(1)/config.mk constraints/$(1).sdc tools/layout.mk \
+  flow/scripts/wire_rc.tcl flow/scripts/sram_clock_detach.tcl flow/scripts/sram_clock_attach.tcl flow/scripts/post_cts.tcl))
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/route.sum,flow/$(1)/config.mk tools/layout.mk))
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/views.sum,constraints/$(1).sdc flow/scripts/write_views.tcl))
+
+# clock tree, then setup and hold repair at both corners
+$(2)-cts: $$($(1)_RESULTS)/4_cts.odb
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/cts.sum flow/scripts/stage_report.tcl
+	mkdir -p $$($(1)_REPORTS)
+	$$(call orfs_run,$(1),do-cts) > build/$(1)/cts.log 2>&1
+	grep '^sram clocks\|^hold cells\|CTS-0901' build/$(1)/cts.log
+	$$(call stage_report,$(1),4_cts)
+
+# global route, with a stop before detailed routing on overflow or a far
+# setup miss
+$(2)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/route.sum
+	$$(call orfs_run,$(1),do-5_1_grt) > build/$(1)/grt.log 2>&1
+	$$(call stage_report,$(1),5_1_grt)
+	$$(PNR_ROUTE_GATE) build/$(1)/grt.log $$($(1)_REPORTS)/5_1_grt.txt $(3)
+
+# detailed route and fill cells
+$(2)-route: $$($(1)_RESULTS)/5_route.odb
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call orfs_run,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/$(1)/route.log 2>&1
+	echo "router violations: $$$$(grep -c violation $$($(1)_ORFS_REPORTS)/5_route_drc.rpt)" | tee $$($(1)_REPORTS)/5_route.txt
+
+# finish: extraction and the final database, GDS with the arrays as black
+# boxes, and the files that sign-off reads
+$(2)-final: build/$(1)/final.gds
+
+build/$(1)/final.gds: $$($(1)_RESULTS)/5_route.odb
+	$$(call orfs_run,$(1),do-finish) > build/$(1)/final.log 2>&1
+	$$(call orfs_run,$(1),do-gds) > build/$(1)/gds.log 2>&1
+	$$(call stage_report,$(1),6_final)
+	cp $$($(1)_RESULTS)/6_final.odb build/$(1)/final.odb
+	cp $$($(1)_RESULTS)/6_final.def build/$(1)/final.def
+	cp $$($(1)_RESULTS)/6_final.v build/$(1)/final.v
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+# a LEF abstract and one Liberty view for each corner, each in a session of
+# its own, from constraints without the driving cells
+$(2)-views: $$($(1)_VIEWS)/$(1).lef
+
+$$($(1)_VIEWS)/$(1).lef: build/$(1)/final.gds $$($(1)_STAMPS)/views.sum
+	mkdir -p $$($(1)_VIEWS)
+	grep -v '^ *set_driving_cell' constraints/$(1).sdc > $$($(1)_VIEWS)/views.sdc
+	for corner in slow typical fast; do \
+	  VIEWS_OUT=$$($(1)_VIEWS) VIEWS_SDC=$$($(1)_VIEWS)/views.sdc VIEWS_CORNER=$$$$corner \
+	    $$(call orfs_run,$(1),run RUN_SCRIPT=$$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$$$corner) \
+	    > $$($(1)_VIEWS)/$$$$corner.log 2>&1 || exit 1; \
+	done
+	test -s $$@
+
+# sign-off of the whole level, and a quick look at slack and electrical rules
+$(2)-signoff: $$($(1)_VIEWS)/$(1).lef
+	signoff run signoff/$(1).toml --out build/signoff/$(1) -j 8
+
+$(2)-signoff-quick: build/$(1)/final.gds
+	signoff run signoff/$(1).toml --only slack,electrical --out build/signoff/$(1).quick -j 8
+endef
+
+# $(1) level, $(2) stage
+stage_report = REPORT_STAGE=$(2) $(call orfs_run,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl) \
+  > $($(1)_REPORTS)/$(2).log 2>&1 && grep '^slack\|^tns\|^wns\|^cells\|^cell area\|^Design area' $($(1)_REPORTS)/$(2).log \
+  | tee $($(1)_REPORTS)/$(2).txt
+
+$(eval $(call route_level,sf_bank,bank,50))

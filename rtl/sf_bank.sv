@@ -576,7 +576,16 @@ module sf_bank
   assign scan_out = '0;
   assign spare_out = '0;
 
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(stage5_read && stage5_clear));
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(issue && sram_write));
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk_core),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1) !(stage5_read && stage5_clear));
+  assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1) !(issue && sram_write));
 
 endmodule

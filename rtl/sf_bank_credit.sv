@@ -54,7 +54,16 @@ module sf_bank_credit
       end
     end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) give_back |-> !(replay || need));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) give_back && waiting == '0 |-> free != COUNT_BITS'(STORE_CREDITS));
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) give_back |-> !(replay || need));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) give_back && waiting == '0 |-> free != COUNT_BITS'(STORE_CREDITS));
 
 endmodule

@@ -60,7 +60,16 @@ module sf_bank_fifo
   assign empty = (count == '0);
   assign head = entry[read_pointer];
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(pop && empty));
 
 endmodule

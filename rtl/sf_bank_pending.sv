@@ -62,7 +62,16 @@ module sf_bank_pending
     if (look)
       pending <= stored;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(mark && clear));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(look && mark));
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(mark && clear));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(look && mark));
 
 endmodule

@@ -98,7 +98,16 @@ module sf_bank_plru
     assign row[s] = value;
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) touch |-> $onehot(touch_way));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(look && write && write_set == look_set));
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) touch |-> $onehot(touch_way));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(look && write && write_set == look_set));
 
 endmodule

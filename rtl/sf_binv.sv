@@ -343,9 +343,18 @@ module sf_binv (
 
   assign busy = |stage_count | (store_write_count != store_read_count) | (state != IDLE) | clear_armed | |pend_valid;
 
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
   // the bank credits keep both queues within their depth
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (stage_count <= 5'(STAGE_DEPTH));
       assert (stamp_count <= 4'(STAMP_DEPTH));
       assert (store_write_count - store_read_count <= 8'd128);

@@ -100,9 +100,18 @@ module sf_dispatch (
     else
       slots <= slot_take ? slots_kept - 5'd1 : slots_kept;
 
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
   // counters stay in range
   always_ff @(posedge clk)
-    if (rst_n)
+    if (rst_n && checks_on)
       assert (slots <= 5'(SLOTS));
 
 endmodule

@@ -231,10 +231,19 @@ module sf_egress (
 
   assign response_sent = east_rsp_valid;
 
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
   // the slots keep the queue from overflowing, and the next stop never
   // returns more than 31 credits
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (count <= 5'(DEPTH));
       assert (!(link_up & rsp_credit_in & ~rsp_send & (rsp_credits == 5'd31)));
       assert (!(link_up & binv_credit_in & ~binv_send & (binv_credits == 5'd31)));

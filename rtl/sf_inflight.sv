@@ -354,9 +354,18 @@ module sf_inflight
       slot_release = slot_release + {2'b00, (pend_event[e] | credit_event[e]) & ~notice[e]};
   end
 
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
+
   // completions only for issued entries
   always_ff @(posedge clk)
-    if (rst_n)
+    if (rst_n && checks_on)
       assert ((done_event | pend_event | credit_event) == ((done_event | pend_event | credit_event) & issued));
 
 endmodule

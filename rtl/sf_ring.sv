@@ -1,5 +1,6 @@
 // Register ring node in the ring clock domain. Words not addressed to this
-// node pass from the input pins to the output register in one cycle. A read
+// node pass through two input registers to the output register, three cycles
+// from pin to pin. A read
 // or write for this node is taken off the ring and its response is inserted
 // at the next packet boundary, while words arriving during the insertion wait
 // in a one-packet buffer. Core registers are reached through a four-phase
@@ -32,6 +33,25 @@ module sf_ring (
   localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
   localparam logic [7:0] RING_STATUS_ADDRESS = 8'h10;
 
+  // input registers
+  // Two stages, as deep as the ring reset synchronizer, so that a word that
+  // arrives in the first cycle after rst_ring_n rises reaches the node once
+  // its reset has ended, and a word that arrived during the reset still meets
+  // it. They need no reset for the same reason.
+  logic [1:0]  in_valid_stage;
+  logic [31:0] in_data_stage [2];
+  logic        in_valid;
+  logic [31:0] in_data;
+
+  always_ff @(posedge clk) begin
+    in_valid_stage <= {in_valid_stage[0], ring_in_valid};
+    in_data_stage[0] <= ring_in_data;
+    in_data_stage[1] <= in_data_stage[0];
+  end
+
+  assign in_valid = in_valid_stage[1];
+  assign in_data = in_data_stage[1];
+
   logic handshake_rst_n;
   logic ack_seen;
 
@@ -48,7 +68,7 @@ module sf_ring (
   logic expect_data;
   logic in_header;
 
-  assign in_header = ring_in_valid & ~expect_data;
+  assign in_header = in_valid & ~expect_data;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -77,8 +97,8 @@ module sf_ring (
   logic        send_data;
   logic        core_register;
 
-  assign take_header = in_header & (state == IDLE) & (ring_in_data[29:24] == ring_node_id)
-                     & ((ring_in_data[31:30] == TYPE_READ) | (ring_in_data[31:30] == TYPE_WRITE));
+  assign take_header = in_header & (state == IDLE) & (in_data[29:24] == ring_node_id)
+                     & ((in_data[31:30] == TYPE_READ) | (in_data[31:30] == TYPE_WRITE));
   assign core_register = request_address[7:3] == 5'd0;
 
   logic header_clk;
@@ -91,9 +111,9 @@ module sf_ring (
   );
 
   always_ff @(posedge header_clk) begin
-    request_address <= ring_in_data[7:0];
-    request_source <= ring_in_data[23:18];
-    request_write <= ring_in_data[31:30] == TYPE_WRITE;
+    request_address <= in_data[7:0];
+    request_source <= in_data[23:18];
+    request_write <= in_data[31:30] == TYPE_WRITE;
   end
 
   assign access_write = request_write;
@@ -109,7 +129,7 @@ module sf_ring (
   );
 
   always_ff @(posedge data_clk)
-    access_data <= ring_in_data;
+    access_data <= in_data;
 
   // response contents
   logic        response_load;
@@ -210,7 +230,7 @@ module sf_ring (
   logic [31:0] response_header;
 
   assign response_header = {TYPE_RESPONSE, request_source, ring_node_id, response_status, 8'h00, request_address};
-  assign forward = ring_in_valid & ~take_header & (state != DATA);
+  assign forward = in_valid & ~take_header & (state != DATA);
   assign buffer_empty = buffer_count == 2'd0;
   assign send_data = response_phase;
   assign send_header = (state == RESPOND) & ~response_phase & buffer_empty & ~out_header;
@@ -239,7 +259,7 @@ module sf_ring (
     else if (use_buffer)
       ring_out_data <= buffer_first[31:0];
     else
-      ring_out_data <= ring_in_data;
+      ring_out_data <= in_data;
 
   end
 
@@ -267,13 +287,22 @@ module sf_ring (
   );
 
   always_ff @(posedge first_clk)
-    buffer_first <= fill_first ? {in_header, ring_in_data} : buffer_second;
+    buffer_first <= fill_first ? {in_header, in_data} : buffer_second;
 
   always_ff @(posedge second_clk)
-    buffer_second <= {in_header, ring_in_data};
+    buffer_second <= {in_header, in_data};
+
+  // assertions
+  logic checks_on;
+
+  sf_checks_on u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .on    (checks_on)
+  );
 
   always_ff @(posedge clk)
-    if (rst_n)
+    if (rst_n && checks_on)
       assert (!(push & (buffer_count == 2'd2) & !use_buffer));
 
 endmodule

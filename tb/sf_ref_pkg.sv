@@ -1,0 +1,433 @@
+// Transaction-level reference model of the slice
+package sf_ref_pkg;
+
+  import sf_pkg::*;
+
+  typedef logic [32:0] region_key_t;
+
+  typedef struct {
+    bit        tracked;
+    bit [63:0] presence;
+    bit [31:0] counts;
+  } region_t;
+
+  typedef struct {
+    bit          notice;
+    bit [15:0]   hdr;
+    region_key_t region;
+    bit [2:0]    line;
+    longint      seq;
+  } op_t;
+
+  typedef struct {
+    region_key_t region;
+    bit [2:0]    line;
+    bit          resolved;
+    bit [63:0]   vector;
+    longint      seq;
+    longint      cycle;
+    bit          ordered;
+  } request_t;
+
+  function automatic int set_of(region_key_t region);
+    return int'(region[9:0]);
+  endfunction
+
+  function automatic int bank_of(region_key_t region);
+    return int'(region[1:0]);
+  endfunction
+
+  function automatic bit [3:0] count_of(bit [31:0] counts, bit [2:0] line);
+    return counts[4*line +: 4];
+  endfunction
+
+  function automatic bit [7:0] line_mask(bit [31:0] counts);
+    bit [7:0] mask;
+    for (int l = 0; l < LINES; l++)
+      mask[l] = (counts[4*l +: 4] != 0);
+    return mask;
+  endfunction
+
+  class sf_ref_model;
+
+    region_t     regions[region_key_t];
+    region_key_t tracked_list[$];
+    int          set_count[int];
+    int          debt[int];
+    longint      evict_seq[int][$];
+    int          bank_victims[4];
+    op_t         deferred[region_key_t][$];
+    request_t    outstanding[bit [15:0]];
+    bit [15:0]   region_order[region_key_t][$];
+    int          set_busy[int];
+    longint      set_last_notice[int];
+    longint      region_last_notice[region_key_t];
+
+    bit          draining;
+    region_key_t drain_region;
+    bit [7:0]    drain_lines;
+    bit [63:0]   drain_presence;
+    longint      last_binv_cycle;
+
+    longint      seq;
+    longint      now;
+    int unsigned stale_count;
+    int unsigned zero_count;
+    longint      requests_done;
+    int unsigned binv_count;
+    int unsigned evictions;
+    int          errors;
+    bit          order_checks_on = 1'b1;
+    bit [5:0]    node_id;
+
+    function new(bit [5:0] node);
+      node_id = node;
+      reset();
+    endfunction
+
+    function void reset();
+      regions.delete();
+      tracked_list.delete();
+      set_count.delete();
+      debt.delete();
+      evict_seq.delete();
+      foreach (bank_victims[b])
+        bank_victims[b] = 0;
+      deferred.delete();
+      outstanding.delete();
+      region_order.delete();
+      set_busy.delete();
+      set_last_notice.delete();
+      region_last_notice.delete();
+      draining = 1'b0;
+      stale_count = 0;
+      zero_count = 0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      $display("BENCH FAIL: model at %0.3f ns, cycle %0d: %s", $realtime, now, text);
+    endfunction
+
+    // Queries for the stimulus
+    function bit tracked(region_key_t region);
+      return regions.exists(region) && regions[region].tracked;
+    endfunction
+
+    function region_t state(region_key_t region);
+      region_t empty;
+      empty = '{default: 0};
+      if (regions.exists(region))
+        return regions[region];
+      return empty;
+    endfunction
+
+    function int set_debt(int set_key);
+      return debt.exists(set_key) ? debt[set_key] : 0;
+    endfunction
+
+    function int set_tracked(int set_key);
+      return set_count.exists(set_key) ? set_count[set_key] : 0;
+    endfunction
+
+    function bit region_busy(region_key_t region);
+      return (region_order.exists(region) && region_order[region].size() != 0) ||
+             (deferred.exists(region) && deferred[region].size() != 0);
+    endfunction
+
+    // A set is quiet when a miss in it can be predicted from the model alone.
+    function bit set_quiet(int set_key, longint guard);
+      if (set_debt(set_key) != 0)
+        return 1'b0;
+      if (draining && set_of(drain_region) == set_key)
+        return 1'b0;
+      if (set_busy.exists(set_key) && set_busy[set_key] != 0)
+        return 1'b0;
+      if (set_last_notice.exists(set_key) && now - set_last_notice[set_key] < guard)
+        return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit idle();
+      int pending_ops;
+      pending_ops = 0;
+      foreach (deferred[r])
+        pending_ops += deferred[r].size();
+      foreach (debt[s])
+        pending_ops += debt[s];
+      return outstanding.size() == 0 && pending_ops == 0 && !draining;
+    endfunction
+
+    function int open_evictions();
+      int total;
+      total = 0;
+      foreach (debt[s])
+        total += debt[s];
+      return total;
+    endfunction
+
+    function int deferred_count(region_key_t region);
+      return deferred.exists(region) ? deferred[region].size() : 0;
+    endfunction
+
+    function int victims_in_store();
+      return bank_victims[0] + bank_victims[1] + bank_victims[2] + bank_victims[3];
+    endfunction
+
+    // Filter update
+    function void untrack(region_key_t region);
+      regions[region].tracked = 1'b0;
+      set_count[set_of(region)]--;
+      foreach (tracked_list[i])
+        if (tracked_list[i] == region) begin
+          tracked_list.delete(i);
+          break;
+        end
+    endfunction
+
+    function void apply(op_t op);
+      region_t entry;
+      bit [5:0] cluster;
+      int set_key;
+      cluster = op.hdr[5:0];
+      set_key = set_of(op.region);
+      entry = state(op.region);
+      if (op.notice) begin
+        if (!entry.tracked || !entry.presence[cluster])
+          stale_count++;
+        else if (count_of(entry.counts, op.line) == 0)
+          zero_count++;
+        else if (count_of(entry.counts, op.line) != 15) begin
+          entry.counts[4*op.line +: 4] = count_of(entry.counts, op.line) - 1;
+          regions[op.region] = entry;
+          if (entry.counts == 0)
+            untrack(op.region);
+        end
+        return;
+      end
+      if (entry.tracked) begin
+        outstanding[op.hdr].vector = entry.presence & ~(64'd1 << cluster);
+        entry.presence[cluster] = 1'b1;
+        if (count_of(entry.counts, op.line) != 15)
+          entry.counts[4*op.line +: 4] = count_of(entry.counts, op.line) + 1;
+        regions[op.region] = entry;
+      end else begin
+        outstanding[op.hdr].vector = '0;
+        if (set_tracked(set_key) >= WAYS) begin
+          debt[set_key] = set_debt(set_key) + 1;
+          evict_seq[set_key].push_back(op.seq);
+          bank_victims[bank_of(op.region)]++;
+          evictions++;
+        end
+        entry.tracked = 1'b1;
+        entry.presence = 64'd1 << cluster;
+        entry.counts = 32'd1 << (4 * op.line);
+        regions[op.region] = entry;
+        set_count[set_key] = set_tracked(set_key) + 1;
+        tracked_list.push_back(op.region);
+      end
+      outstanding[op.hdr].resolved = 1'b1;
+    endfunction
+
+    // An operation on a region that might be the victim of an open eviction
+    // waits in the model until the invalidates or a response settle it.
+    function void dispatch(op_t op);
+      int set_key;
+      set_key = set_of(op.region);
+      if (deferred_count(op.region) != 0 ||
+          (set_debt(set_key) != 0 && tracked(op.region)) ||
+          (draining && drain_region == op.region))
+        deferred[op.region].push_back(op);
+      else
+        apply(op);
+    endfunction
+
+    function void arrive_notice(bit [15:0] hdr, logic [47:0] address);
+      op_t op;
+      op.notice = 1'b1;
+      op.hdr = hdr;
+      op.region = address[47:15];
+      op.line = address[8:6];
+      op.seq = seq++;
+      set_last_notice[set_of(op.region)] = now;
+      region_last_notice[op.region] = now;
+      dispatch(op);
+    endfunction
+
+    function void arrive_request(bit [15:0] hdr, logic [47:0] address, bit order_ok);
+      op_t op;
+      request_t request;
+      int set_key;
+      op.notice = 1'b0;
+      op.hdr = hdr;
+      op.region = address[47:15];
+      op.line = address[8:6];
+      op.seq = seq++;
+      set_key = set_of(op.region);
+      if (outstanding.exists(hdr))
+        fail($sformatf("bench reused header %h", hdr));
+      request.region = op.region;
+      request.line = op.line;
+      request.resolved = 1'b0;
+      request.vector = '0;
+      request.seq = op.seq;
+      request.cycle = now;
+      request.ordered = order_ok && order_checks_on &&
+                        !region_busy(op.region) &&
+                        set_debt(set_key) == 0 &&
+                        !(draining && set_of(drain_region) == set_key) &&
+                        bank_victims[bank_of(op.region)] < STORE_CREDITS - 2 &&
+                        !(region_last_notice.exists(op.region) && now - region_last_notice[op.region] < 64);
+      outstanding[hdr] = request;
+      region_order[op.region].push_back(hdr);
+      set_busy[set_key] = (set_busy.exists(set_key) ? set_busy[set_key] : 0) + 1;
+      dispatch(op);
+    endfunction
+
+    // Settle a set once its evictions are done
+    function void redispatch_set(int set_key);
+      op_t ops[$];
+      region_key_t keys[$];
+      foreach (deferred[r])
+        if (set_of(r) == set_key && deferred[r].size() != 0)
+          keys.push_back(r);
+      foreach (keys[k]) begin
+        op_t waiting[$];
+        waiting = deferred[keys[k]];
+        foreach (waiting[i])
+          ops.push_back(waiting[i]);
+        deferred[keys[k]].delete();
+      end
+      ops.sort(o) with (o.seq);
+      foreach (ops[i])
+        dispatch(ops[i]);
+    endfunction
+
+    function void finish_drain();
+      op_t ops[$];
+      op_t notices[$];
+      op_t requests[$];
+      draining = 1'b0;
+      bank_victims[bank_of(drain_region)]--;
+      if (deferred.exists(drain_region)) begin
+        ops = deferred[drain_region];
+        deferred[drain_region].delete();
+      end
+      foreach (ops[i])
+        if (ops[i].notice)
+          notices.push_back(ops[i]);
+        else
+          requests.push_back(ops[i]);
+      foreach (notices[i])
+        dispatch(notices[i]);
+      foreach (requests[i])
+        dispatch(requests[i]);
+      if (set_debt(set_of(drain_region)) == 0)
+        redispatch_set(set_of(drain_region));
+    endfunction
+
+    // East observations
+    function void response(bit [15:0] hdr, bit [63:0] vector);
+      request_t request;
+      region_key_t region;
+      op_t op;
+      if (!outstanding.exists(hdr)) begin
+        fail($sformatf("response with header %h matches no outstanding request", hdr));
+        return;
+      end
+      request = outstanding[hdr];
+      region = request.region;
+      if (region_order[region].size() == 0 || region_order[region][0] != hdr)
+        fail($sformatf("response %h for region %h out of arrival order (oldest is %h)",
+                       hdr, region, region_order[region].size() != 0 ? region_order[region][0] : 16'h0));
+      if (!request.resolved) begin
+        if (draining && drain_region == region)
+          fail($sformatf("response %h for victim region %h before its last invalidate", hdr, region));
+        else if (set_debt(set_of(region)) != 0 || deferred_count(region) != 0) begin
+          // the region was not the victim when this request was served
+          while (deferred_count(region) != 0 && !outstanding[hdr].resolved) begin
+            op = deferred[region].pop_front();
+            apply(op);
+          end
+        end
+        request = outstanding[hdr];
+        if (!request.resolved)
+          fail($sformatf("response %h for region %h that the model still holds back", hdr, region));
+      end
+      if (request.resolved && request.vector != vector)
+        fail($sformatf("response %h region %h line %0d: vector %h, expected %h",
+                       hdr, region, request.line, vector, request.vector));
+      begin
+        bit [15:0] order[$];
+        order = region_order[region];
+        foreach (order[i])
+          if (order[i] == hdr) begin
+            order.delete(i);
+            break;
+          end
+        region_order[region] = order;
+      end
+      set_busy[set_of(region)]--;
+      outstanding.delete(hdr);
+      requests_done++;
+    endfunction
+
+    function void invalidate(bit [127:0] flit);
+      logic [47:0] address;
+      region_key_t region;
+      bit [2:0] line;
+      int set_key;
+      longint evict_at;
+      region_t entry;
+      address = flit[111:64];
+      region = address[47:15];
+      line = address[8:6];
+      set_key = set_of(region);
+      binv_count++;
+      last_binv_cycle = now;
+      if (flit[127:112] != 0 || address[5:0] != 0 || address[14:9] != node_id)
+        fail($sformatf("invalidate flit %h: reserved bits or node bits wrong (node %h)", flit, node_id));
+      if (draining) begin
+        if (region != drain_region) begin
+          fail($sformatf("invalidate for region %h while victim %h still has lines %b", region, drain_region, drain_lines));
+          return;
+        end
+        if (!drain_lines[line])
+          fail($sformatf("invalidate of line %0d of victim %h not expected (left %b)", line, region, drain_lines));
+        if (flit[63:0] != drain_presence)
+          fail($sformatf("invalidate of %h presence %h, expected %h", region, flit[63:0], drain_presence));
+        drain_lines[line] = 1'b0;
+        if (drain_lines == 0)
+          finish_drain();
+        return;
+      end
+      if (set_debt(set_key) == 0 || !tracked(region)) begin
+        fail($sformatf("invalidate for region %h line %0d with no eviction open in its set (tracked %0d, debt %0d)",
+                       region, line, tracked(region), set_debt(set_key)));
+        return;
+      end
+      entry = regions[region];
+      debt[set_key]--;
+      evict_at = evict_seq[set_key].pop_front();
+      if (order_checks_on)
+        foreach (outstanding[h])
+          if (outstanding[h].ordered && bank_of(outstanding[h].region) == bank_of(region) &&
+              outstanding[h].seq < evict_at)
+            fail($sformatf("invalidate of %h left before the earlier response %h of its bank", region, h));
+      if (flit[63:0] != entry.presence)
+        fail($sformatf("invalidate of %h presence %h, expected %h", region, flit[63:0], entry.presence));
+      drain_region = region;
+      drain_presence = entry.presence;
+      drain_lines = line_mask(entry.counts);
+      if (!drain_lines[line])
+        fail($sformatf("invalidate of line %0d of victim %h with count zero (lines %b)", line, region, drain_lines));
+      drain_lines[line] = 1'b0;
+      untrack(region);
+      draining = 1'b1;
+      if (drain_lines == 0)
+        finish_drain();
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1804 @@
+// Self-checking testbench of sf_slice
+module sf_slice_tb;
+
+  import sf_pkg::*;
+  import sf_ref_pkg::*;
+
+  localparam bit [5:0] NODE = 6'h2B;
+  localparam bit [5:0] MASTER = 6'h05;
+  localparam real RING_PERIOD = 10.0;
+  localparam int WEST_ENTRIES = 8;
+  localparam int LINK_UP_LIMIT = 320;
+
+  // Pins
+  logic         clk_core = 1'b0;
+  logic         clk_ring = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_ring_n = 1'b0;
+  logic         west_req_valid = 1'b0;
+  logic [15:0]  west_req_hdr = '0;
+  logic [63:0]  west_req_flit = '0;
+  logic         west_req_credit;
+  logic         west_ntc_valid = 1'b0;
+  logic [15:0]  west_ntc_hdr = '0;
+  logic [63:0]  west_ntc_flit = '0;
+  logic         west_ntc_credit;
+  logic         west_link_up;
+  logic         west_peer_up = 1'b0;
+  logic         east_rsp_valid;
+  logic [15:0]  east_rsp_hdr;
+  logic [63:0]  east_rsp_flit;
+  logic         east_rsp_credit = 1'b0;
+  logic         east_binv_valid;
+  logic [127:0] east_binv_flit;
+  logic         east_binv_credit = 1'b0;
+  logic         east_link_up;
+  logic         east_peer_up = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic [5:0]   ring_node_id = NODE;
+  logic         scan_en = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  sf_slice dut (
+    .clk_core         (clk_core),
+    .clk_ring         (clk_ring),
+    .rst_core_n       (rst_core_n),
+    .rst_ring_n       (rst_ring_n),
+    .west_req_valid   (west_req_valid),
+    .west_req_hdr     (west_req_hdr),
+    .west_req_flit    (west_req_flit),
+    .west_req_credit  (west_req_credit),
+    .west_ntc_valid   (west_ntc_valid),
+    .west_ntc_hdr     (west_ntc_hdr),
+    .west_ntc_flit    (west_ntc_flit),
+    .west_ntc_credit  (west_ntc_credit),
+    .west_link_up     (west_link_up),
+    .west_peer_up     (west_peer_up),
+    .east_rsp_valid   (east_rsp_valid),
+    .east_rsp_hdr     (east_rsp_hdr),
+    .east_rsp_flit    (east_rsp_flit),
+    .east_rsp_credit  (east_rsp_credit),
+    .east_binv_valid  (east_binv_valid),
+    .east_binv_flit   (east_binv_flit),
+    .east_binv_credit (east_binv_credit),
+    .east_link_up     (east_link_up),
+    .east_peer_up     (east_peer_up),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_node_id     (ring_node_id),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Run control
+  string       test_name = "basic";
+  int          seed = 1;
+  real         period_ns = 1.111;
+  int          errors = 0;
+  longint      cycle = 0;
+  longint      ring_cycle = 0;
+  bit [63:0]   prng = 64'h9E37_79B9_7F4A_7C15;
+  sf_ref_model model;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL: %s at %0.3f ns (core cycle %0d, ring cycle %0d): %s", test_name, $realtime, cycle, ring_cycle, text);
+    if (errors > 40) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic bit [31:0] rnd();
+    prng ^= prng << 13;
+    prng ^= prng >> 7;
+    prng ^= prng << 17;
+    return prng[31:0];
+  endfunction
+
+  bit [63:0] ring_prng = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic bit [31:0] ring_rnd();
+    ring_prng ^= ring_prng << 13;
+    ring_prng ^= ring_prng >> 7;
+    ring_prng ^= ring_prng << 17;
+    return ring_prng[31:0];
+  endfunction
+
+  function automatic int rnd_range(int limit);
+    return (limit <= 1) ? 0 : int'(rnd() % limit);
+  endfunction
+
+  function automatic bit [63:0] rnd64();
+    return {rnd(), rnd()};
+  endfunction
+
+  function automatic logic [47:0] address(int bank, int set, int tag, int line);
+    logic [47:0] pa;
+    pa = '0;
+    pa[47:25] = tag[22:0];
+    pa[24:17] = set[7:0];
+    pa[16:15] = bank[1:0];
+    pa[14:9] = NODE;
+    pa[8:6] = line[2:0];
+    return pa;
+  endfunction
+
+  function automatic region_key_t region_of(int bank, int set, int tag);
+    logic [47:0] pa;
+    pa = address(bank, set, tag, 0);
+    return pa[47:15];
+  endfunction
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    void'($value$plusargs("seed=%d", seed));
+    ring_trace = $test$plusargs("trace_ring");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    prng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    model = new(NODE);
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.3;
+    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+  end
+
+  // Reset tracking
+  bit     ring_trace = 1'b0;
+  bit     core_judge = 1'b0;
+  bit     ring_judge = 1'b0;
+  longint core_low_cycles = 0;
+  longint core_high_cycles = 0;
+  longint ring_low_cycles = 0;
+  longint ring_high_cycles = 0;
+  real    core_low_since = 0.0;
+  real    ring_low_since = 0.0;
+
+  always @(negedge rst_core_n) begin
+    core_low_since = $realtime;
+    core_reset_actions();
+  end
+
+  always @(posedge rst_core_n)
+    if ($realtime - core_low_since >= 39.0)
+      core_judge = 1'b1;
+
+  always @(negedge rst_ring_n) begin
+    ring_low_since = $realtime;
+    ring_reset_actions();
+  end
+
+  longint ring_release_cycle = 0;
+
+  always @(posedge rst_ring_n) begin
+    ring_release_cycle = ring_cycle;
+    if ($realtime - ring_low_since >= 29.0)
+      ring_judge = 1'b1;
+  end
+
+  // West sender
+  typedef struct {
+    bit [15:0]   hdr;
+    logic [47:0] address;
+    bit          ordered;
+  } flit_t;
+
+  flit_t  req_queue[$];
+  flit_t  ntc_queue[$];
+  int     req_credits = 0;
+  int     ntc_credits = 0;
+  bit     west_garbage = 1'b1;
+  bit     generate_on = 1'b0;
+  bit     wide_addresses = 1'b0;
+  int     pool_sets = 2;
+  int     pool_tags = 12;
+  int     gen_req_percent = 60;
+  int     gen_ntc_percent = 40;
+  int     gen_bad_notice_percent = 10;
+  bit     order_ok = 1'b1;
+  longint sent_requests = 0;
+  longint sent_notices = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_accepted = 0;
+  longint offer_gaps = 0;
+  int     tag_counter = 0;
+  longint send_cycle[bit [15:0]];
+  longint max_latency = 0;
+  longint latency_samples = 0;
+  longint link_rise_cycle = -1;
+  int     req_init_pulses = 0;
+  int     ntc_init_pulses = 0;
+  longint req_last_pulse = -10;
+  longint ntc_last_pulse = -10;
+  bit     west_link_seen = 1'b0;
+  longint peer_change_cycle = -100;
+  longint west_first_send = -1;
+  longint req_first_pulse = -1;
+  longint west_up_cycle = -1;
+
+  function automatic bit [15:0] new_header(bit [5:0] cluster);
+    bit [15:0] hdr;
+    do begin
+      tag_counter = (tag_counter + 1) % 1024;
+      hdr = {tag_counter[9:0], cluster};
+    end while (model.outstanding.exists(hdr) || send_cycle.exists(hdr));
+    return hdr;
+  endfunction
+
+  function automatic bit [15:0] push_req(bit [5:0] cluster, logic [47:0] pa);
+    flit_t f;
+    f.hdr = new_header(cluster);
+    f.address = pa;
+    f.ordered = order_ok;
+    send_cycle[f.hdr] = -1;
+    req_queue.push_back(f);
+    return f.hdr;
+  endfunction
+
+  function automatic void push_ntc(bit [5:0] cluster, logic [47:0] pa);
+    flit_t f;
+    f.hdr = {10'(rnd()), cluster};
+    f.address = pa;
+    f.ordered = 1'b0;
+    ntc_queue.push_back(f);
+  endfunction
+
+  // Random traffic that keeps every outcome predictable from the pins
+  function automatic bit gen_request(output flit_t f);
+    int bank;
+    int set;
+    int tag;
+    region_key_t region;
+    logic [47:0] pa;
+    for (int attempt = 0; attempt < (wide_addresses ? 24 : 6); attempt++) begin
+      if (model.tracked_list.size() != 0 && rnd_range(100) < (wide_addresses ? 45 : 50)) begin
+        region = model.tracked_list[rnd_range(model.tracked_list.size())];
+        if (wide_addresses && (model.region_busy(region) || bank_of(region) != int'(sent_requests % 4)))
+          continue;
+        pa = {region, NODE, 3'(rnd_range(8)), 6'(rnd())};
+      end else begin
+        if (wide_addresses) begin
+          bank = int'(sent_requests % 4);
+          set = rnd_range(256);
+          tag = rnd_range(1 << 20);
+        end else begin
+          bank = rnd_range(4);
+          set = 16 * rnd_range(pool_sets) + 3;
+          bank = rnd_range(4);
+          tag = 100 + rnd_range(pool_tags);
+        end
+        pa = address(bank, set, tag, rnd_range(8));
+        pa[5:0] = 6'(rnd());
+        region = pa[47:15];
+        if (!model.tracked(region) && !model.set_quiet(set_of(region), 48))
+          continue;
+        if (model.tracked(region) && model.set_debt(set_of(region)) != 0 && rnd_range(4) != 0)
+          continue;
+      end
+      f.hdr = new_header(6'(rnd()));
+      f.address = pa;
+      f.ordered = order_ok;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit gen_notice(output flit_t f);
+    region_key_t region;
+    region_t entry;
+    int set_key;
+    bit [5:0] cluster;
+    int line;
+    for (int attempt = 0; attempt < (wide_addresses ? 24 : 6); attempt++) begin
+      if (model.tracked_list.size() == 0 || rnd_range(100) < gen_bad_notice_percent || attempt >= 20) begin
+        if (wide_addresses)
+          region = region_of(int'((sent_notices + 2) % 4), rnd_range(256), rnd_range(1 << 20));
+        else
+          region = region_of(rnd_range(4), 16 * rnd_range(pool_sets) + 3, 100 + rnd_range(pool_tags));
+        cluster = 6'(rnd());
+        line = rnd_range(8);
+      end else begin
+        region = model.tracked_list[rnd_range(model.tracked_list.size())];
+        if (wide_addresses && bank_of(region) != int'((sent_notices + 2) % 4))
+          continue;
+        entry = model.state(region);
+        cluster = 6'(rnd());
+        for (int i = 0; i < 64 && !entry.presence[cluster]; i++)
+          cluster++;
+        line = rnd_range(8);
+        for (int i = 0; i < 8 && count_of(entry.counts, 3'(line)) == 0; i++)
+          line = (line + 1) % 8;
+      end
+      set_key = set_of(region);
+      if (model.region_busy(region) || model.set_debt(set_key) != 0 ||
+          (model.draining && set_of(model.drain_region) == set_key))
+        continue;
+      f.hdr = {10'(rnd()), cluster};
+      f.address = {region, NODE, 3'(line), 6'(rnd())};
+      f.ordered = 1'b0;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // East receiver
+  typedef struct {
+    int  capacity;
+    int  given;
+    int  occupied;
+    int  policy;
+    int  percent;
+    longint received;
+  } receiver_t;
+
+  localparam int POLICY_AT_ONCE = 0;
+  localparam int POLICY_HOLD = 1;
+  localparam int POLICY_RANDOM = 2;
+  localparam int POLICY_NEED = 3;
+
+  receiver_t rsp_rx = '{capacity: 31, given: 0, occupied: 0, policy: POLICY_AT_ONCE, percent: 100, received: 0};
+  receiver_t binv_rx = '{capacity: 31, given: 0, occupied: 0, policy: POLICY_AT_ONCE, percent: 100, received: 0};
+  longint core_reset_cycle = -1000;
+  longint east_first_rsp = -1;
+  longint last_rsp_cycle = -1;
+  longint last_binv_cycle = -1;
+  longint binv_seen = 0;
+  longint rsp_seen = 0;
+
+  function automatic void receive(ref receiver_t rx, input string name);
+    if (rx.given <= 0)
+      fail($sformatf("%s flit without a credit", name));
+    else
+      rx.given--;
+    rx.occupied++;
+    rx.received++;
+  endfunction
+
+  function automatic bit credit_return(ref receiver_t rx, input bit link, input bit need);
+    if (!link) begin
+      rx.given = 0;
+      return 1'b0;
+    end
+    if (rx.policy == POLICY_AT_ONCE)
+      rx.occupied = 0;
+    else if (rx.policy == POLICY_RANDOM && rx.occupied > 0 && rnd_range(100) < rx.percent)
+      rx.occupied--;
+    if (rx.policy == POLICY_NEED) begin
+      rx.occupied = 0;
+      if (rx.given == 0 && need) begin
+        rx.given++;
+        return 1'b1;
+      end
+      return 1'b0;
+    end
+    if (rx.policy != POLICY_HOLD && rx.given + rx.occupied < rx.capacity) begin
+      rx.given++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Core-side monitor and drivers
+  bit [31:0] control_expected = 32'h1;
+  int     corrected_expected = 0;
+  int     hard_expected = 0;
+  bit     hard_seen = 1'b0;
+  bit     east_ignore = 1'b0;
+
+  always @(negedge clk_core) begin : core_side
+    bit req_pulse;
+    bit ntc_pulse;
+    bit west_link;
+    bit east_link;
+    flit_t f;
+    bit have;
+    cycle++;
+    model.now = cycle;
+
+    if (!rst_core_n) begin
+      core_low_cycles++;
+      core_high_cycles = 0;
+    end else begin
+      core_high_cycles++;
+      core_low_cycles = 0;
+    end
+
+    // unknown control outputs
+    if (core_judge && !(rst_core_n == 1'b0 && core_low_cycles < 4)) begin
+      if ($isunknown({west_req_credit, west_ntc_credit, west_link_up, east_rsp_valid, east_binv_valid, east_link_up}))
+        fail($sformatf("unknown control output: credits %b%b links %b%b valids %b%b",
+                       west_req_credit, west_ntc_credit, west_link_up, east_link_up, east_rsp_valid, east_binv_valid));
+      if (east_rsp_valid === 1'b1 && $isunknown({east_rsp_hdr, east_rsp_flit}))
+        fail("unknown response payload");
+      if (east_binv_valid === 1'b1 && $isunknown(east_binv_flit))
+        fail("unknown invalidate payload");
+    end
+
+    // outputs held low in reset
+    if (core_judge && !rst_core_n && core_low_cycles >= 4) begin
+      if (west_req_credit !== 1'b0 || west_ntc_credit !== 1'b0 || west_link_up !== 1'b0 ||
+          east_rsp_valid !== 1'b0 || east_binv_valid !== 1'b0 || east_link_up !== 1'b0)
+        fail($sformatf("core output active in reset: credits %b%b links %b%b valids %b%b",
+                       west_req_credit, west_ntc_credit, west_link_up, east_link_up, east_rsp_valid, east_binv_valid));
+    end
+
+    // east link follows the core reset
+    if (core_judge && rst_core_n && core_high_cycles > 8 && east_link_up !== 1'b1)
+      fail("east_link_up low while the core is out of reset");
+
+    // west link
+    if (core_judge && rst_core_n && west_link_up !== 1'b1 && core_high_cycles > longint'(LINK_UP_LIMIT))
+      fail($sformatf("west_link_up still low %0d cycles after the core reset", core_high_cycles));
+    if (west_link_up === 1'b1 && !west_link_seen) begin
+      west_link_seen = 1'b1;
+      link_rise_cycle = cycle;
+      west_up_cycle = cycle;
+      req_init_pulses = 0;
+      ntc_init_pulses = 0;
+    end
+    if (west_link_up !== 1'b1 && core_judge && !(rst_core_n == 1'b0 && core_low_cycles < 4) && west_link_seen && rst_core_n)
+      fail("west_link_up fell without a core reset");
+    if (!rst_core_n && core_low_cycles >= 4)
+      west_link_seen = 1'b0;
+
+    west_link = west_link_up === 1'b1 && west_peer_up && rst_core_n;
+    east_link = east_link_up === 1'b1 && east_peer_up && rst_core_n;
+    east_ignore = !rst_core_n && core_low_cycles < 4;
+
+    // west credits
+    req_pulse = west_req_credit === 1'b1;
+    ntc_pulse = west_ntc_credit === 1'b1;
+    if (core_judge && !east_ignore) begin
+      if ((req_pulse || ntc_pulse) && (west_link_up !== 1'b1 || (!west_peer_up && cycle - peer_change_cycle > 3)))
+        fail("west credit returned while the link is down");
+      if (req_pulse && req_credits + 1 > WEST_ENTRIES)
+        fail("more request credits than buffer entries");
+      if (ntc_pulse && ntc_credits + 1 > WEST_ENTRIES)
+        fail("more notice credits than buffer entries");
+      if (req_pulse && req_init_pulses < WEST_ENTRIES) begin
+        if (req_init_pulses == 0 && cycle - link_rise_cycle > 6)
+          fail($sformatf("first request credit %0d cycles after west_link_up", cycle - link_rise_cycle));
+        if (req_init_pulses == 0)
+          req_first_pulse = cycle;
+        if (req_init_pulses != 0 && req_last_pulse != cycle - 1)
+          fail("initial request credits not in consecutive cycles");
+        req_init_pulses++;
+      end else if (!req_pulse && req_init_pulses > 0 && req_init_pulses < WEST_ENTRIES && west_link)
+        fail($sformatf("initial request credits stopped after %0d", req_init_pulses));
+      if (ntc_pulse && ntc_init_pulses < WEST_ENTRIES) begin
+        if (ntc_init_pulses == 0 && cycle - link_rise_cycle > 6)
+          fail($sformatf("first notice credit %0d cycles after west_link_up", cycle - link_rise_cycle));
+        if (ntc_init_pulses != 0 && ntc_last_pulse != cycle - 1)
+          fail("initial notice credits not in consecutive cycles");
+        ntc_init_pulses++;
+      end else if (!ntc_pulse && ntc_init_pulses > 0 && ntc_init_pulses < WEST_ENTRIES && west_link)
+        fail($sformatf("initial notice credits stopped after %0d", ntc_init_pulses));
+      if (west_link && west_up_cycle >= 0 && cycle - west_up_cycle == 12 && (req_init_pulses != WEST_ENTRIES || ntc_init_pulses != WEST_ENTRIES))
+        fail($sformatf("only %0d and %0d initial credits after the link came up", req_init_pulses, ntc_init_pulses));
+    end
+    if (req_pulse)
+      req_last_pulse = cycle;
+    if (ntc_pulse)
+      ntc_last_pulse = cycle;
+
+    // east flits
+    if (core_judge && !east_ignore) begin
+      if (east_rsp_valid === 1'b1) begin
+        receive(rsp_rx, "response");
+        if (!east_link)
+          fail("response sent while the east link is down");
+        if (send_cycle.exists(east_rsp_hdr)) begin
+          if (send_cycle[east_rsp_hdr] >= 0) begin
+            if (cycle - send_cycle[east_rsp_hdr] > max_latency)
+              max_latency = cycle - send_cycle[east_rsp_hdr];
+            latency_samples++;
+          end
+          send_cycle.delete(east_rsp_hdr);
+        end
+        model.response(east_rsp_hdr, east_rsp_flit);
+        rsp_seen++;
+        last_rsp_cycle = cycle;
+      end
+      if (east_binv_valid === 1'b1) begin
+        receive(binv_rx, "invalidate");
+        if (!east_link)
+          fail("invalidate sent while the east link is down");
+        model.invalidate(east_binv_flit);
+        binv_seen++;
+        last_binv_cycle = cycle;
+      end
+    end
+
+    // east credits back
+    east_rsp_credit = credit_return(rsp_rx, east_link, model.outstanding.size() != 0);
+    east_binv_credit = credit_return(binv_rx, east_link, model.draining || model.open_evictions() != 0);
+
+    // west flits
+    if (!west_link) begin
+      req_credits = 0;
+      ntc_credits = 0;
+    end
+    west_ntc_valid = 1'b0;
+    west_req_valid = 1'b0;
+    west_ntc_hdr = 16'(rnd());
+    west_ntc_flit = rnd64();
+    west_req_hdr = 16'(rnd());
+    west_req_flit = rnd64();
+    if (west_link && ntc_credits > 0) begin
+      have = 1'b0;
+      if (ntc_queue.size() != 0) begin
+        f = ntc_queue.pop_front();
+        have = 1'b1;
+      end else if (generate_on && rnd_range(100) < gen_ntc_percent)
+        have = gen_notice(f);
+      if (!have && generate_on && cycle >= window_start && cycle < window_end)
+        offer_gaps++;
+      if (have) begin
+        west_ntc_valid = 1'b1;
+        west_ntc_hdr = f.hdr;
+        west_ntc_flit = {16'(rnd()), f.address[47:6], 6'(rnd())};
+        ntc_credits--;
+        sent_notices++;
+        model.arrive_notice(f.hdr, f.address);
+        if (cycle >= window_start && cycle < window_end)
+          window_accepted++;
+      end
+    end
+    if (west_link && req_credits > 0) begin
+      have = 1'b0;
+      if (req_queue.size() != 0) begin
+        f = req_queue.pop_front();
+        have = 1'b1;
+      end else if (generate_on && rnd_range(100) < gen_req_percent)
+        have = gen_request(f);
+      if (!have && generate_on && cycle >= window_start && cycle < window_end)
+        offer_gaps++;
+      if (have) begin
+        west_req_valid = 1'b1;
+        west_req_hdr = f.hdr;
+        west_req_flit = {16'(rnd()), f.address[47:6], 6'(rnd())};
+        req_credits--;
+        sent_requests++;
+        send_cycle[f.hdr] = cycle;
+        if (west_first_send < 0)
+          west_first_send = cycle;
+        model.arrive_request(f.hdr, f.address, f.ordered);
+        if (cycle >= window_start && cycle < window_end)
+          window_accepted++;
+      end
+    end
+    if (!west_link_up && west_garbage && rst_core_n) begin
+      west_req_valid = 1'(rnd());
+      west_ntc_valid = 1'(rnd());
+    end
+    if (west_link) begin
+      req_credits += req_pulse;
+      ntc_credits += ntc_pulse;
+    end
+  end
+
+  function automatic void core_reset_actions();
+    model.reset();
+    req_queue.delete();
+    ntc_queue.delete();
+    send_cycle.delete();
+    req_credits = 0;
+    ntc_credits = 0;
+    rsp_rx.given = 0;
+    rsp_rx.occupied = 0;
+    binv_rx.given = 0;
+    binv_rx.occupied = 0;
+    corrected_expected = 0;
+    hard_expected = 0;
+    hard_seen = 1'b0;
+    control_expected = 32'h1;
+    west_up_cycle = -1;
+    west_first_send = -1;
+  endfunction
+
+  // Ring master and checker
+  typedef struct {
+    bit [31:0] header;
+    bit [31:0] data;
+    longint    cycle;
+    bit        optional;
+  } packet_t;
+
+  typedef struct {
+    bit [31:0] data;
+    bit        first;
+    bit        own;
+  } word_t;
+
+  word_t     ring_tx[$];
+  packet_t   fwd_expect[$];
+  bit        ring_rx_half = 1'b0;
+  bit [31:0] ring_rx_header;
+  longint    ring_rx_cycle;
+  bit        access_open = 1'b0;
+  bit        access_lost = 1'b0;
+  bit        access_done = 1'b0;
+  bit [7:0]  access_address;
+  bit [1:0]  access_status;
+  bit [31:0] access_data;
+  longint    access_sent_cycle = -1;
+  longint    access_response_cycle = -1;
+  longint    last_own_response = -1000;
+  longint    ring_reset_cycle = -1000;
+  // pin-to-pin cycles of a forwarded word: two input registers and the output
+  localparam int RING_FORWARD = 3;
+  bit        ring_forward_on = 1'b0;
+  int        ring_forward_percent = 30;
+  longint    ring_forward_hold = 0;
+  longint    ring_forwarded = 0;
+  longint    ring_responses = 0;
+
+  always @(negedge clk_ring) begin : ring_side
+    word_t w;
+    packet_t p;
+    ring_cycle++;
+    if (!rst_ring_n) begin
+      ring_low_cycles++;
+      ring_high_cycles = 0;
+    end else begin
+      ring_low_cycles = 0;
+      ring_high_cycles++;
+    end
+
+    if (ring_judge && !(rst_ring_n == 1'b0 && ring_low_cycles < 3)) begin
+      if ($isunknown(ring_out_valid))
+        fail("unknown ring_out_valid");
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+        fail("unknown ring word");
+    end
+    if (ring_judge && !rst_ring_n && ring_low_cycles >= 4 && ring_out_valid !== 1'b0)
+      fail("ring word sent while the ring node is in reset");
+
+    if (ring_trace && (ring_out_valid === 1'b1 || ring_in_valid === 1'b1 || !rst_ring_n || !rst_core_n))
+      $display("ring %0d at %0.1f ns: in %b %h out %b %h resets core %b ring %b", ring_cycle, $realtime,
+               ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, rst_core_n, rst_ring_n);
+    if (ring_judge && rst_ring_n) begin
+      if (ring_out_valid === 1'b1) begin
+        if (!ring_rx_half) begin
+          ring_rx_half = 1'b1;
+          ring_rx_header = ring_out_data;
+          ring_rx_cycle = ring_cycle;
+        end else begin
+          ring_rx_half = 1'b0;
+          ring_packet(ring_rx_header, ring_out_data, ring_rx_cycle);
+        end
+      end else if (ring_rx_half) begin
+        fail($sformatf("ring packet %h without its data word", ring_rx_header));
+        ring_rx_half = 1'b0;
+      end
+    end
+
+    ring_in_valid = 1'b0;
+    ring_in_data = ring_rnd();
+    if (rst_ring_n) begin
+      if (ring_tx.size() == 0 && ring_forward_on && ring_high_cycles > ring_forward_hold && ring_rnd() % 100 < ring_forward_percent)
+        forward_packet();
+      if (ring_tx.size() != 0) begin
+        w = ring_tx.pop_front();
+        ring_in_valid = 1'b1;
+        ring_in_data = w.data;
+        if (w.first && w.own)
+          access_sent_cycle = ring_cycle;
+        if (w.first && !w.own) begin
+          p.header = w.data;
+          p.data = ring_tx[0].data;
+          p.cycle = ring_cycle;
+          p.optional = 1'b0;
+          fwd_expect.push_back(p);
+        end
+      end
+    end
+  end
+
+  function automatic void forward_packet();
+    word_t w;
+    bit [5:0] destination;
+    bit [5:0] source;
+    destination = 6'(ring_rnd());
+    if (destination == NODE)
+      destination++;
+    source = 6'(ring_rnd());
+    if (source == NODE)
+      source--;
+    w.first = 1'b1;
+    w.own = 1'b0;
+    w.data = {2'(1 + ring_rnd() % 3), destination, source, 18'(ring_rnd())};
+    if (ring_rnd() % 2 == 0)
+      w.data[17:8] = '0;
+    ring_tx.push_back(w);
+    w.first = 1'b0;
+    w.data = ring_rnd();
+    ring_tx.push_back(w);
+  endfunction
+
+  function automatic void ring_packet(bit [31:0] header, bit [31:0] data, longint when);
+    packet_t p;
+    longint latency;
+    if (header[31:30] == 2'd3 && header[23:18] == NODE) begin
+      if (!access_open) begin
+        fail($sformatf("ring response %h %h with no access open", header, data));
+        return;
+      end
+      if (header[7:0] != access_address || header[15:8] != 0 || header[29:24] != MASTER)
+        fail($sformatf("ring response header %h for access to %h", header, access_address));
+      if (header[17:16] == 2'd3)
+        fail($sformatf("ring response status 3 in %h", header));
+      access_status = header[17:16];
+      access_data = data;
+      access_done = 1'b1;
+      access_open = 1'b0;
+      access_response_cycle = when;
+      last_own_response = when;
+      ring_responses++;
+      return;
+    end
+    while (fwd_expect.size() != 0 && fwd_expect[0].optional &&
+           !(fwd_expect[0].header == header && fwd_expect[0].data == data))
+      void'(fwd_expect.pop_front());
+    if (fwd_expect.size() == 0) begin
+      fail($sformatf("ring packet %h %h not expected", header, data));
+      return;
+    end
+    p = fwd_expect.pop_front();
+    if (p.header != header || p.data != data) begin
+      fail($sformatf("forwarded packet %h %h, expected %h %h", header, data, p.header, p.data));
+      // realign on the packet that did come out
+      while (fwd_expect.size() != 0 && !(fwd_expect[0].header == header && fwd_expect[0].data == data))
+        void'(fwd_expect.pop_front());
+      if (fwd_expect.size() != 0)
+        void'(fwd_expect.pop_front());
+      return;
+    end
+    latency = when - p.cycle;
+    ring_forwarded++;
+    if (latency < RING_FORWARD || latency > RING_FORWARD + 2)
+      fail($sformatf("forwarded packet %h took %0d ring cycles", header, latency));
+    else if (latency != RING_FORWARD && when - last_own_response > 16 && when - ring_reset_cycle > 16)
+      fail($sformatf("forwarded packet %h lagged %0d ring cycles with no response inserted", header, latency));
+  endfunction
+
+  function automatic void ring_reset_actions();
+    ring_rx_half = 1'b0;
+    ring_tx.delete();
+    foreach (fwd_expect[i])
+      fwd_expect[i].optional = 1'b1;
+    if (access_open) begin
+      access_lost = 1'b1;
+      access_open = 1'b0;
+    end
+    ring_reset_cycle = ring_cycle;
+  endfunction
+
+  task automatic ring_access(input bit write, input bit [7:0] register_address, input bit [31:0] value,
+                             output bit answered, output bit [1:0] status, output bit [31:0] data);
+    word_t w;
+    longint start;
+    while (access_open)
+      @(negedge clk_ring);
+    access_address = register_address;
+    access_done = 1'b0;
+    access_lost = 1'b0;
+    access_open = 1'b1;
+    access_sent_cycle = -1;
+    w.own = 1'b1;
+    w.first = 1'b1;
+    w.data = {write ? 2'd2 : 2'd1, NODE, MASTER, 2'b00, 8'h00, register_address};
+    ring_tx.push_back(w);
+    w.first = 1'b0;
+    w.data = write ? value : 32'h0;
+    ring_tx.push_back(w);
+    start = ring_cycle;
+    while (!access_done && !access_lost && ring_cycle - start < 400)
+      @(negedge clk_ring);
+    answered = access_done;
+    status = access_status;
+    data = access_data;
+    if (!access_done && !access_lost) begin
+      access_open = 1'b0;
+      fail($sformatf("no ring response to the access to %h", register_address));
+    end
+  endtask
+
+  task automatic reg_read(input bit [7:0] register_address, output bit [31:0] data, output bit [1:0] status);
+    bit answered;
+    ring_access(1'b0, register_address, 32'h0, answered, status, data);
+  endtask
+
+  task automatic reg_expect(input bit [7:0] register_address, input bit [31:0] expected);
+    bit [31:0] data;
+    bit [1:0] status;
+    reg_read(register_address, data, status);
+    if (status != 0)
+      fail($sformatf("read of register %h: status %0d", register_address, status));
+    else if (data !== expected)
+      fail($sformatf("register %h reads %h, expected %h", register_address, data, expected));
+  endtask
+
+  task automatic reg_write(input bit [7:0] register_address, input bit [31:0] value, input bit [1:0] expected_status = 2'd0);
+    bit answered;
+    bit [1:0] status;
+    bit [31:0] data;
+    ring_access(1'b1, register_address, value, answered, status, data);
+    if (answered && status != expected_status)
+      fail($sformatf("write of register %h: status %0d, expected %0d", register_address, status, expected_status));
+    if (answered && data != 0)
+      fail($sformatf("write of register %h answered with data %h", register_address, data));
+  endtask
+
+  function automatic bit [31:0] status_expected();
+    bit [31:0] value;
+    value = '0;
+    value[0] = 1'b1;
+    value[1] = model.victims_in_store() != 0 || model.draining;
+    value[3] = hard_seen;
+    return value;
+  endfunction
+
+  // Every register against the model, at a quiet point
+  task automatic check_registers();
+    bit [31:0] data;
+    bit [1:0] status;
+    reg_expect(8'h00, ID_VALUE);
+    reg_expect(8'h01, control_expected);
+    reg_expect(8'h02, status_expected());
+    reg_expect(8'h03, corrected_expected);
+    reg_expect(8'h04, hard_expected);
+    reg_expect(8'h05, 32'h0);
+    reg_expect(8'h06, model.stale_count);
+    reg_expect(8'h07, model.zero_count);
+    reg_expect(8'h10, 32'h0);
+  endtask
+
+  task automatic check_missing(input bit [7:0] register_address);
+    bit [31:0] data;
+    bit [1:0] status;
+    reg_read(register_address, data, status);
+    if (status != 2'd2 || data != 0)
+      fail($sformatf("read of missing register %h: status %0d data %h", register_address, status, data));
+  endtask
+
+  task automatic clear_counters();
+    reg_write(8'h03, rnd());
+    reg_write(8'h04, rnd());
+    reg_write(8'h05, rnd());
+    reg_write(8'h06, rnd());
+    reg_write(8'h07, rnd());
+    corrected_expected = 0;
+    hard_expected = 0;
+    model.stale_count = 0;
+    model.zero_count = 0;
+  endtask
+
+  // Waits
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_link();
+    longint start;
+    start = cycle;
+    while (!(west_link_up === 1'b1 && req_credits > 0 && east_link_up === 1'b1)) begin
+      @(negedge clk_core);
+      if (cycle - start > 2000) begin
+        fail("west link never came up");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (req_queue.size() != 0 || ntc_queue.size() != 0 || !model.idle()) begin
+      @(negedge clk_core);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("not quiet after %0d cycles: %0d requests outstanding, victim draining %0d, queues %0d %0d",
+                       limit, model.outstanding.size(), model.draining, req_queue.size(), ntc_queue.size()));
+        dump_outstanding();
+        return;
+      end
+    end
+    cycles(40);
+  endtask
+
+  function automatic void dump_outstanding();
+    int shown;
+    shown = 0;
+    $display("  open evictions %0d, victims %0d, tracked %0d", model.open_evictions(), model.victims_in_store(), model.tracked_list.size());
+    foreach (model.deferred[r])
+      if (model.deferred[r].size() != 0)
+        $display("  region %h holds %0d transfers back", r, model.deferred[r].size());
+    foreach (model.outstanding[h]) begin
+      if (shown++ < 8)
+        $display("  outstanding %h region %h line %0d resolved %0d since cycle %0d", h,
+                 model.outstanding[h].region, model.outstanding[h].line, model.outstanding[h].resolved,
+                 model.outstanding[h].cycle);
+    end
+  endfunction
+
+  task automatic wait_notices_sent();
+    while (ntc_queue.size() != 0)
+      @(negedge clk_core);
+    cycles(1);
+  endtask
+
+  task automatic wait_response(bit [15:0] hdr, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (send_cycle.exists(hdr) || model.outstanding.exists(hdr)) begin
+      @(negedge clk_core);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("no response to %h", hdr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_up(real core_ns, real ring_ns);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    west_peer_up = 1'b0;
+    east_peer_up = 1'b0;
+    fork
+      begin
+        #(core_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(ring_ns);
+        rst_ring_n = 1'b1;
+      end
+    join
+    cycles(3);
+    west_peer_up = 1'b1;
+    east_peer_up = 1'b1;
+    wait_link();
+  endtask
+
+  // Directed helpers
+  function automatic int first_cluster(bit [63:0] presence);
+    for (int c = 0; c < 64; c++)
+      if (presence[c])
+        return c;
+    return -1;
+  endfunction
+
+  task automatic fill_set(int bank, int set, int first_tag, int count, int cluster_base);
+    bit [15:0] last;
+    for (int i = 0; i < count; i++)
+      last = push_req(6'(cluster_base + i), address(bank, set, first_tag + i, i % 8));
+    wait_response(last);
+  endtask
+
+  // Find the victim of an open eviction: requests to the candidates that
+  // hit come back, the victim's waits until its invalidates leave.
+  task automatic probe_victim(int bank, int set, int first_tag, int count, bit [5:0] cluster, int line,
+                              output int victim_tag);
+    bit [15:0] headers[$];
+    victim_tag = -1;
+    for (int i = 0; i < count; i++)
+      headers.push_back(push_req(cluster, address(bank, set, first_tag + i, line)));
+    cycles(80);
+    for (int i = 0; i < count; i++)
+      if (model.outstanding.exists(headers[i])) begin
+        if (victim_tag >= 0)
+          fail($sformatf("two candidates of set %0d still wait: tags %0d and %0d", set, victim_tag, first_tag + i));
+        victim_tag = first_tag + i;
+      end
+    if (victim_tag < 0)
+      fail($sformatf("no request to set %0d waits on its victim", set));
+  endtask
+
+  // Tests
+  task automatic test_basic();
+    bit [15:0] h;
+    bit [15:0] hdrs[$];
+    region_t entry;
+    int victim;
+
+    check_registers();
+    check_missing(8'h08);
+    check_missing(8'h0F);
+    check_missing(8'h11);
+    check_missing(8'hFF);
+
+    // control and read-only registers
+    reg_write(8'h01, 32'hFFFF_FFFE);
+    control_expected = 32'h0;
+    reg_expect(8'h01, 32'h0);
+    reg_write(8'h01, 32'hFFFF_FFFF);
+    control_expected = 32'h1;
+    reg_expect(8'h01, 32'h1);
+    reg_write(8'h00, 32'h1234_5678);
+    reg_write(8'h02, 32'hFFFF_FFFF);
+    reg_write(8'h10, 32'hFFFF_FFFF);
+    reg_write(8'h08, 32'hFFFF_FFFF, 2'd2);
+    check_registers();
+
+    // misses, then hits from other clusters
+    ring_forward_on = 1'b1;
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 4; i++)
+        void'(push_req(6'(i * 7 + b), address(b, 5 + i, 1000 + i, i)));
+    wait_quiet();
+    for (int round = 0; round < 3; round++)
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 4; i++)
+          void'(push_req(6'(rnd()), address(b, 5 + i, 1000 + i, rnd_range(8))));
+    wait_quiet();
+
+    // a requester that is already present
+    h = push_req(6'd63, address(2, 9, 77, 1));
+    wait_response(h);
+    h = push_req(6'd0, address(2, 9, 77, 1));
+    h = push_req(6'd63, address(2, 9, 77, 2));
+    wait_quiet();
+
+    // notices: decrement, stale, zero count, region emptied
+    push_ntc(6'd63, address(2, 9, 77, 1));
+    push_ntc(6'd0, address(2, 9, 77, 1));
+    push_ntc(6'd5, address(2, 9, 77, 2));
+    push_ntc(6'd63, address(2, 9, 77, 4));
+    push_ntc(6'd12, address(1, 200, 31, 0));
+    wait_quiet();
+    check_registers();
+    push_ntc(6'd63, address(2, 9, 77, 2));
+    wait_quiet();
+    h = push_req(6'd4, address(2, 9, 77, 3));
+    wait_quiet();
+    push_ntc(6'd4, address(2, 9, 77, 3));
+    push_ntc(6'd4, address(2, 9, 77, 3));
+    wait_quiet();
+
+    // request and notice to one region in the same cycle: the notice goes first
+    h = push_req(6'd9, address(3, 40, 555, 6));
+    wait_quiet();
+    push_ntc(6'd9, address(3, 40, 555, 6));
+    h = push_req(6'd10, address(3, 40, 555, 6));
+    wait_quiet();
+    if (model.state(region_of(3, 40, 555)).presence != 64'd1 << 10)
+      fail("same-cycle notice and request left the wrong presence");
+
+    // sticky count
+    for (int i = 0; i < 20; i++)
+      void'(push_req(6'(i), address(0, 60, 4242, 5)));
+    wait_quiet();
+    for (int i = 0; i < 20; i++)
+      push_ntc(6'(i), address(0, 60, 4242, 5));
+    wait_quiet();
+    entry = model.state(region_of(0, 60, 4242));
+    if (!entry.tracked || count_of(entry.counts, 5) != 15)
+      fail("model lost the sticky count");
+    check_registers();
+    clear_counters();
+    check_registers();
+
+    // evictions in one set, with the sticky region among the candidates
+    for (int i = 1; i < WAYS; i++) begin
+      h = push_req(6'(i + 20), address(0, 60, 5000 + i, i % 8));
+      h = push_req(6'(i + 40), address(0, 60, 5000 + i, (i + 3) % 8));
+    end
+    wait_quiet();
+    for (int i = 0; i < 3 * WAYS; i++) begin
+      h = push_req(6'(rnd()), address(0, 60, 6000 + i, rnd_range(8)));
+      wait_quiet();
+    end
+    if (model.evictions < 2 * WAYS)
+      fail($sformatf("only %0d evictions", model.evictions));
+
+    // evictions in every bank, back to back
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < WAYS; i++)
+        void'(push_req(6'(i), address(b, 70, 7000 + i, i % 8)));
+    wait_quiet();
+    for (int b = 0; b < 4; b++) begin
+      void'(push_req(6'd50, address(b, 70, 7100, 0)));
+      void'(push_req(6'd51, address(b, 71, 7100, 0)));
+    end
+    wait_quiet();
+    check_registers();
+
+    // west peer drops and comes back
+    west_peer_up = 1'b0;
+    peer_change_cycle = cycle;
+    cycles(20);
+    west_peer_up = 1'b1;
+    link_rise_cycle = cycle;
+    west_up_cycle = cycle;
+    req_init_pulses = 0;
+    ntc_init_pulses = 0;
+    cycles(20);
+    if (req_credits != WEST_ENTRIES || ntc_credits != WEST_ENTRIES)
+      fail($sformatf("credits after the west peer came back: %0d and %0d", req_credits, ntc_credits));
+    for (int i = 0; i < 8; i++)
+      void'(push_req(6'(i), address(i % 4, 90, 9000, i)));
+    wait_quiet();
+    ring_forward_on = 1'b0;
+    check_registers();
+  endtask
+
+  task automatic test_region();
+    bit [15:0] h;
+    longint first;
+    longint interval;
+    region_key_t region;
+    ring_forward_on = 1'b1;
+
+    // many requests to one region
+    first = cycle + 1;
+    for (int i = 0; i < 64; i++)
+      h = push_req(6'(i), address(1, 33, 31337, i % 8));
+    wait_response(h, 5000);
+    interval = (cycle - first) * 100 / 64;
+    $display("FIGURE region_interval_centicycles %0d", interval);
+    wait_quiet();
+    check_registers();
+
+    // notices and requests to the hot region in bursts
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 24; i++)
+        push_ntc(6'(rnd_range(64)), address(1, 33, 31337, rnd_range(8)));
+      wait_notices_sent();
+      for (int i = 0; i < 16; i++)
+        h = push_req(6'(rnd_range(64)), address(1, 33, 31337, rnd_range(8)));
+      wait_quiet();
+    end
+
+    // two regions of one bank and set, alternating
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 8; i++)
+        h = push_req(6'(8 * round + i), address(2, 7, 11 + (i % 2), i % 8));
+      wait_quiet();
+      for (int i = 0; i < 4; i++)
+        push_ntc(6'(8 * round + i), address(2, 7, 11 + (i % 2), i % 8));
+      wait_notices_sent();
+    end
+    wait_quiet();
+
+    // a notice stream that takes a region out, then back in
+    region = region_of(3, 99, 4);
+    for (int i = 0; i < 8; i++)
+      h = push_req(6'(i), address(3, 99, 4, i));
+    wait_quiet();
+    for (int i = 0; i < 8; i++)
+      push_ntc(6'(i), address(3, 99, 4, i));
+    wait_notices_sent();
+    h = push_req(6'd40, address(3, 99, 4, 2));
+    wait_quiet();
+    if (model.state(region).presence != 64'd1 << 40)
+      fail("region not re-allocated after its notices");
+    ring_forward_on = 1'b0;
+    check_registers();
+  endtask
+
+  // Spend the response credits that the slice holds
+  task automatic spend_response_credits(int bank);
+    int spent;
+    spent = 0;
+    rsp_rx.policy = POLICY_HOLD;
+    while (rsp_rx.given != 0 && spent < 64) begin
+      void'(push_req(6'(spent), address(bank, 200 + spent / 8, 800 + spent, 0)));
+      cycles(3);
+      spent++;
+    end
+    cycles(40);
+    if (rsp_rx.given != 0)
+      fail($sformatf("slice still holds %0d response credits", rsp_rx.given));
+  endtask
+
+  task automatic test_races();
+    int victim;
+    bit [15:0] h;
+    bit [15:0] e;
+    region_t entry;
+    int holder;
+
+    // invalidate credits only while an invalidate is due
+    binv_rx.policy = POLICY_NEED;
+
+    // stale notice replayed after a request re-allocates its region
+    fill_set(0, 20, 300, WAYS, 8);
+    for (int i = 0; i < WAYS; i++)
+      void'(push_req(6'(30 + i), address(0, 20, 300 + i, 3)));
+    wait_quiet();
+    if (binv_rx.given != 0)
+      fail("bench left an invalidate credit");
+    binv_rx.policy = POLICY_HOLD;
+    e = push_req(6'd44, address(0, 20, 399, 5));
+    wait_response(e);
+    probe_victim(0, 20, 300, WAYS, 6'd45, 3, victim);
+    if (victim >= 0) begin
+      entry = model.state(region_of(0, 20, victim));
+      holder = first_cluster(entry.presence);
+      push_ntc(6'(holder), address(0, 20, victim, 3));
+      push_ntc(6'd45, address(0, 20, victim, 3));
+      h = push_req(6'd46, address(0, 20, victim, 3));
+      cycles(50);
+      reg_expect(8'h02, 32'h3);
+      binv_rx.policy = POLICY_NEED;
+      wait_quiet();
+      // the late notice of a cluster that was invalidated
+      push_ntc(6'(holder), address(0, 20, victim, 3));
+      h = push_req(6'd47, address(0, 20, victim, 3));
+      wait_quiet();
+      entry = model.state(region_of(0, 20, victim));
+      if (!entry.tracked || entry.presence != ((64'd1 << 45) | (64'd1 << 46) | (64'd1 << 47)) || count_of(entry.counts, 3) != 3)
+        fail($sformatf("re-allocated victim state %h %h", entry.presence, entry.counts));
+    end
+    binv_rx.policy = POLICY_NEED;
+    wait_quiet();
+    check_registers();
+
+    // a wait that crosses the pending clear, at every offset
+    for (int offset = 0; offset < 12; offset++) begin
+      fill_set(1, 40 + offset, 400, WAYS, 0);
+      wait_quiet();
+      binv_rx.policy = POLICY_HOLD;
+      e = push_req(6'd20, address(1, 40 + offset, 480, 0));
+      wait_response(e);
+      cycles(20);
+      binv_rx.policy = POLICY_NEED;
+      cycles(offset);
+      h = push_req(6'd21, address(1, 40 + offset, 481, 1));
+      wait_quiet();
+    end
+    check_registers();
+
+    // an invalidate must not overtake an earlier response of its bank
+    fill_set(3, 10, 700, WAYS, 0);
+    for (int i = 0; i < 6; i++)
+      void'(push_req(6'(i), address(3, 30 + i, 710, 0)));
+    wait_quiet();
+    spend_response_credits(0);
+    for (int i = 0; i < 6; i++)
+      void'(push_req(6'(10 + i), address(3, 30 + i, 710, 1)));
+    void'(push_req(6'd33, address(3, 10, 790, 2)));
+    cycles(150);
+    rsp_rx.policy = POLICY_AT_ONCE;
+    wait_quiet();
+
+    // the same with responses of every bank held
+    spend_response_credits(1);
+    for (int i = 0; i < 8; i++)
+      void'(push_req(6'(i), address(i % 4, 150, 810 + i, 0)));
+    void'(push_req(6'd34, address(3, 10, 791, 2)));
+    cycles(120);
+    rsp_rx.policy = POLICY_RANDOM;
+    rsp_rx.percent = 30;
+    wait_quiet();
+    rsp_rx.policy = POLICY_AT_ONCE;
+    check_registers();
+  endtask
+
+  task automatic test_store();
+    bit [15:0] waiters[$];
+    bit [15:0] h;
+    int sets;
+    // 128 victims held with no invalidate credits, then credit waits
+    binv_rx.policy = POLICY_HOLD;
+    sets = STORE_CREDITS + 1;
+    for (int s = 0; s < sets; s++)
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < WAYS; i++)
+          void'(push_req(6'(i + 8 * b), address(b, s, 100 + i, (i + s) % 8)));
+    wait_quiet();
+    ring_forward_on = 1'b1;
+    order_ok = 1'b1;
+    for (int s = 0; s < sets; s++)
+      for (int b = 0; b < 4; b++) begin
+        h = push_req(6'(50 + b), address(b, s, 200, s % 8));
+        if (s == sets - 1)
+          waiters.push_back(h);
+      end
+    cycles(600);
+    if (binv_seen != 0)
+      fail($sformatf("%0d invalidates without credits", binv_seen));
+    foreach (waiters[i])
+      if (!model.outstanding.exists(waiters[i]))
+        fail($sformatf("request %h finished with the victim store full", waiters[i]));
+    reg_expect(8'h02, 32'h3);
+
+    // other banks' hits go on while the store is full
+    for (int b = 0; b < 4; b++)
+      h = push_req(6'd60, address(b, sets + 3, 300, 0));
+    wait_response(h);
+
+    binv_rx.policy = POLICY_RANDOM;
+    binv_rx.percent = 50;
+    wait_quiet(40000);
+    binv_rx.policy = POLICY_AT_ONCE;
+    check_registers();
+
+    // responses held: dispatch stops and west credits run out
+    rsp_rx.policy = POLICY_HOLD;
+    generate_on = 1'b1;
+    wide_addresses = 1'b1;
+    gen_bad_notice_percent = 20;
+    cycles(400);
+    generate_on = 1'b0;
+    begin
+      longint done_before;
+      done_before = model.requests_done;
+      cycles(100);
+      if (model.requests_done != done_before)
+        fail("responses without credits");
+      if (req_credits != 0)
+        fail($sformatf("request channel still offers %0d credits with responses held", req_credits));
+    end
+    rsp_rx.policy = POLICY_RANDOM;
+    rsp_rx.percent = 20;
+    binv_rx.policy = POLICY_RANDOM;
+    binv_rx.percent = 40;
+    generate_on = 1'b1;
+    cycles(1500);
+    generate_on = 1'b0;
+    rsp_rx.policy = POLICY_AT_ONCE;
+    binv_rx.policy = POLICY_AT_ONCE;
+    wait_quiet(40000);
+    ring_forward_on = 1'b0;
+    check_registers();
+  endtask
+
+  task automatic ecc_transfer(bit notice, bit [5:0] cluster, int tag, int line, bit erring);
+    bit [15:0] h;
+    if (notice)
+      push_ntc(cluster, address(2, 77, tag, line));
+    else
+      h = push_req(cluster, address(2, 77, tag, line));
+    wait_quiet();
+    if (erring) begin
+      corrected_expected++;
+      hard_expected++;
+      hard_seen = 1'b1;
+    end
+  endtask
+
+  task automatic test_ecc();
+    bit [15:0] h;
+    // tag bit 0 stuck at 0 in every way of bank 2, set 77: odd tags read wrong
+    sf_sram_fault_pkg::stuck_instance = "u_bank2";
+    sf_sram_fault_pkg::stuck_set = 77;
+    sf_sram_fault_pkg::stuck_bit = 0;
+    sf_sram_fault_pkg::stuck_value = 1'b0;
+    sf_sram_fault_pkg::stuck_enable = 1'b1;
+    order_ok = 1'b0;
+
+    ecc_transfer(1'b0, 6'd1, 20, 0, 1'b0);
+    ecc_transfer(1'b0, 6'd2, 22, 1, 1'b0);
+    check_registers();
+
+    // one erring way
+    ecc_transfer(1'b0, 6'd3, 41, 2, 1'b0);
+    check_registers();
+    ecc_transfer(1'b0, 6'd4, 41, 2, 1'b1);
+    ecc_transfer(1'b0, 6'd5, 40, 3, 1'b1);
+    ecc_transfer(1'b0, 6'd6, 20, 0, 1'b1);
+    ecc_transfer(1'b1, 6'd3, 41, 2, 1'b1);
+    ecc_transfer(1'b1, 6'd9, 41, 2, 1'b1);
+    check_registers();
+
+    // a second erring way in the same set
+    ecc_transfer(1'b0, 6'd7, 43, 4, 1'b1);
+    ecc_transfer(1'b0, 6'd8, 43, 4, 1'b1);
+    ecc_transfer(1'b0, 6'd9, 42, 5, 1'b1);
+    ecc_transfer(1'b0, 6'd10, 41, 6, 1'b1);
+    ecc_transfer(1'b1, 6'd7, 43, 4, 1'b1);
+    check_registers();
+
+    // other sets and banks see nothing
+    for (int b = 0; b < 4; b++)
+      h = push_req(6'd11, address(b, 78, 41, 0));
+    h = push_req(6'd12, address(1, 77, 41, 0));
+    wait_quiet();
+    check_registers();
+    clear_counters();
+    reg_expect(8'h02, 32'h9);
+
+    // correction off: the data is used as read
+    sf_sram_fault_pkg::stuck_enable = 1'b0;
+    h = push_req(6'd13, address(3, 12, 5, 0));
+    wait_quiet();
+    sf_sram_fault_pkg::stuck_instance = "u_bank3";
+    sf_sram_fault_pkg::stuck_set = 12;
+    sf_sram_fault_pkg::stuck_bit = 24 + 63;
+    sf_sram_fault_pkg::stuck_value = 1'b1;
+    sf_sram_fault_pkg::stuck_enable = 1'b1;
+    reg_write(8'h01, 32'h0);
+    control_expected = 32'h0;
+    begin
+      region_t entry;
+      entry = model.regions[region_of(3, 12, 5)];
+      entry.presence[63] = 1'b1;
+      model.regions[region_of(3, 12, 5)] = entry;
+    end
+    h = push_req(6'd14, address(3, 12, 5, 0));
+    wait_quiet();
+    sf_sram_fault_pkg::stuck_enable = 1'b0;
+    reg_write(8'h01, 32'h1);
+    control_expected = 32'h1;
+    clear_counters();
+    h = push_req(6'd15, address(3, 12, 5, 1));
+    wait_quiet();
+    check_registers();
+    order_ok = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(real length_ns);
+    rst_ring_n = 1'b0;
+    #(length_ns);
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic random_traffic(int length);
+    generate_on = 1'b1;
+    cycles(length);
+    generate_on = 1'b0;
+  endtask
+
+  task automatic test_reset_mid();
+    bit answered;
+    bit [1:0] status;
+    bit [31:0] data;
+    bit [15:0] h;
+    longint up;
+
+    ring_forward_on = 1'b1;
+    pool_sets = 3;
+    rsp_rx.policy = POLICY_RANDOM;
+    rsp_rx.percent = 70;
+    binv_rx.policy = POLICY_RANDOM;
+    binv_rx.percent = 70;
+    reg_write(8'h01, 32'h0);
+    control_expected = 32'h0;
+
+    for (int round = 0; round < 3; round++) begin
+      // core reset alone in mid-traffic
+      generate_on = 1'b1;
+      cycles(300 + 50 * round);
+      #(period_ns * 0.3 * round);
+      fork
+        core_reset_pulse(60.0 + 20.0 * round);
+        begin
+          // a core-register write while the core is in reset is refused
+          #(5.0);
+          ring_access(1'b1, 8'h01, 32'h0, answered, status, data);
+          if (status != 2'd1)
+            fail($sformatf("write sent while the core is in reset answered with status %0d", status));
+        end
+      join
+      generate_on = 1'b0;
+      h = push_req(6'd7, address(round, 3, 100 + round, 0));
+      push_ntc(6'd8, address(round + 1, 3, 101, 0));
+      wait_link();
+      cycles(2);
+      if (west_first_send != req_first_pulse + 1)
+        fail($sformatf("first request after the reset sent in cycle %0d, first credit in %0d", west_first_send, req_first_pulse));
+      wait_response(h);
+      control_expected = 32'h1;
+      generate_on = 1'b1;
+      cycles(200);
+      generate_on = 1'b0;
+      wait_quiet();
+      check_registers();
+
+      // ring reset alone in mid-traffic, with a ring access straight after
+      generate_on = 1'b1;
+      reg_write(8'h01, 32'h0);
+      control_expected = 32'h0;
+      fork
+        begin
+          bit a2;
+          bit [1:0] s2;
+          bit [31:0] d2;
+          ring_access(1'b0, 8'h06, 32'h0, a2, s2, d2);
+        end
+        begin
+          while (access_sent_cycle < 0)
+            @(negedge clk_ring);
+          repeat (round + 1) @(negedge clk_ring);
+          #(1.7 * round);
+          ring_reset_pulse(30.0 + 10.0 * round);
+        end
+      join
+      // first ring cycle after the reset ends
+      ring_access(1'b0, 8'h00, 32'h0, answered, status, data);
+      if (!answered || status != 0 || data != ID_VALUE)
+        fail($sformatf("access right after the ring reset: answered %0d status %0d data %h", answered, status, data));
+      if (access_sent_cycle != ring_release_cycle + 1)
+        fail($sformatf("bench sent the first ring access in cycle %0d, reset ended after %0d", access_sent_cycle, ring_release_cycle));
+      cycles(300);
+      generate_on = 1'b0;
+      wait_quiet();
+      check_registers();
+      reg_write(8'h01, 32'h1);
+      control_expected = 32'h1;
+    end
+
+    // long core reset: ring status and refused accesses
+    fork
+      core_reset_pulse(400.0);
+      begin
+        #(60.0);
+        reg_expect(8'h10, 32'h1);
+        ring_access(1'b0, 8'h00, 32'h0, answered, status, data);
+        if (status != 2'd1)
+          fail($sformatf("core register read in reset: status %0d", status));
+        ring_access(1'b1, 8'h01, 32'h0, answered, status, data);
+        if (status != 2'd1)
+          fail($sformatf("core register write in reset: status %0d", status));
+        ring_access(1'b0, 8'h20, 32'h0, answered, status, data);
+        if (status != 2'd2)
+          fail($sformatf("missing register in core reset: status %0d", status));
+      end
+    join
+    wait_link();
+    reg_expect(8'h10, 32'h0);
+    check_registers();
+    ring_forward_on = 1'b0;
+  endtask
+
+  task automatic test_reset_min();
+    bit answered;
+    bit [1:0] status;
+    bit [31:0] data;
+    int duration;
+    bit [15:0] h;
+
+    // from the random start: some traffic, then every reset at each ring cycle of an access
+    ring_forward_on = 1'b1;
+    generate_on = 1'b1;
+    cycles(200);
+    generate_on = 1'b0;
+    wait_quiet();
+    ring_forward_on = 1'b0;
+    check_registers();
+    ring_access(1'b0, 8'h07, 32'h0, answered, status, data);
+    duration = int'(access_response_cycle - access_sent_cycle) + 2;
+    if (duration > 14)
+      duration = 14;
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= duration; offset++) begin
+        bit write;
+        write = (offset % 2 == 0);
+        reg_write(8'h01, 32'h0);
+        control_expected = 32'h0;
+        fork
+          ring_access(write, 8'h01, 32'h1, answered, status, data);
+          begin
+            while (access_sent_cycle < 0 || !access_open)
+              @(negedge clk_ring);
+            repeat (offset) @(negedge clk_ring);
+            #(RING_PERIOD * (0.1 + 0.8 * (rnd_range(100) / 100.0)));
+            case (kind)
+              0: core_reset_pulse(40.0);
+              1: ring_reset_pulse(30.0);
+              default: fork
+                core_reset_pulse(40.0);
+                ring_reset_pulse(30.0);
+              join
+            endcase
+          end
+        join
+        // the first-cycle ring access is the reset_mid run's check
+        repeat (6) @(negedge clk_ring);
+        if (kind != 1) begin
+          if (answered && status == 2'd0 && !write && data != 32'h0 && data != 32'h1)
+            fail($sformatf("read around a core reset gave %h", data));
+          wait_link();
+          control_expected = 32'h1;
+        end else begin
+          cycles(10);
+          if (answered && status == 2'd0 && write)
+            control_expected = 32'h1;
+          else if (!answered && write) begin
+            bit [1:0] s2;
+            bit [31:0] d2;
+            reg_read(8'h01, d2, s2);
+            if (s2 != 0 || (d2 != 0 && d2 != 1))
+              fail($sformatf("CONTROL after a lost write reads %h status %0d", d2, s2));
+            control_expected = d2;
+          end
+          if (answered && status != 2'd0)
+            fail($sformatf("access cut by a ring reset answered with status %0d", status));
+        end
+        reg_expect(8'h01, control_expected);
+        reg_expect(8'h00, ID_VALUE);
+        h = push_req(6'(offset), address(kind, offset, 5, 0));
+        wait_quiet();
+      end
+    reg_write(8'h01, 32'h1);
+    control_expected = 32'h1;
+
+    // core alone, ring alone and both at minimum length in mid-traffic
+    ring_forward_on = 1'b1;
+    ring_forward_hold = 6;
+    for (int kind = 0; kind < 3; kind++) begin
+      generate_on = 1'b1;
+      cycles(150);
+      #(0.37 * kind);
+      case (kind)
+        0: core_reset_pulse(40.0);
+        1: ring_reset_pulse(30.0);
+        default: fork
+          core_reset_pulse(40.0);
+          ring_reset_pulse(30.0);
+        join
+      endcase
+      if (kind != 1)
+        generate_on = 1'b0;
+      wait_link();
+      generate_on = 1'b1;
+      cycles(150);
+      generate_on = 1'b0;
+      wait_quiet();
+      check_registers();
+    end
+    ring_forward_on = 1'b0;
+  endtask
+
+  task automatic test_random();
+    int phase_cycles;
+    ring_forward_on = 1'b1;
+    pool_sets = (seed % 2 == 0) ? 4 : 8;
+    pool_tags = WAYS + 3 + seed % 3;
+    for (int phase = 0; phase < 6; phase++) begin
+      rsp_rx.policy = (phase % 3 == 0) ? POLICY_AT_ONCE : POLICY_RANDOM;
+      rsp_rx.percent = 20 + rnd_range(80);
+      binv_rx.policy = (phase % 2 == 0) ? POLICY_RANDOM : POLICY_AT_ONCE;
+      binv_rx.percent = 10 + rnd_range(90);
+      if (phase == 3) begin
+        rsp_rx.capacity = 3;
+        binv_rx.capacity = 2;
+      end
+      gen_req_percent = 40 + rnd_range(60);
+      gen_ntc_percent = 5 + rnd_range(25);
+      gen_bad_notice_percent = rnd_range(30);
+      wide_addresses = (phase == 5);
+      phase_cycles = 700;
+      random_traffic(phase_cycles);
+      if (phase == 3)
+        fork
+          begin
+            bit [31:0] d;
+            bit [1:0] s;
+            reg_read(8'h00, d, s);
+          end
+        join_none
+      wait_quiet(40000);
+      rsp_rx.capacity = 31;
+      binv_rx.capacity = 31;
+      check_registers();
+      if (phase == 2)
+        clear_counters();
+    end
+    ring_forward_on = 1'b0;
+    $display("random: %0d requests, %0d notices, %0d evictions, %0d invalidates",
+             sent_requests, sent_notices, model.evictions, binv_seen);
+    if (model.evictions < 10)
+      fail($sformatf("random traffic made only %0d evictions", model.evictions));
+  endtask
+
+  task automatic test_workload();
+    longint start_cycle;
+    rsp_rx.policy = POLICY_AT_ONCE;
+    binv_rx.policy = POLICY_AT_ONCE;
+    wide_addresses = 1'b1;
+    gen_req_percent = 100;
+    gen_ntc_percent = 100;
+    gen_bad_notice_percent = 0;
+    order_ok = 1'b0;
+    generate_on = 1'b1;
+    cycles(300);
+    window_start = cycle + 1;
+    window_end = window_start + 4000;
+    cycles(4002);
+    generate_on = 1'b0;
+    $display("FIGURE throughput_permille %0d", window_accepted * 1000 / (window_end - window_start));
+    $display("workload: %0d requests, %0d notices, %0d stale, %0d zero, %0d cycles with a credit and nothing offered",
+             sent_requests, sent_notices, model.stale_count, model.zero_count, offer_gaps);
+    if (offer_gaps != 0)
+      fail("the workload did not offer a transfer on every channel with a credit");
+    wait_quiet();
+    check_registers();
+  endtask
+
+  task automatic test_latency();
+    bit [15:0] h;
+    for (int i = 0; i < 40; i++) begin
+      h = push_req(6'(i), address(i % 4, i, 9 + i % 3, i % 8));
+      wait_response(h);
+      cycles(25);
+      if (i % 5 == 4) begin
+        push_ntc(6'(i), address(i % 4, i, 9 + i % 3, i % 8));
+        cycles(25);
+      end
+    end
+    wait_quiet();
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (max_latency > 10)
+      fail($sformatf("idle latency %0d cycles", max_latency));
+    check_registers();
+  endtask
+
+  // Main sequence
+  initial begin : main
+    real core_length;
+    real ring_length;
+    #0;
+    if ($test$plusargs("min_start")) begin
+      core_length = 40.0;
+      ring_length = 30.0;
+    end else begin
+      core_length = 100.0;
+      ring_length = 50.0;
+    end
+    if (test_name == "reset_min") begin
+      core_length = 40.0;
+      ring_length = 30.0;
+    end
+    // invalidate credits withheld from the start
+    if (test_name == "races")
+      binv_rx.policy = POLICY_NEED;
+    if (test_name == "store")
+      binv_rx.policy = POLICY_HOLD;
+    power_up(core_length, ring_length);
+    case (test_name)
+      "basic":     test_basic();
+      "region":    test_region();
+      "races":     test_races();
+      "store":     test_store();
+      "ecc":       test_ecc();
+      "reset_mid": test_reset_mid();
+      "reset_min": test_reset_min();
+      "random":    test_random();
+      "workload":  test_workload();
+      "latency":   test_latency();
+      default:     fail($sformatf("no test %s", test_name));
+    endcase
+    wait_quiet();
+    cycles(50);
+    errors += model.errors;
+    if (fwd_expect.size() != 0 && !fwd_expect[0].optional)
+      fail($sformatf("%0d forwarded ring packets never came out", fwd_expect.size()));
+    $display("%s: %0d core cycles, %0d requests, %0d notices, %0d responses, %0d invalidates, %0d ring packets forwarded",
+             test_name, cycle, sent_requests, sent_notices, rsp_seen, binv_seen, ring_forwarded);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(80_000.0);
+    fail("watchdog");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
