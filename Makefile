@@ -15,6 +15,7 @@ $(BUILD):
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/slice.mk
+-include checks/checks.mk
 
 # RTL lint
 lint: | $(BUILD)

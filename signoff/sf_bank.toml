@@ -40,3 +40,13 @@ model = ["models/sf_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched by the flow after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "reserved for the metal-only respin, which drives the saturation flag on spare_out[0]; tied low in A0"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "reserved for the metal-only respin; no logic of A0 reads it"

@@ -1,0 +1,190 @@
+# Own checks of the slice targets that sign-off does not measure
+
+CHECKS_OUT = $(or $(BUILD),build)/checks
+CHECKS_BUILD = $(or $(BUILD),build)
+CHECKS_STAGE ?= final
+CHECKS_SKEW_STAGE ?= final
+CHECKS_THREADS ?= 4
+CHECKS_PYTHON ?= PYTHONDONTWRITEBYTECODE=1 python3
+CHECKS_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+
+# views
+CHECKS_BANK_LEF = $(or $(SLICE_BANK_LEF),$(wildcard $(CURDIR)/build/sf_bank/views/sf_bank.lef),$(CURDIR)/build/sf_slice/abstract/sf_bank.lef)
+CHECKS_BANK_LIB = $(or $(SLICE_BANK_LIB),$(wildcard $(CURDIR)/build/sf_bank/views/sf_bank_slow.lib),$(CURDIR)/build/sf_slice/abstract/sf_bank.lib)
+CHECKS_CELL_LEFS = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECKS_LEFS_sf_bank = $(CHECKS_CELL_LEFS) $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef
+CHECKS_LEFS_sf_slice = $(CHECKS_CELL_LEFS) $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef $(CHECKS_BANK_LEF)
+CHECKS_CELL_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_*.lib*)))
+CHECKS_LIBS_sf_bank = $(CHECKS_CELL_LIBS) $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+CHECKS_LIBS_sf_slice = $(CHECKS_CELL_LIBS) $(CHECKS_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_BANK_LIB)
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECKS_MODELS = models/sf_sram_fault_pkg.sv models/fakeram_256x128.sv models/fakeregfile_128x64.sv
+
+# A check passes only when its command exits 0 and prints its pass line.
+# $(1) name, $(2) log, $(3) command
+check_run = mkdir -p $(dir $(2)) && { $(3); } > $(2) 2>&1; status=$$?; \
+  grep -v -i -e 'warning' -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e 'licensed' -e '\$$finish called' -e '^ *[A-Za-z0-9_]*_ASAP7_75t_[A-Z]*$$' $(2) | tail -n 40; \
+  if [ $$status -ne 0 ] || ! grep -q '^check $(1): pass' $(2); then \
+    grep -q '^check $(1): FAIL' $(2) || echo "check $(1): FAIL (exit $$status without a verdict, see $(2))"; exit 1; fi
+
+# A broken input must make the check fail, for the reason given.
+# $(1) name, $(2) log, $(3) command, $(4) pattern of the reason
+check_bad = mkdir -p $(dir $(2)) && { $(3); } > $(2) 2>&1; status=$$?; \
+  grep '^check $(1): ' $(2); \
+  if [ $$status -ne 0 ] && grep -q '^check $(1): FAIL.*$(4)' $(2); then \
+    echo "check $(1)-bad: pass (fails on tests/cases as it must)"; \
+  else echo "check $(1)-bad: FAIL (exit $$status, see $(2))"; exit 1; fi
+
+.PHONY: own-checks own-checks-placed own-checks-bad
+.PHONY: check-slvt check-spares check-cells check-skew check-fourstate check-scan
+.PHONY: check-slvt-bad check-spares-bad check-cells-bad check-skew-bad check-fourstate-bad check-scan-bad
+
+OWN_CHECKS = check-slvt check-spares check-cells check-skew check-fourstate check-scan
+
+# every check on the final databases and netlists
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  $(CHECKS_MAKE) $$check CHECKS_STAGE=final CHECKS_SKEW_STAGE=final || status=1; \
+	done; exit $$status
+
+# The placed databases have no clock tree, so skew waits for the tree.
+own-checks-placed:
+	@status=0; for check in $(filter-out check-skew,$(OWN_CHECKS)); do \
+	  $(CHECKS_MAKE) $$check CHECKS_STAGE=placed || status=1; \
+	done; echo "check skew: not run on placed databases (see check-skew)"; exit $$status
+
+# each check on its broken input in tests/cases, which must fail
+own-checks-bad:
+	@status=0; for check in $(addsuffix -bad,$(OWN_CHECKS)); do \
+	  $(CHECKS_MAKE) $$check || status=1; \
+	done; exit $$status
+
+# SLVT share
+check-slvt:
+	@$(call check_run,slvt,$(CHECKS_OUT)/slvt.log,\
+	  $(CHECKS_PYTHON) checks/slvt.py $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).def $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).def)
+
+check-slvt-bad:
+	@$(call check_bad,slvt,$(CHECKS_OUT)/bad/slvt.log,\
+	  $(CHECKS_PYTHON) checks/slvt.py tests/cases/check_slvt_bank.def tests/cases/check_slvt_top.def,bank at 40.0%)
+
+# spare coverage, spare flop clocks and chains
+check-spares:
+	@$(call check_run,spares,$(CHECKS_OUT)/spares.log,\
+	  $(CHECKS_PYTHON) checks/spares.py $(addprefix --lef ,$(CHECKS_LEFS_sf_slice) $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef) \
+	    $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).def $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).def)
+
+check-spares-bad:
+	@$(call check_bad,spares,$(CHECKS_OUT)/bad/spares.log,\
+	  $(CHECKS_PYTHON) checks/spares.py $(addprefix --lef ,$(CHECKS_CELL_LEFS) tests/cases/check_spares_bank.lef) \
+	    tests/cases/check_spares_bank.def tests/cases/check_spares_top.def,bank nand2 50.*1 spare flop faults)
+
+# placed cell count
+check-cells:
+	@$(call check_run,cells,$(CHECKS_OUT)/cells.log,\
+	  $(CHECKS_PYTHON) checks/cells.py $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).def $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).def)
+
+check-cells-bad:
+	@$(call check_bad,cells,$(CHECKS_OUT)/bad/cells.log,\
+	  $(CHECKS_PYTHON) checks/cells.py tests/cases/check_cells_cut.def tests/cases/check_slvt_top.def,declares 16 items)
+
+# clock skew and insertion delay, each level
+# $(1) level, $(2) DEF, $(3) a change that breaks the layout, or nothing
+skew_run = SKEW_LEVEL=$(1) SKEW_DEF=$(2) SKEW_LEFS="$(CHECKS_LEFS_$(1))" SKEW_LIBS="$(CHECKS_LIBS_$(1))" \
+  SKEW_SDC=constraints/$(1).sdc SKEW_RC=$(CHECKS_PLATFORM)/setRC.tcl SKEW_BREAK=$(3) \
+  SKEW_SPEF=$(if $(filter final,$(CHECKS_SKEW_STAGE)),$(firstword $(wildcard $(CHECKS_BUILD)/$(1)/final.spef \
+    $(CHECKS_BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.spef))) \
+  openroad -no_init -exit -threads $(CHECKS_THREADS) checks/skew.tcl
+
+skew_def = $(if $(filter final,$(CHECKS_SKEW_STAGE)),$(CHECKS_BUILD)/$(1)/final.def,$(CHECKS_OUT)/$(1)/cts.def)
+
+check-skew:
+	@status=0; for level in sf_bank sf_slice; do \
+	  $(CHECKS_MAKE) check-skew-$$level || status=1; \
+	done; exit $$status
+
+define skew_level
+.PHONY: check-skew-$(1)
+check-skew-$(1):
+	@echo "$(1):"
+	@if [ "$$(CHECKS_SKEW_STAGE)" != final ]; then \
+	  $$(CHECKS_MAKE) $$(CHECKS_OUT)/$(1)/cts.def > /dev/null 2>&1 || \
+	    { echo "check skew: FAIL ($(1) has no clock tree database)"; exit 1; }; \
+	fi
+	@$$(call check_run,skew,$$(CHECKS_OUT)/$(1)/skew.log,$$(call skew_run,$(1),$$(call skew_def,$(1)),))
+endef
+$(foreach level,sf_bank sf_slice,$(eval $(call skew_level,$(level))))
+
+check-skew-bad:
+	@$(CHECKS_MAKE) $(CHECKS_OUT)/sf_bank/cts.def > /dev/null
+	@$(call check_bad,skew,$(CHECKS_OUT)/bad/skew.log,\
+	  $(call skew_run,sf_bank,$(CHECKS_OUT)/sf_bank/cts.def,tests/cases/check_skew_no_tree.tcl),clk_core has no tree)
+
+# The clock tree stage's database is read by the layout tool alone, so it is
+# written out as DEF first.
+$(CHECKS_OUT)/%/cts.def: $(CHECKS_BUILD)/%/orfs/results/asap7/%/base/4_cts.odb checks/stage_def.tcl
+	mkdir -p $(dir $@)
+	STAGE_DB=$< STAGE_DEF=$@ $(PNR_EXE) -threads $(CHECKS_THREADS) -exit checks/stage_def.tcl > $(dir $@)cts_def.log 2>&1
+
+# four-state start of the RTL, the synthesized netlists and the stage's own
+# netlists, where the chains are stitched and scan_out is a flop's output
+$(CHECKS_OUT)/fourstate/rtl.f: design.json checks/checks.mk
+	mkdir -p $(dir $@)
+	{ echo models/cells/ICGx1_ASAP7_75t_L.sv; printf '%s\n' $(CHECKS_MODELS); \
+	  $(CHECKS_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	  echo checks/fourstate_tb.sv; } > $@
+
+$(CHECKS_OUT)/fourstate/gates.f: $(CHECKS_OUT)/cells/cells_L.v checks/checks.mk
+	mkdir -p $(dir $@)
+	printf '%s\n' $(CHECKS_OUT)/cells/cells_L.v $(CHECKS_OUT)/cells/cells_SL.v $(CHECKS_MODELS) \
+	  $(CHECKS_BUILD)/sf_bank/synth.v $(CHECKS_BUILD)/sf_slice/synth.v checks/fourstate_tb.sv > $@
+
+$(CHECKS_OUT)/fourstate/$(CHECKS_STAGE).f: $(CHECKS_OUT)/fourstate/gates.f
+	sed 's#/synth\.v$$#/$(CHECKS_STAGE).v#' $< > $@
+
+check-fourstate: $(CHECKS_OUT)/fourstate/rtl.f $(CHECKS_OUT)/fourstate/gates.f $(CHECKS_OUT)/fourstate/$(CHECKS_STAGE).f
+	@status=0; \
+	echo "RTL:"; ( $(call check_run,fourstate,$(CHECKS_OUT)/fourstate/rtl.log,\
+	  tools/fourstate.sh $(CHECKS_OUT)/fourstate/rtl.f fourstate_tb $(CHECKS_OUT)/fourstate/rtl) ) || status=1; \
+	echo "synthesized netlists:"; ( $(call check_run,fourstate,$(CHECKS_OUT)/fourstate/gates.log,\
+	  test -s $(CHECKS_BUILD)/sf_bank/synth.v && test -s $(CHECKS_BUILD)/sf_slice/synth.v && \
+	  tools/fourstate.sh $(CHECKS_OUT)/fourstate/gates.f fourstate_tb $(CHECKS_OUT)/fourstate/gates gates) ) || status=1; \
+	echo "$(CHECKS_STAGE) netlists:"; ( $(call check_run,fourstate,$(CHECKS_OUT)/fourstate/$(CHECKS_STAGE).log,\
+	  test -s $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).v && test -s $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).v && \
+	  tools/fourstate.sh $(CHECKS_OUT)/fourstate/$(CHECKS_STAGE).f fourstate_tb $(CHECKS_OUT)/fourstate/$(CHECKS_STAGE) gates) ) || status=1; \
+	exit $$status
+
+check-fourstate-bad: $(CHECKS_OUT)/fourstate/rtl.f
+	sed 's#^rtl/sf_sync.sv$$#tests/cases/check_fourstate_stuck_sync.sv#' $< > $(CHECKS_OUT)/fourstate/bad.f
+	grep -q check_fourstate_stuck_sync $(CHECKS_OUT)/fourstate/bad.f
+	@$(call check_bad,fourstate,$(CHECKS_OUT)/bad/fourstate.log,\
+	  tools/fourstate.sh $(CHECKS_OUT)/fourstate/bad.f fourstate_tb $(CHECKS_OUT)/fourstate/bad,unknown control samples)
+
+# scan shift through every chain
+$(CHECKS_OUT)/cells/cells_L.v: checks/cell_models.py
+	$(CHECKS_PYTHON) checks/cell_models.py $(CHECKS_PLATFORM)/verilog/stdcell $(dir $@)
+
+# $(1) run name, $(2) top, $(3) scan ports, $(4) netlists, $(5) scan flops, $(6) more defines
+scan_run = mkdir -p $(CHECKS_OUT)/scan && \
+  iverilog -g2012 -o $(CHECKS_OUT)/scan/$(1).vvp -s scan_tb -DDUT=$(2) -DCHAINS=$(3) -DLIMIT=$(5) -DFLOPS=$(5) $(6) \
+    checks/scan_tb.sv $(CHECKS_OUT)/cells/cells_L.v $(CHECKS_OUT)/cells/cells_SL.v $(CHECKS_MODELS) $(4) \
+    > $(CHECKS_OUT)/scan/$(1)_build.log 2>&1 && \
+  vvp -n $(CHECKS_OUT)/scan/$(1).vvp
+
+scan_flops = $$(grep -c '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_' $(1))
+
+check-scan: $(CHECKS_OUT)/cells/cells_L.v
+	@echo "bank:"; $(call check_run,scan,$(CHECKS_OUT)/scan/bank.log,\
+	  test -s $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).v && \
+	  $(call scan_run,bank,sf_bank,4,$(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).v,$(call scan_flops,$(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).v)))
+	@echo "slice, with the bank's netlist in each bank:"; $(call check_run,scan,$(CHECKS_OUT)/scan/slice.log,\
+	  test -s $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).v && \
+	  flops=$$(( $(call scan_flops,$(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).v) + \
+	    $$(grep -c '^ *sf_bank ' $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).v) * $(call scan_flops,$(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).v) )) && \
+	  $(call scan_run,slice,sf_slice,24,$(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).v $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).v,$$flops,-DRING))
+
+check-scan-bad: $(CHECKS_OUT)/cells/cells_L.v
+	@$(call check_bad,scan,$(CHECKS_OUT)/bad/scan.log,\
+	  $(call scan_run,bad,sf_bank,4,tests/cases/check_scan_bank.v,$(call scan_flops,tests/cases/check_scan_bank.v)),2 of 4 chains)
