@@ -426,7 +426,12 @@ are free, so four are always left for notices and one hot region can't stop
 the notice channel. A notice can take any free entry.
 
 The table takes one action per cycle, either a replay or one channel head.
-When both heads could go they take turns. A replay goes first only when its
+When both heads could go they take turns, with one exception. A request head
+that would only wait behind notices already sent to their banks gives its
+turn to a notice head of another region. Taken at once, it would take an
+entry now and a second table cycle for its replay, which costs the west pins
+one transfer, while those notices complete within a few cycles and the
+request is then taken once. A replay goes first only when its
 bank has an input credit and, for a request, a response slot is free, so woken
 waiters never keep the other banks idle. Among ready replays, notices go
 before requests and each kind goes oldest first.

@@ -182,6 +182,8 @@ module sf_inflight
   logic req_eligible;
   logic ntc_eligible;
   logic prefer_notice;
+  logic req_behind_notice;
+  logic req_yield;
   logic take_req;
   logic take_ntc;
   logic take;
@@ -196,7 +198,15 @@ module sf_inflight
                       & (req_wait | (bank_ready[req_head_region[1:0]] & slot_ready));
   assign ntc_eligible = ntc_head_valid & ntc_room & (ntc_wait | bank_ready[ntc_head_region[1:0]]);
 
-  assign take_ntc = ~replay_go & ntc_eligible & (~req_eligible | prefer_notice);
+  // A request that would only wait behind notices already at their banks
+  // yields its turn to a notice head that goes on. Taken now, it would cost a
+  // second table cycle for its replay, while those notices complete within a
+  // few cycles and it is then taken once. A notice head of its own region
+  // ends the yield, so later notices can't keep it in the channel.
+  assign req_behind_notice = req_wait & ~|(req_match & ~(notice & issued));
+  assign req_yield = req_behind_notice & ~ntc_wait & (ntc_head_region != req_head_region);
+
+  assign take_ntc = ~replay_go & ntc_eligible & (~req_eligible | prefer_notice | req_yield);
   assign take_req = ~replay_go & req_eligible & ~take_ntc;
   assign take = take_req | take_ntc;
   assign take_wait = take_ntc ? ntc_wait : req_wait;
