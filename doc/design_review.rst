@@ -77,19 +77,20 @@ the test or run that covers it. Testbench runs are named by their plusargs
      - serious
      - Each reset is synchronized into both domains and clears both halves of
        the handshake. During a core reset core registers answer with an error.
-     - ``test=resets``
+     - ``test=reset_mid``, ``test=reset_min``
    * - DR-10
      - A spare flop on a gated clock leaf leaves reset as X.
      - serious
      - Every spare flop hangs on an ungated leaf.
-     - spare placement script; four-state simulation of the respin
+     - ``check-spares`` (every spare flop on an ungated leaf); the
+       four-state simulation of the respin is not built yet
    * - DR-11
      - A 28 um spare grid leaves points beside back-to-back macros more than
        20 um from a group.
      - serious
      - Groups along both edges of every pin channel at 20 um or less, and a
        grid of 24 um or less elsewhere.
-     - spare coverage script
+     - ``check-spares`` (worst point 19.4 um in a bank, 18.9 um at the top)
    * - DR-12
      - One hot region fills the in-flight table and blocks notices to other
        regions.
@@ -100,35 +101,35 @@ the test or run that covers it. Testbench runs are named by their plusargs
      - Withheld east response credits overflow the egress response queue.
      - minor
      - Dispatch takes an egress slot for each request.
-     - ``test=backpressure``
+     - ``test=store`` (responses withheld)
    * - DR-14
      - The mux spare uses up the group's only inverter.
      - minor
      - Two inverters in each group.
-     - spare placement script
+     - ``check-spares`` (two INV per group)
    * - DR-15
      - An 11 um bank strip can't hold its flops and logic.
      - serious
      - The strip is sized from its contents.
-     - bank placement run
+     - bank placement runs (records in ``runs/``)
    * - DR-16
      - Hold cells at the SRAM inputs were left out of the cell count and the
        write path.
      - serious
      - Counted in the placed estimate. The write path keeps room for them.
-     - bank placement run
+     - bank clock-tree and routing runs (hold cells counted in ``check-cells``)
    * - DR-17
      - The plan's utilization is not the sign-off figure, which counts the
        SRAMs.
      - serious
      - The plan's definition is the project's own figure, measured by the
        floorplan check.
-     - floorplan check
+     - floorplan check (``bank-check``)
    * - DR-18
      - Six or ten ways break the 2:1 outline or the 52%.
      - serious
      - The bank floorplan is drawn for the chosen way count.
-     - floorplan check
+     - floorplan check; way-count record in ``runs/``
    * - DR-19
      - The cells setting is three times the estimate with sign-off's factor.
      - minor
@@ -143,7 +144,7 @@ the test or run that covers it. Testbench runs are named by their plusargs
      - Three top chains gave 1,500 flops a chain against 700 in a bank.
      - minor
      - Eight chains in the top's own logic.
-     - scan check
+     - ``check-scan``, top floorplan check
    * - DR-22
      - The IR-drop split gave the partition the larger share.
      - minor
@@ -169,7 +170,8 @@ the test or run that covers it. Testbench runs are named by their plusargs
      - serious
      - After every core reset each bank writes a clean invalid entry to every
        set of every way before the west link comes up.
-     - ``test=resets`` with random SRAM contents
+     - ``test=reset_min`` and ``test=reset_mid``, with SRAM models that
+       power up with random contents
    * - DR-26
      - The top's drop analysis has no load for the four banks.
      - serious
@@ -181,7 +183,7 @@ the test or run that covers it. Testbench runs are named by their plusargs
      - Link-up signals in both directions on the west and east edges. A sender
        drops its credits while the link is down, and the receiver returns one
        per free entry after it comes up.
-     - ``test=resets``
+     - ``test=reset_mid``, ``test=basic`` (west peer drop)
    * - DR-28
      - Errors in two ways of a set let an uncorrected tag decide a miss.
      - serious
