@@ -37,13 +37,21 @@ clean:
 	rm -rf $(BUILD)/*
 
 # landing check
+# The function checks and the layout checks run side by side under make -j 2.
 CI_OUT = $(BUILD)/ci
+MUTANT_THREADS ?= 8
 
-ci: ci-function ci-flow ci-early
+.PHONY: ci-layout
+ci: ci-function ci-layout
 
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
+
+# The top's mutants are drawn over every module, the bank's included.
 ci-function: | $(BUILD)
 	signoff run signoff/sf_bank.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/sf_bank.function
-	signoff run signoff/sf_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/sf_slice.function
+	signoff run signoff/sf_slice.toml --only lock,design,bench,mutants -j $(MUTANT_THREADS) --out $(CI_OUT)/sf_slice.function
 
 # The bank is carried through detailed placement, since the floorplan check
 # judges keep-outs and utilization on legal placement.
@@ -52,8 +60,7 @@ ci-flow: | $(BUILD)
 	$(MAKE) bank-place bank-check bank-check-bad
 
 # early sign-off: the bank on its placed DEF, the top on its netlist
-ci-early: $(BUILD)/sf_slice/synth.v
-	$(MAKE) bank-place
+ci-early: $(BUILD)/sf_slice/synth.v $(BUILD)/sf_bank/placed.def
 	signoff run signoff/sf_bank.toml --early $(BUILD)/sf_bank/placed.def -j $(THREADS) --out $(CI_OUT)/sf_bank.early
 	signoff run signoff/sf_slice.toml --early $(BUILD)/sf_slice/synth.v -j $(THREADS) --out $(CI_OUT)/sf_slice.early
 

@@ -31,10 +31,11 @@ endif
 export SLICE_BANK_LEF SLICE_BANK_LIB SLICE_BANK_FAST_LIB
 
 # The bank's layout goes into the GDS once its flow has written it with its
-# views. Until then the bank is a black box, like the victim store SRAMs.
+# views, its tag SRAMs as black boxes. Until then the bank is a black box too,
+# like the victim store SRAMs.
 ifneq ($(and $(wildcard build/sf_bank/final.gds),$(wildcard $(SLICE_BANK_VIEWS)/sf_bank.lef)),)
 SLICE_BANK_GDS = $(CURDIR)/build/sf_bank/final.gds
-SLICE_GDS_ALLOW_EMPTY = fakeregfile.*
+SLICE_GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 else
 SLICE_BANK_GDS =
 SLICE_GDS_ALLOW_EMPTY = fakeregfile.*|sf_bank
@@ -128,8 +129,8 @@ $(sf_slice_RESULTS)/5_1_grt.odb: $(sf_slice_RESULTS)/4_cts.odb
 
 slice-route: $(sf_slice_RESULTS)/5_route.odb
 
-$(sf_slice_RESULTS)/5_route.odb: $(sf_slice_RESULTS)/5_1_grt.odb
-	$(call orfs_run,sf_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/sf_slice/route.log 2>&1
+$(sf_slice_RESULTS)/5_route.odb: $(sf_slice_RESULTS)/5_1_grt.odb tools/slice_post_route.tcl
+	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/sf_slice/route.log 2>&1
 
 slice-final: build/sf_slice/final.gds
 
@@ -141,3 +142,65 @@ build/sf_slice/final.gds: $(sf_slice_RESULTS)/5_route.odb
 	cp $(sf_slice_RESULTS)/6_final.def build/sf_slice/final.def
 	cp $(sf_slice_RESULTS)/6_final.v build/sf_slice/final.v
 	cp $(sf_slice_RESULTS)/6_final.gds $@
+
+# Bump sites on the M9 mesh for sign-off's drop analysis: 16 um pads on a
+# checkerboard of 50 um pitch, so each rail's bumps are 100 um apart along
+# a row or a column. Writes the [power] table of the top's configuration.
+SLICE_BUMP_PITCH = 50
+SLICE_BUMP_SIZE = 16
+SLICE_BUMP_STEP = 4
+
+.PHONY: slice-power-sources
+slice-power-sources: build/sf_slice/power_sources.toml
+
+build/sf_slice/power_sources.toml: build/sf_slice/final.gds flow/sf_slice/power_sources.tcl
+	BUMP_DEF=build/sf_slice/final.def BUMP_LEFS="$(FLOW_LEFS) $(sf_slice_LEFS)" BUMP_OUT=$@ \
+	  BUMP_PITCH=$(SLICE_BUMP_PITCH) BUMP_SIZE=$(SLICE_BUMP_SIZE) BUMP_STEP=$(SLICE_BUMP_STEP) \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/power_sources.tcl > build/sf_slice/power_sources.log 2>&1
+	grep '^bumps' build/sf_slice/power_sources.log
+
+# Flat timing across the hierarchy, from the netlists and parasitics that
+# sign-off wrote for each level, at the slow (SS) and fast (FF) corner
+SLICE_SIGNOFF_OUT = build/signoff/sf_slice
+BANK_SIGNOFF_OUT = build/signoff/sf_bank
+SLICE_FLAT_LIBS_SS = $(ASAP7_LVT_SS) $(ASAP7_SLVT_SS) $(SRAM_LIB) $(REGFILE_LIB)
+SLICE_FLAT_LIBS_FF = $(subst _SS_,_FF_,$(ASAP7_LVT_SS) $(ASAP7_SLVT_SS)) $(SRAM_LIB) $(REGFILE_LIB)
+
+.PHONY: slice-flat-timing
+slice-flat-timing: build/sf_slice/flat_SS.log build/sf_slice/flat_FF.log
+	grep -h '^flat' $^
+
+build/sf_slice/flat_%.log: flow/sf_slice/flat_timing.tcl constraints/sf_slice.sdc \
+    $(SLICE_SIGNOFF_OUT)/report.json $(BANK_SIGNOFF_OUT)/report.json
+	FLAT_CORNER=$* FLAT_LIBS="$(SLICE_FLAT_LIBS_$*)" FLAT_SDC=constraints/sf_slice.sdc \
+	  FLAT_BANK_NETLIST=$(BANK_SIGNOFF_OUT)/layout/final.v FLAT_BANK_SPEF=$(BANK_SIGNOFF_OUT)/parasitics/$*.spef \
+	  FLAT_TOP_NETLIST=$(SLICE_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(SLICE_SIGNOFF_OUT)/parasitics/$*.spef \
+	  sta -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/flat_timing.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+
+# equivalence of the routed top with the RTL
+.PHONY: slice-equiv-final
+slice-equiv-final: build/sf_slice/final.gds tools/slice_equiv_netlist.tcl
+	$(call slice_equivalence_run,build/sf_slice/final.odb,$(sf_slice_RTL),$(sf_slice_MACRO_LIBS))
+
+# Pictures at global route: the cells, and the congestion of a global route
+# with the flow's layer settings
+.PHONY: slice-grt-picture
+slice-grt-picture: $(sf_slice_RESULTS)/5_1_grt.odb flow/sf_slice/stage_def.tcl flow/sf_slice/route_image.tcl
+	STAGE_DB=5_1_grt.odb STAGE_DEF=$(CURDIR)/$(SLICE_REPORTS)/5_1_grt.def \
+	  $(call orfs_run,sf_slice,run RUN_SCRIPT=$(CURDIR)/flow/sf_slice/stage_def.tcl) > $(SLICE_REPORTS)/5_1_grt_def.log 2>&1
+	LAYOUT_DEF=$(SLICE_REPORTS)/5_1_grt.def LAYOUT_LEFS="$(FLOW_LEFS) $(sf_slice_LEFS)" \
+	  LAYOUT_IMAGE=$(SLICE_REPORTS)/5_1_grt_cells.png CONGESTION_IMAGE=$(SLICE_REPORTS)/5_1_grt_congestion.png \
+	  CONGESTION_REPORT=$(SLICE_REPORTS)/5_1_grt_congestion.rpt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/route_image.tcl \
+	  > $(SLICE_REPORTS)/5_1_grt_image.log 2>&1
+	test -s $(SLICE_REPORTS)/5_1_grt_congestion.png
+
+# sign-off of the whole top, and a quick look at slack and electrical rules
+# between layouts
+.PHONY: slice-signoff slice-signoff-quick
+slice-signoff: build/sf_slice/final.gds
+	signoff run signoff/sf_slice.toml --out build/signoff/sf_slice -j 8
+
+slice-signoff-quick: build/sf_slice/final.gds
+	signoff run signoff/sf_slice.toml --only slack,electrical --out build/signoff/sf_slice.quick -j 8

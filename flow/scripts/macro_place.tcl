@@ -30,9 +30,15 @@ if {$channel <= 0} {
   utl::error FLW 11 "core too narrow for $count arrays"
 }
 
-# flush with the north edge, on the row grid
-set rows_below [expr {([$core dy] - $height) / $row_height}]
-set y [expr {[$core yMin] + $rows_below * $row_height}]
+# flush with the north edge, with the pins on their layer's tracks
+# The pins are tiny squares on the west edge, and the router reaches them
+# only where a track of their layer runs through them.
+set pin_box [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set tracks [$block findTrackGrid [$pin_box getTechLayer]]
+lassign [$tracks getGridPatternY 0] track_origin track_count track_step
+set y [expr {[$core yMax] - $height}]
+set y [expr {$y - (($y + $pin_y - $track_origin) % $track_step)}]
 set x [$core xMin]
 foreach {west east} $arrays {
   place_macro -macro_name $west -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation MY -exact

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set band [expr {round(2.16 * $dbu)}]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -54,11 +55,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [snake [lrange $slice $middle end] $band -decreasing]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+
+  # Each chain also starts on a buffer at its port.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_port_$chain"]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $port_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $previous
+    }
+  }
+  set port_box [$scan_in getBBox]
+  $buffer setLocation [$port_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [signal_net $block [$inst findITerm QN] "[$inst getName]_scan"]
@@ -67,11 +83,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $old_net
   }
+
+  # The chain ends on a buffer at its port too, so that no flop meets the
+  # top's wiring directly.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $previous
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $port_net
+    }
+  }
+  $scan_out connect $port_net
+  set port_box [$scan_out getBBox]
+  $buffer setLocation [$port_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
   puts "scan chain $chain: [llength $order] flops"
 }

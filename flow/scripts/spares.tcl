@@ -23,10 +23,11 @@ set spare_cells {
   flop SDFHx1_ASAP7_75t_L
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set ::spare_tap_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
     set tap_master [$inst getMaster]
-    break
+    lappend ::spare_tap_boxes [$inst getBBox]
   }
 }
 set clock_net [[$block findBTerm clk_core] getNet]
@@ -36,6 +37,22 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # channel, so the channel groups stand closer than 20 um apart.
 set channel_pitch [expr {10.5 * $dbu}]
 set grid_pitch [expr {24.0 * $dbu}]
+
+# A spare is FIRM, so the legalizer can't move it off a tap: step it past any
+# tap in its row, away from the channel edge or grid point it is aligned to.
+proc clear_of_taps {block left y width align} {
+  foreach box $::spare_tap_boxes {
+    if {[$box yMin] != $y || [$box xMax] <= $left || [$box xMin] >= $left + $width} {
+      continue
+    }
+    if {$align eq "right"} {
+      set left [expr {[$box xMin] - $width}]
+    } else {
+      set left [$box xMax]
+    }
+  }
+  return $left
+}
 
 # One group: its cells stacked in consecutive rows at x, the tie cell first,
 # on legal sites and in the rows' orientation. With align right, x is the east
@@ -76,6 +93,7 @@ proc spare_group {block tie_master spare_cells clock_net scan_enable x y align} 
       }
     }
     set left [expr {$align eq "right" ? $x - [$master getWidth] : $x}]
+    set left [clear_of_taps $block $left $y [$master getWidth] $align]
     foreach row [$block getRows] {
       set box [$row getBBox]
       if {[$box yMin] == $y && [$box xMin] <= $left && $left < [$box xMax]} {

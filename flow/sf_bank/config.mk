@@ -48,3 +48,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/post_resize.tcl
 export SCAN_CHAINS = 4
+
+# timing corners
+# Repair after the tree looks at both corners, with the arrays' typical view
+# in each. The views for the top add the typical corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/wire_rc.tcl
+
+# clock tree, routing and finish
+include $(dir $(DESIGN_CONFIG))clock_route.mk

@@ -63,3 +63,40 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sf_slice/post_detail_place.tcl
 # scan chains: the top's own eight, the last for clk_ring alone
 export SCAN_CHAINS = 8
 export SCAN_RING_CHAIN = 7
+
+# timing corners
+# Repair after the tree looks at the slow and the fast corner, each with the
+# bank view of its own corner. The victim store has a typical view only and
+# serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_BANK_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/sf_slice/wire_rc.tcl
+
+# clock tree
+# The banks are sinks of the core tree, balanced by the insertion delay that
+# their views give. The victim store joins the tree after it is built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L $(SLICE_CTS_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/sf_slice/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/sf_slice/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC = $(FLOW_DIR)/../constraints/sf_slice.sdc
+export SLICE_SRAM_CLOCK_EARLY = 40
+export SLICE_SRAM_CLOCK_REACH = 60
+export SLICE_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+
+# repair margins, in ps
+# Hold keeps 10 ps at the fast corner for extracted against estimated wires
+# and for the joined paths into the banks that only flat timing sees.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finish
+# The flow's own drop analysis feeds the grid at every strap, which says
+# little. Sign-off feeds it from the bump sites instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export SKIP_REPORT_METRICS = 1
+export ADDITIONAL_GDS = $(SLICE_BANK_GDS)
+export GDS_ALLOW_EMPTY = $(SLICE_GDS_ALLOW_EMPTY)

@@ -2,8 +2,9 @@
 # An M8 and M9 mesh over the whole die carries the supply. M7 straps drop
 # from it to the M1 and M2 rails of the top's own rows, to the banks' M6
 # supply pins and, through M5 straps, to the victim store SRAMs, whose supply
-# runs on M4. M7 to M6 vias and M8 to M9 vias are spread to the deck's cut
-# spacing.
+# runs on M4. Vias through V6 and between M8 and M9 are spread to the deck's
+# cut spacing, and the wide M8 and M9 straps keep the 1 um that the LEF asks
+# between wires over 1 um wide.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -16,8 +17,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 12.0 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
@@ -32,4 +33,4 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name store -macro -cells fakeregfile_128x64 -halo 0.5 -voltage_domains CORE
 add_pdn_stripe -grid store -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid store -layers {M4 M5}
-add_pdn_connect -grid store -layers {M5 M8}
+add_pdn_connect -grid store -layers {M5 M8} -cut_pitch 0.078

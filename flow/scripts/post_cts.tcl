@@ -1,0 +1,36 @@
+# After the tree: port budgets on the built tree, array clocks, repair
+# The constraints count the port budgets from the registers' mean clock
+# arrival, which exists only now, so they are read again before any repair.
+set ::clock_tree_built 1
+source $::env(BANK_SDC)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] sram_clock_attach.tcl]
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay min -format end -group_path_count 20
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+puts "hold cells: $hold_cells"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns
+report_wns
+foreach corner $::env(CORNERS) {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -fields {slew cap}
+  report_checks -path_delay min -scenes $corner -fields {slew cap}
+}

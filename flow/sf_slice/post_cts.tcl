@@ -1,0 +1,40 @@
+# After the tree: port budgets on the built tree, victim store clocks, repair
+# The constraints count the port budgets from the registers' mean clock
+# arrival, which exists only now, so they are read again before any repair.
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] sram_clock_attach.tcl]
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew
+foreach corner $::env(CORNERS) {
+  puts "bank clock pins, corner $corner"
+  foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    report_arrival -scene $corner [get_pins $bank/clk_core]
+  }
+}
+report_tns
+report_wns
+report_worst_slack -min
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "hold cells: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns
+report_wns
+foreach corner $::env(CORNERS) {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -fields {slew cap}
+  report_checks -path_delay min -scenes $corner -fields {slew cap}
+}

@@ -1,0 +1,12 @@
+name,figure,value
+sf_bank,cell_area_um2,2927.02
+sf_bank,core_area_um2,13471.1
+sf_bank,die_area_um2,14004.6
+sf_bank,excepted_endpoints,0
+sf_bank,exceptions,2
+sf_bank,hold_slack_ns,0.003126
+sf_bank,period_ns,1.111
+sf_bank,setup_slack_ns,0.077332
+sf_bank,synth_cells,13282
+sf_bank,timed_endpoints,15932
+sf_bank,wire_length_um,218034
