@@ -16,3 +16,4 @@ layout 3: cts,0.036,0.000,0.015,,,2878.2,c0f2f96-dirty
 layout 3: global route,0.034,0.000,0.015,47,,2992.4,c0f2f96-dirty
 layout 3: final,0.056,0.000,0.012,,0,2992.4,c0f2f96-dirty
 layout 3: sign-off (fail: bench does not build; coverage; mutants; gatesim; power; ir),0.077,0.000,0.003,,0,2927.0,c0f2f96-dirty
+layout 3: sign-off with the array model listed (fail: mutants; record of the copy),0.077,0.000,0.003,,0,2927.0,c0f2f96-dirty

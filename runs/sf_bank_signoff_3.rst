@@ -19,9 +19,13 @@ coverage, mutants, gate simulation, power and IR drop could not run::
 
 The bank's design description lists the top's units for the slice
 testbench but no model of the victim-store array, so the failure lies in the
-sign-off configuration, not in the layout. Power and IR drop are unchecked
-on this layout. On the second layout, whose grid is the same, they passed at
-42.0 mW.
+sign-off configuration, not in the layout. A copy of the configuration with
+a ``[[macro]]`` entry for ``fakeregfile_128x64`` (its name and model only)
+built the bench, and a whole run of that copy on the same layout passed
+everything but two checks: mutants (56.7% caught, 85% needed, a matter of
+the testbench) and record (the copy's own name has no row). There the bench,
+coverage, gate simulation on the synthesized and the routed netlist, power
+(42.0 mW) and IR drop (0.41% against 0.5%) passed.
 
 The five worst hold paths at the fast corner all start at bank ports
 (``pend_set[1]`` 3.1 ps, ``req_line[0]`` 3.9 ps, ``pend_set[2]`` 5.7 ps,

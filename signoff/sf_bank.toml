@@ -36,6 +36,11 @@ load_ff = 5
 name = "fakeram_256x128"
 model = ["models/sf_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
 
+# The bench is the top's, whose victim store uses the register file.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
