@@ -775,11 +775,14 @@ Sizes and margins
        capture register.
    * - SRAM hold
      - Every SRAM input needs 50 ps of hold at every corner, about 60 ps with
-       the derate and the hold uncertainty. That is three to five delay cells
-       on each of a bank's 1,104 inputs (eight ways of 8 address, 128 data,
-       enable and write), 3,300 to 5,500 cells a bank, counted in the placed
-       estimate. The write path of cycle 6 keeps 150 ps for them, or the
-       SRAM clocks arrive early by design.
+       the derate and the hold uncertainty. Without help that would be three
+       to five delay cells on each of a bank's 828 inputs (six ways of 8
+       address, 128 data, enable and write). The SRAM clocks therefore
+       arrive early by design: their clock pins are taken off the net before
+       the tree is built and then hung, one buffer per pin channel, on the
+       tree net whose arrival is nearest the register mean less 90 ps at the
+       fast corner. The routed bank has 163 hold cells on SRAM inputs, and
+       the cycle-6 write path keeps its margin.
 
 The SRAMs have only a typical timing view, so they carry a 10% derate, and
 any figure that rests on them is an estimate.
