@@ -72,7 +72,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=sweep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,7 +59,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=sweep"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

@@ -27,7 +27,29 @@ package sf_ref_pkg;
     longint      seq;
     longint      cycle;
     bit          ordered;
+    bit          allocated;
+    bit          evicts;
+    longint      order;
   } request_t;
+
+  typedef struct {
+    region_key_t region;
+    longint      order;
+  } way_free_t;
+
+  // Tree over the next power of two of WAYS leaves, nodes numbered from 1 at
+  // the root. A node holds a bit only when used leaves lie on both sides.
+  localparam int PLRU_LEAVES = (WAYS <= 2) ? 2 : (WAYS <= 4) ? 4 : (WAYS <= 8) ? 8 : 16;
+
+  function automatic bit plru_has_bit(int node);
+    int low;
+    int span;
+    span = PLRU_LEAVES;
+    for (int n = node; n > 1; n = n / 2)
+      span = span / 2;
+    low = (node - PLRU_LEAVES / span) * span;
+    return low + span / 2 < WAYS;
+  endfunction
 
   function automatic int set_of(region_key_t region);
     return int'(region[9:0]);
@@ -62,6 +84,18 @@ package sf_ref_pkg;
     int          set_busy[int];
     longint      set_last_notice[int];
     longint      region_last_notice[region_key_t];
+
+    // ways and pLRU bits in bank order, which is the order of each set's
+    // responses at the east pins
+    region_key_t way_region[int];
+    bit [15:0]   plru_bits[int];
+    way_free_t   way_frees[int][$];
+    region_key_t victim_expected[int][$];
+    region_key_t victim_seen[int][$];
+    longint      apply_order;
+    longint      victims_checked;
+    int          bank_allocated[4];
+    int          bank_drained[4];
 
     bit          draining;
     region_key_t drain_region;
@@ -99,6 +133,15 @@ package sf_ref_pkg;
       set_busy.delete();
       set_last_notice.delete();
       region_last_notice.delete();
+      way_region.delete();
+      plru_bits.delete();
+      way_frees.delete();
+      victim_expected.delete();
+      victim_seen.delete();
+      foreach (bank_allocated[b]) begin
+        bank_allocated[b] = 0;
+        bank_drained[b] = 0;
+      end
       draining = 1'b0;
       stale_count = 0;
       zero_count = 0;
@@ -200,11 +243,17 @@ package sf_ref_pkg;
         else if (count_of(entry.counts, op.line) != 15) begin
           entry.counts[4*op.line +: 4] = count_of(entry.counts, op.line) - 1;
           regions[op.region] = entry;
-          if (entry.counts == 0)
+          if (entry.counts == 0) begin
             untrack(op.region);
+            way_frees[set_key].push_back('{region: op.region, order: apply_order});
+          end
         end
+        apply_order++;
         return;
       end
+      outstanding[op.hdr].order = apply_order++;
+      outstanding[op.hdr].allocated = !entry.tracked;
+      outstanding[op.hdr].evicts = !entry.tracked && set_tracked(set_key) >= WAYS;
       if (entry.tracked) begin
         outstanding[op.hdr].vector = entry.presence & ~(64'd1 << cluster);
         entry.presence[cluster] = 1'b1;
@@ -309,6 +358,7 @@ package sf_ref_pkg;
       op_t requests[$];
       draining = 1'b0;
       bank_victims[bank_of(drain_region)]--;
+      bank_drained[bank_of(drain_region)]++;
       if (deferred.exists(drain_region)) begin
         ops = deferred[drain_region];
         deferred[drain_region].delete();
@@ -324,6 +374,88 @@ package sf_ref_pkg;
         dispatch(requests[i]);
       if (set_debt(set_of(drain_region)) == 0)
         redispatch_set(set_of(drain_region));
+    endfunction
+
+    // pLRU tree
+    function int plru_victim(int set_key);
+      bit [15:0] bits;
+      int node;
+      bits = plru_bits.exists(set_key) ? plru_bits[set_key] : '0;
+      node = 1;
+      while (node < PLRU_LEAVES)
+        node = 2 * node + ((plru_has_bit(node) && bits[node]) ? 1 : 0);
+      return node - PLRU_LEAVES;
+    endfunction
+
+    function void plru_touch(int set_key, int way);
+      bit [15:0] bits;
+      bits = plru_bits.exists(set_key) ? plru_bits[set_key] : '0;
+      for (int node = way + PLRU_LEAVES; node > 1; node = node / 2)
+        if (plru_has_bit(node / 2))
+          bits[node / 2] = !node[0];
+      plru_bits[set_key] = bits;
+    endfunction
+
+    function int way_of(int set_key, region_key_t region);
+      for (int w = 0; w < WAYS; w++)
+        if (way_region.exists(set_key * 16 + w) && way_region[set_key * 16 + w] == region)
+          return w;
+      return -1;
+    endfunction
+
+    function void match_victims(int set_key);
+      while (victim_expected.exists(set_key) && victim_seen.exists(set_key) &&
+             victim_expected[set_key].size() != 0 && victim_seen[set_key].size() != 0) begin
+        region_key_t expected;
+        region_key_t seen;
+        expected = victim_expected[set_key].pop_front();
+        seen = victim_seen[set_key].pop_front();
+        victims_checked++;
+        if (expected != seen)
+          fail($sformatf("set %0d of bank %0d evicted region %h, the pLRU victim is %h",
+                         set_key / 4, set_key % 4, seen, expected));
+      end
+    endfunction
+
+    // A hit or an allocation, taken in the order the bank served its set
+    function void track_ways(request_t request);
+      int set_key;
+      int way;
+      set_key = set_of(request.region);
+      while (way_frees.exists(set_key) && way_frees[set_key].size() != 0 &&
+             way_frees[set_key][0].order < request.order) begin
+        way = way_of(set_key, way_frees[set_key][0].region);
+        if (way < 0)
+          fail($sformatf("emptied region %h holds no way of set %0d", way_frees[set_key][0].region, set_key / 4));
+        else
+          way_region.delete(set_key * 16 + way);
+        void'(way_frees[set_key].pop_front());
+      end
+      if (!request.allocated) begin
+        way = way_of(set_key, request.region);
+        if (way < 0) begin
+          fail($sformatf("hit on region %h, which holds no way of set %0d", request.region, set_key / 4));
+          return;
+        end
+      end else begin
+        way = -1;
+        for (int w = 0; w < WAYS && way < 0; w++)
+          if (!way_region.exists(set_key * 16 + w))
+            way = w;
+        if ((way < 0) != request.evicts)
+          fail($sformatf("allocation of %h in set %0d: a free way %0s, an eviction %0s", request.region,
+                         set_key / 4, way < 0 ? "none" : "left", request.evicts ? "expected" : "not expected"));
+        if (way < 0) begin
+          way = plru_victim(set_key);
+          victim_expected[set_key].push_back(way_region[set_key * 16 + way]);
+          match_victims(set_key);
+          bank_allocated[bank_of(request.region)]++;
+          if (bank_allocated[bank_of(request.region)] - bank_drained[bank_of(request.region)] > STORE_CREDITS)
+            fail($sformatf("bank %0d holds more than %0d victims", bank_of(request.region), STORE_CREDITS));
+        end
+        way_region[set_key * 16 + way] = request.region;
+      end
+      plru_touch(set_key, way);
     endfunction
 
     // East observations
@@ -357,6 +489,8 @@ package sf_ref_pkg;
       if (request.resolved && request.vector != vector)
         fail($sformatf("response %h region %h line %0d: vector %h, expected %h",
                        hdr, region, request.line, vector, request.vector));
+      if (request.resolved)
+        track_ways(request);
       begin
         bit [15:0] order[$];
         order = region_order[region];
@@ -416,6 +550,8 @@ package sf_ref_pkg;
             fail($sformatf("invalidate of %h left before the earlier response %h of its bank", region, h));
       if (flit[63:0] != entry.presence)
         fail($sformatf("invalidate of %h presence %h, expected %h", region, flit[63:0], entry.presence));
+      victim_seen[set_key].push_back(region);
+      match_victims(set_key);
       drain_region = region;
       drain_presence = entry.presence;
       drain_lines = line_mask(entry.counts);

@@ -192,7 +192,13 @@ module sf_slice_tb;
     bit [15:0]   hdr;
     logic [47:0] address;
     bit          ordered;
+    bit          gate;
   } flit_t;
+
+  // A request can be held back until a marked notice has been sent
+  bit     req_gate_armed = 1'b0;
+  int     req_gate_offset = 0;
+  longint gate_cycle = -1;
 
   flit_t  req_queue[$];
   flit_t  ntc_queue[$];
@@ -242,6 +248,7 @@ module sf_slice_tb;
     f.hdr = new_header(cluster);
     f.address = pa;
     f.ordered = order_ok;
+    f.gate = 1'b0;
     send_cycle[f.hdr] = -1;
     req_queue.push_back(f);
     return f.hdr;
@@ -252,7 +259,14 @@ module sf_slice_tb;
     f.hdr = {10'(rnd()), cluster};
     f.address = pa;
     f.ordered = 1'b0;
+    f.gate = 1'b0;
     ntc_queue.push_back(f);
+  endfunction
+
+  function automatic void push_gate_ntc(bit [5:0] cluster, logic [47:0] pa);
+    push_ntc(cluster, pa);
+    ntc_queue[ntc_queue.size() - 1].gate = 1'b1;
+    gate_cycle = -1;
   endfunction
 
   // Random traffic that keeps every outcome predictable from the pins
@@ -290,6 +304,7 @@ module sf_slice_tb;
       f.hdr = new_header(6'(rnd()));
       f.address = pa;
       f.ordered = order_ok;
+      f.gate = 1'b0;
       return 1'b1;
     end
     return 1'b0;
@@ -328,6 +343,7 @@ module sf_slice_tb;
       f.hdr = {10'(rnd()), cluster};
       f.address = {region, NODE, 3'(line), 6'(rnd())};
       f.ordered = 1'b0;
+      f.gate = 1'b0;
       return 1'b1;
     end
     return 1'b0;
@@ -341,6 +357,7 @@ module sf_slice_tb;
     int  policy;
     int  percent;
     longint received;
+    int  extra;
   } receiver_t;
 
   localparam int POLICY_AT_ONCE = 0;
@@ -348,8 +365,8 @@ module sf_slice_tb;
   localparam int POLICY_RANDOM = 2;
   localparam int POLICY_NEED = 3;
 
-  receiver_t rsp_rx = '{capacity: 31, given: 0, occupied: 0, policy: POLICY_AT_ONCE, percent: 100, received: 0};
-  receiver_t binv_rx = '{capacity: 31, given: 0, occupied: 0, policy: POLICY_AT_ONCE, percent: 100, received: 0};
+  receiver_t rsp_rx = '{capacity: 31, given: 0, occupied: 0, policy: POLICY_AT_ONCE, percent: 100, received: 0, extra: 0};
+  receiver_t binv_rx = '{capacity: 31, given: 0, occupied: 0, policy: POLICY_AT_ONCE, percent: 100, received: 0, extra: 0};
   longint core_reset_cycle = -1000;
   longint east_first_rsp = -1;
   longint last_rsp_cycle = -1;
@@ -370,6 +387,11 @@ module sf_slice_tb;
     if (!link) begin
       rx.given = 0;
       return 1'b0;
+    end
+    if (rx.extra > 0) begin
+      rx.extra--;
+      rx.given++;
+      return 1'b1;
     end
     if (rx.policy == POLICY_AT_ONCE)
       rx.occupied = 0;
@@ -551,12 +573,15 @@ module sf_slice_tb;
         west_ntc_flit = {16'(rnd()), f.address[47:6], 6'(rnd())};
         ntc_credits--;
         sent_notices++;
+        if (f.gate)
+          gate_cycle = cycle;
         model.arrive_notice(f.hdr, f.address);
         if (cycle >= window_start && cycle < window_end)
           window_accepted++;
       end
     end
-    if (west_link && req_credits > 0) begin
+    if (west_link && req_credits > 0 &&
+        !(req_gate_armed && (gate_cycle < 0 || cycle < gate_cycle + req_gate_offset))) begin
       have = 1'b0;
       if (req_queue.size() != 0) begin
         f = req_queue.pop_front();
@@ -572,6 +597,7 @@ module sf_slice_tb;
         req_credits--;
         sent_requests++;
         send_cycle[f.hdr] = cycle;
+        req_gate_armed = 1'b0;
         if (west_first_send < 0)
           west_first_send = cycle;
         model.arrive_request(f.hdr, f.address, f.ordered);
@@ -973,6 +999,13 @@ module sf_slice_tb;
   endtask
 
   // Directed helpers
+  function automatic int first_line(bit [31:0] counts);
+    for (int l = 0; l < 8; l++)
+      if (count_of(counts, 3'(l)) != 0)
+        return l;
+    return 0;
+  endfunction
+
   function automatic int first_cluster(bit [63:0] presence);
     for (int c = 0; c < 64; c++)
       if (presence[c])
@@ -1203,6 +1236,26 @@ module sf_slice_tb;
       fail($sformatf("slice still holds %0d response credits", rsp_rx.given));
   endtask
 
+  // A request behind an older notice to its region that still waits in the
+  // notice channel, behind stale notices to a busy bank. The notice empties
+  // the region, so the request allocates it again with a zero vector.
+  task automatic notice_hold_case(int backlog, int offset, int set);
+    localparam int HOT_TAG = 23'h7F_FFFF;
+    bit [15:0] h;
+    h = push_req(6'd3, address(3, set, HOT_TAG, 5));
+    wait_quiet();
+    for (int i = 0; i < backlog; i++)
+      push_ntc(6'(rnd()), address(0, 100 + i, 9000 + i, 0));
+    push_gate_ntc(6'd3, address(3, set, HOT_TAG, 5));
+    req_gate_offset = offset;
+    req_gate_armed = 1'b1;
+    h = push_req(6'd9, address(3, set, HOT_TAG, 2));
+    wait_quiet();
+    if (model.state(region_of(3, set, HOT_TAG)).presence != 64'd1 << 9)
+      fail($sformatf("request behind a notice (backlog %0d, offset %0d): presence %h", backlog, offset,
+                     model.state(region_of(3, set, HOT_TAG)).presence));
+  endtask
+
   task automatic test_races();
     int victim;
     bit [15:0] h;
@@ -1212,6 +1265,17 @@ module sf_slice_tb;
 
     // invalidate credits only while an invalidate is due
     binv_rx.policy = POLICY_NEED;
+
+    // requests behind notices still in the notice channel, in the same cycle
+    // and later, at both turns of the table
+    for (int c = 0; c < 32; c++) begin
+      // move the notice buffer's write place on
+      for (int i = 0; i < c % 8; i++)
+        push_ntc(6'(rnd()), address(0, 120 + i, 9100 + i, 0));
+      wait_quiet();
+      notice_hold_case(5 + (c / 4) % 8, c % 3, 8'hE0 + c);
+    end
+    check_registers();
 
     // stale notice replayed after a request re-allocates its region
     fill_set(0, 20, 300, WAYS, 8);
@@ -1287,6 +1351,68 @@ module sf_slice_tb;
     check_registers();
   endtask
 
+  // Spend the invalidate credits that the slice holds on one-line victims
+  // in full sets of one bank
+  task automatic spend_invalidate_credits(int tag, int bank = 1, int first_set = 0, int sets = 64);
+    bit [15:0] h;
+    binv_rx.policy = POLICY_HOLD;
+    for (int s = 0; s < 64 && binv_rx.given != 0; s++) begin
+      h = push_req(6'(s), address(bank, first_set + s % sets, tag + s, 0));
+      wait_quiet();
+    end
+    if (binv_rx.given != 0)
+      fail($sformatf("slice still holds %0d invalidate credits", binv_rx.given));
+  endtask
+
+  // Bank 0 with every store credit in use and invalidate credits held
+  task automatic fill_bank_store(int tag);
+    bit [15:0] victims[$];
+    spend_invalidate_credits(tag);
+    for (int s = 0; s < STORE_CREDITS; s++)
+      victims.push_back(push_req(6'(s), address(0, s, tag, 0)));
+    foreach (victims[i])
+      wait_response(victims[i], 1500);
+  endtask
+
+  // A credit that returns while the bank has a credit waiter belongs to the
+  // oldest waiter, so a later miss of the bank that needs one keeps waiting.
+  task automatic test_credit_order();
+    bit [15:0] oldest;
+    bit [15:0] later;
+    binv_rx.policy = POLICY_AT_ONCE;
+    for (int s = 40; s < 53; s++)
+      fill_set(0, s, 100, WAYS, 8);
+    wait_quiet();
+    fill_bank_store(300);
+    oldest = push_req(6'd40, address(0, 40, 300, 0));
+    cycles(60);
+    if (!model.outstanding.exists(oldest))
+      fail("a miss finished with every store credit of its bank in use");
+    for (int k = 0; k < 12; k++) begin
+      binv_rx.extra = 1;
+      cycles(k);
+      later = push_req(6'(41 + k), address(0, 41 + k, 300, 0));
+      cycles(80);
+      if (model.outstanding.exists(oldest))
+        fail($sformatf("oldest credit waiter %h not served by the returned credit (later miss sent %0d cycles after)", oldest, k));
+      if (!model.outstanding.exists(later))
+        fail($sformatf("later miss %h took the credit reserved for the oldest waiter (sent %0d cycles after)", later, k));
+      oldest = later;
+    end
+    binv_rx.policy = POLICY_AT_ONCE;
+    wait_quiet();
+
+    // every credit back in the pool, and no more
+    fill_bank_store(301);
+    later = push_req(6'd50, address(0, 52, 301, 0));
+    cycles(200);
+    if (!model.outstanding.exists(later))
+      fail("bank 0 took more victims than its store credits");
+    binv_rx.policy = POLICY_AT_ONCE;
+    wait_quiet();
+    check_registers();
+  endtask
+
   task automatic test_store();
     bit [15:0] waiters[$];
     bit [15:0] h;
@@ -1325,6 +1451,7 @@ module sf_slice_tb;
     wait_quiet(40000);
     binv_rx.policy = POLICY_AT_ONCE;
     check_registers();
+    test_credit_order();
 
     // responses held: dispatch stops and west credits run out
     rsp_rx.policy = POLICY_HOLD;
@@ -1463,6 +1590,7 @@ module sf_slice_tb;
     bit [1:0] status;
     bit [31:0] data;
     bit [15:0] h;
+    bit [15:0] held[$];
     longint up;
 
     ring_forward_on = 1'b1;
@@ -1536,6 +1664,33 @@ module sf_slice_tb;
       reg_write(8'h01, 32'h1);
       control_expected = 32'h1;
     end
+
+    // a core reset with victims outstanding clears every pending bit
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 3; s++)
+        fill_set(b, 150 + s, 600, WAYS, 0);
+    wait_quiet();
+    spend_invalidate_credits(1000, 0, 150, 3);
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 3; s++)
+        h = push_req(6'd30, address(b, 150 + s, 700, 1));
+    wait_response(h);
+    cycles(20);
+
+    // a miss in a set whose victim is still held waits for the victim
+    for (int b = 0; b < 4; b++)
+      held.push_back(push_req(6'd32, address(b, 150, 900, 3)));
+    cycles(400);
+    foreach (held[i])
+      if (model.outstanding.exists(held[i]) == 0)
+        fail($sformatf("miss %h in a set with its victim held was answered", held[i]));
+    core_reset_pulse(60.0);
+    wait_link();
+    binv_rx.policy = POLICY_RANDOM;
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 3; s++)
+        h = push_req(6'd31, address(b, 150 + s, 800, 2));
+    wait_quiet();
 
     // long core reset: ring status and refused accesses
     fork
@@ -1744,6 +1899,61 @@ module sf_slice_tb;
     check_registers();
   endtask
 
+  // Evictions in every set of every bank, with the sets' pLRU rows made to
+  // differ by hits before each eviction
+  function automatic int sweep_tag(int round, int set_key);
+    return 16'h5A00 + 37 * round + (set_key % 5);
+  endfunction
+
+  task automatic sweep_hits(int count);
+    region_key_t candidates[$];
+    for (int k = 0; k < count; k++)
+      for (int i = 0; i < 4 * SETS; i++) begin
+        candidates.delete();
+        for (int round = 0; round < WAYS + 4; round++)
+          if (model.tracked(region_of(i % 4, i / 4, sweep_tag(round, i))))
+            candidates.push_back(region_of(i % 4, i / 4, sweep_tag(round, i)));
+        if (candidates.size() != 0) begin
+          region_key_t region;
+          region = candidates[rnd_range(candidates.size())];
+          void'(push_req(6'(rnd()), {region, NODE, 3'(first_line(model.state(region).counts)), 6'(rnd())}));
+        end
+      end
+  endtask
+
+  task automatic sweep_allocate(int round);
+    for (int i = 0; i < 4 * SETS; i++)
+      void'(push_req(6'(rnd()), address(i % 4, i / 4, sweep_tag(round, i), round % 8)));
+  endtask
+
+  task automatic test_sweep();
+    longint evictions_before;
+    rsp_rx.policy = POLICY_AT_ONCE;
+    binv_rx.policy = POLICY_AT_ONCE;
+
+    // fill every way, then stir the rows
+    for (int round = 0; round < WAYS; round++)
+      sweep_allocate(round);
+    wait_quiet(40000);
+    sweep_hits(2);
+
+    // first eviction in every set
+    evictions_before = model.victims_checked;
+    sweep_allocate(WAYS);
+    wait_quiet(40000);
+    if (model.victims_checked - evictions_before != 4 * SETS)
+      fail($sformatf("%0d victims checked in the first sweep", model.victims_checked - evictions_before));
+
+    // second eviction after one more hit in every set
+    evictions_before = model.victims_checked;
+    sweep_hits(1);
+    sweep_allocate(WAYS + 1);
+    wait_quiet(40000);
+    if (model.victims_checked - evictions_before != 4 * SETS)
+      fail($sformatf("%0d victims checked in the second sweep", model.victims_checked - evictions_before));
+    check_registers();
+  endtask
+
   // Main sequence
   initial begin : main
     real core_length;
@@ -1777,6 +1987,7 @@ module sf_slice_tb;
       "random":    test_random();
       "workload":  test_workload();
       "latency":   test_latency();
+      "sweep":     test_sweep();
       default:     fail($sformatf("no test %s", test_name));
     endcase
     wait_quiet();
@@ -1784,8 +1995,8 @@ module sf_slice_tb;
     errors += model.errors;
     if (fwd_expect.size() != 0 && !fwd_expect[0].optional)
       fail($sformatf("%0d forwarded ring packets never came out", fwd_expect.size()));
-    $display("%s: %0d core cycles, %0d requests, %0d notices, %0d responses, %0d invalidates, %0d ring packets forwarded",
-             test_name, cycle, sent_requests, sent_notices, rsp_seen, binv_seen, ring_forwarded);
+    $display("%s: %0d core cycles, %0d requests, %0d notices, %0d responses, %0d invalidates, %0d victims checked, %0d ring packets forwarded",
+             test_name, cycle, sent_requests, sent_notices, rsp_seen, binv_seen, model.victims_checked, ring_forwarded);
     if (errors == 0)
       $display("BENCH PASS");
     else
