@@ -1,4 +1,4 @@
-# Layout flow of the slice top level, through detailed placement
+# Layout flow of the slice top level
 #
 #   slice-abstract   placeholder views of the bank, until its flow writes them
 #   slice-synth      netlist and cell counts of the top's own logic
@@ -8,6 +8,13 @@
 #   slice-timing     placed top in the func and shift modes of sign-off
 #   slice-check      placed top against its floorplan and scan targets
 #   slice-picture    picture of the placed top
+#   slice-cts, slice-grt, slice-route, slice-final
+#                    clock tree, global route, detailed route, GDS and final files
+#   slice-grt-picture  cells and congestion at global route
+#   slice-equiv-final  routed netlist against the RTL
+#   slice-power-sources  bump sites for sign-off's drop analysis
+#   slice-flat-timing  both levels timed flat from their sign-off outputs
+#   slice-signoff, slice-signoff-quick
 
 ifndef TOOLS_MK
 include tools/tools.mk
@@ -34,7 +41,7 @@ export SLICE_BANK_LEF SLICE_BANK_LIB SLICE_BANK_FAST_LIB
 # views, its tag SRAMs as black boxes. Until then the bank is a black box too,
 # like the victim store SRAMs.
 ifneq ($(and $(wildcard build/sf_bank/final.gds),$(wildcard $(SLICE_BANK_VIEWS)/sf_bank.lef)),)
-SLICE_BANK_GDS = $(CURDIR)/build/sf_bank/final.gds
+SLICE_BANK_GDS = $(CURDIR)/build/sf_slice/sf_bank.gds
 SLICE_GDS_ALLOW_EMPTY = fakeregfile.*|fakeram.*
 else
 SLICE_BANK_GDS =
@@ -134,7 +141,11 @@ $(sf_slice_RESULTS)/5_route.odb: $(sf_slice_RESULTS)/5_1_grt.odb tools/slice_pos
 
 slice-final: build/sf_slice/final.gds
 
-build/sf_slice/final.gds: $(sf_slice_RESULTS)/5_route.odb
+# the bank's GDS with its via cells renamed, for the merge
+build/sf_slice/sf_bank.gds: build/sf_bank/final.gds flow/sf_slice/bank_gds.py
+	klayout -b -r flow/sf_slice/bank_gds.py -rd input=build/sf_bank/final.gds -rd output=$@
+
+build/sf_slice/final.gds: $(sf_slice_RESULTS)/5_route.odb $(SLICE_BANK_GDS)
 	$(call orfs_run,sf_slice,do-finish) > build/sf_slice/final.log 2>&1
 	$(call orfs_run,sf_slice,do-gds) > build/sf_slice/gds.log 2>&1
 	$(call slice_stage_report,6_final,6_final.sdc)
