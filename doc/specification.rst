@@ -831,6 +831,12 @@ design and need less than the plan's four).
      - 3,300 to 6,600
      - 106,500 to 109,800
 
+The routed layouts then counted 21,200 cells a bank, 3,360 of them hold
+cells (1,645 on scan inputs and 163 on SRAM inputs), and 43,578 at the top,
+where repair after global routing added about 8,000 buffers on nets into and
+over the banks. The slice has 128,378 placed cells, 22% over the target even
+at the least ``WAYS``.
+
 The top's own logic came out at 19,000 cells after synthesis against the
 plan's 13,000, most of it the specified buffers (two 8-entry west buffers,
 the 16-entry table, a 12-entry response queue and a 12-entry victim staging
