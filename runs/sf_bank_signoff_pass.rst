@@ -4,8 +4,10 @@ Bank sign-off: pass
 A whole run of ``signoff run signoff/sf_bank.toml --record`` on the routed
 bank (layout 3 of ``runs/sf_bank_runs.csv``) with the twelve-run testbench
 ended in SIGNOFF PASS after 21.5 minutes on six cores. The RTL and bench were
-those of commit 7c4c214; later commits up to the one that adds this record
-change neither the bank's RTL, its layout scripts nor its configuration.
+those of commit 7c4c214. A later commit adds a ``global_connect`` after the
+chains are stitched, so that CI's supply check at global placement sees the
+chain port buffers on the grid; the clock-tree step of this layout had made
+the same connection, so the routed database is unchanged by it.
 
 Lines of the report::
 
