@@ -77,7 +77,35 @@ view at the top, are estimates.
      - \-
      - 3,174 after synthesis
      - `top_first_placement.rst`_
+   * - b4
+     - ``sf_bank``
+     - 6
+     - sign-off, layout 3
+     - +0.077
+     - 0
+     - +0.003 (FF)
+     - 47 over adjusted capacity, none short
+     - 0 beyond stock
+     - 2,927
+     - `sf_bank_signoff_pass.rst`_
+   * - s12
+     - ``sf_slice``
+     - 6
+     - sign-off, layout s12
+     - met
+     - 0
+     - met
+     - 260 over adjusted capacity, none short
+     - see the sign-off record
+     - 5,724
+     - `sf_slice_signoff.rst`_
 
+Every stage of the later layouts, with the commit it was built from, is in
+``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
+give the cause and fix of each run that decided something.
+
+.. _sf_bank_signoff_pass.rst: sf_bank_signoff_pass.rst
+.. _sf_slice_signoff.rst: sf_slice_signoff.rst
 .. _bank_first_placement.rst: bank_first_placement.rst
 .. _way_count.rst: way_count.rst
 .. _top_first_placement.rst: top_first_placement.rst

@@ -16,24 +16,29 @@ four banks in two rows about the west-east spine.
 
 ## Targets
 
-Figures come from the runs named in the last column, on commit
-`FIGURES_COMMIT`, and are at the slow corner unless stated. Figures that rest
-on the SRAMs' typical-only timing view are estimates.
+Figures come from the runs named in the last column. The bank's sign-off
+figures are those of its recorded run (`runs/sf_bank_signoff_pass.rst`), the
+top's of the run at commit `TOP_COMMIT`, and the cell, SLVT, skew and spare
+figures of `make own-checks` on the same layouts. They are at the slow corner
+unless stated. Figures that rest on the SRAMs' typical-only timing view are
+estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +77 ps, hold +3 ps (FF); top setup +365 ps, hold +11 ps (FF) | sign-off slack, bank run 3 and top run s9 (`runs/`) |
+| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +77 ps, hold +3 ps (FF); top slack met in both modes at SS, TT and FF; flat across both levels +77 ps setup (SS), +0.6 ps hold (FF) | sign-off `slack` of each level, `slice-flat-timing` |
 | throughput | 1,000 transfers per 1,000 cycles | 1,000 | `test=workload` |
 | latency | at most 10 cycles west to east | 9 | `test=latency` |
-| placed cells | about 105,000 | 128,378 (4 x 21,200 + 43,578) | `check-cells`, routed layouts |
+| placed cells | about 105,000 | 134,579 (4 x 21,200 + 49,779), +28% | `check-cells` on the routed layouts |
 | SRAMs | 4 x `WAYS` + 2 | 26 (`WAYS` = 6) | `runs/way_count.rst` |
 | bank utilization | 52% | 52.3% at placement | `bank-check` |
 | bank outline | from its contents | 129.5 x 108.2 um | bank floorplan |
 | slice outline | about 2:1 | 513.0 x 256.5 um | top floorplan |
 | plain channels | at most 12 um | 10.8 um | `slice-check` |
-| SLVT share | at most 32% | bank 1.5%, slice 5.3% | `check-slvt` |
-| spares | one of each type within 20 um | worst 19.4 um (bank), 18.9 um (top) | `check-spares` |
-| IR drop | 0.5% bank, 2.5% top | bank 0.41% | sign-off `ir` |
+| SLVT share | at most 32% | top 1.9%, slice 1.4% | `check-slvt` on the routed layouts |
+| spares | one of each type within 20 um | worst 19.4 um (bank), 18.8 um (top) | `check-spares` |
+| clock skew at registers | | bank 69 ps, top 43 ps (insertion 205 and 516 ps mean at SS) | `check-skew` |
+| IR drop | 0.5% bank, 2.5% top | bank 0.41%, top 2.32% (fed from M9 bump sites, banks at their own run's power) | sign-off `ir` |
+| power on the workload | | bank 42.0 mW, slice 189.1 mW with the SRAMs' stated loads | sign-off `power` |
 | layers | bank to M6, top to M7, M8 and M9 power | as limited | sign-off `routing` |
 
 ## Status
@@ -41,8 +46,17 @@ on the SRAMs' typical-only timing view are estimates.
 Both levels run from RTL to a routed, merged GDS with `make`, and the
 sign-off command has run on each. The design is **not signed off**: neither
 level has reached SIGNOFF PASS yet, and `signoff/pending` lists every miss
-with its figure and cause. RTL freeze is declared at commit `RTL_FREEZE`
+with its figure and cause. RTL freeze is declared at commit `2298ef6`
 (the last change to `rtl/`).
+
+Outlines at the RTL freeze, from the routed layouts (utilization is the
+project's own figure: standard-cell area over core area less SRAM and bank
+area):
+
+| level | die (um) | die area (um²) | core (um) | core area (um²) | utilization |
+|---|---|---|---|---|---|
+| `sf_bank` | 129.48 x 108.16 | 14,005 | 127.28 x 105.84 | 13,471 | 52.3% at placement, 58.0% routed |
+| `sf_slice` | 513.00 x 256.50 | 131,585 | 510.84 x 254.34 | 129,927 | 5.9% at placement |
 
 Closed:
 
@@ -65,7 +79,7 @@ Closed:
 Open:
 
 - See `signoff/pending` for each sign-off item that is not met.
-- Placed cells are 128,378 against the target of about 105,000, although
+- Placed cells are 134,579 against the target of about 105,000, although
   `WAYS` is at its least. The top's own logic is twice the plan's estimate,
   the 2:1 outline gives it 8,500 taps, and repair after global routing adds
   about 8,000 buffers on the top's nets into and over the banks.
