@@ -18,7 +18,7 @@ four banks in two rows about the west-east spine.
 
 Figures come from the runs named in the last column. The bank's sign-off
 figures are those of its recorded run (`runs/sf_bank_signoff_pass.rst`), the
-top's of the run at commit `TOP_COMMIT`, and the cell, SLVT, skew and spare
+top's of its whole run on the layout of commit `42932d0` (`runs/sf_slice_signoff_2.rst`), and the cell, SLVT, skew and spare
 figures of `make own-checks` on the same layouts. They are at the slow corner
 unless stated. Figures that rest on the SRAMs' typical-only timing view are
 estimates.
@@ -44,9 +44,9 @@ estimates.
 ## Status
 
 Both levels run from RTL to a routed, merged GDS with `make`, and the
-sign-off command has run on each. The design is **not signed off**: neither
-level has reached SIGNOFF PASS yet, and `signoff/pending` lists every miss
-with its figure and cause. RTL freeze is declared at commit `2298ef6`
+sign-off command has run on each. The design is **not signed off**: the
+bank partition has reached SIGNOFF PASS, the top has not, and
+`signoff/pending` lists every miss with its figure and cause. RTL freeze is declared at commit `2298ef6`
 (the last change to `rtl/`).
 
 Outlines at the RTL freeze, from the routed layouts (utilization is the
@@ -67,9 +67,9 @@ Closed:
 - Testbench of twelve runs with a reference model that predicts every
   victim: all pass in Verilator and in the four-state simulator; coverage
   over 90% of lines and branches; mutants 26 of 30 and 18 of 20 in control.
-- Bank partition: placement at 52.3%, clock tree, routing with no router
-  violation, views for the top, and a sign-off run in which every layout,
-  timing, DRC, LVS and IR check passes.
+- Bank partition: SIGNOFF PASS (`runs/sf_bank_signoff_pass.rst`):
+  placement at 52.3%, clock tree, routing with no router violation, views
+  for the top, every timing, layout, DRC, LVS, IR and function check.
 - Top: routed and merged with the banks' GDS; flat timing across both levels
   (+77 ps setup at SS, +0.6 ps hold at FF).
 - Own checks: SLVT share, spare coverage, placed cell count, clock skew, a
@@ -79,6 +79,11 @@ Closed:
 Open:
 
 - See `signoff/pending` for each sign-off item that is not met.
+- `sf_slice` ends in SIGNOFF FAIL: 25 checks pass, and DRC finds 16 markers
+  on M6 and V7 at x = 432 um in the east region, whose cause is not traced
+  yet. Power (189.1 mW), IR drop (2.32%) and levels errored in the whole run
+  because the bank's report was being rewritten at the time, and passed when
+  run alone on the same layout.
 - Placed cells are 134,579 against the target of about 105,000, although
   `WAYS` is at its least. The top's own logic is twice the plan's estimate,
   the 2:1 outline gives it 8,500 taps, and repair after global routing adds
