@@ -44,8 +44,11 @@ the same layout right after the bank's run had finished passed all three.
      - 5,724 um², 131,585 um²
 
 The sixteen DRC markers are the only layout fault found. All lie at
-x = 432 um between y = 90 and 149 um, in the east region beside the victim
-store, on M6 and V7. Their cause was not traced in this run; the supply
-straps and stacked vias that reach the victim store's M4 pins from the top's
-mesh pass there and are the first suspects. The deck ran on a fifth of the
+x = 432 um between y = 90 and 150 um, at the west edge of the victim store
+(placed at x = 431.5 um), where the DEF holds the grid's V6 arrays
+``via6_7_120_1600`` at x = 432.2 um every 12 um. Their M6 pads are 1.6 um
+tall, over the 640 nm that the deck allows M6 across its direction, and the
+V7 above them misses its enclosure. A via array of smaller height in the
+stack over the SRAM is the fix still to be made; it was found only after the
+run, by reading the DEF at the marker places. The deck ran on a fifth of the
 die's windows, so markers elsewhere are not excluded.
