@@ -80,8 +80,8 @@ Open:
 
 - See `signoff/pending` for each sign-off item that is not met.
 - `sf_slice` ends in SIGNOFF FAIL: 25 checks pass, and DRC finds 16 markers
-  on M6 and V7 at x = 432 um in the east region, whose cause is not traced
-  yet. Power (189.1 mW), IR drop (2.32%) and levels errored in the whole run
+  on M6 and V7 at x = 432 um, on the power grid's V6 via arrays over the
+  victim store's west edge, whose M6 pads are taller than the deck allows. Power (189.1 mW), IR drop (2.32%) and levels errored in the whole run
   because the bank's report was being rewritten at the time, and passed when
   run alone on the same layout.
 - Placed cells are 134,579 against the target of about 105,000, although
