@@ -70,3 +70,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline: about 2:1 around two rows of banks and the spine between them,
+# 513 x 256.5 um at the freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 135000
