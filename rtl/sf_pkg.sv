@@ -1,7 +1,7 @@
 package sf_pkg;
 
   // sizing
-  localparam int WAYS = 6;
+  localparam int WAYS = 8;
   localparam int SETS = 256;
   localparam int CLUSTERS = 64;
   localparam int LINES = 8;

@@ -17,7 +17,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # tall as the arrays plus the strip along the spine edge.
 BANK_WAYS := $(shell sed -n 's/.*localparam int WAYS = \([0-9]*\);.*/\1/p' $(FLOW_DIR)/../rtl/sf_pkg.sv)
 export BANK_CHANNEL_WIDTH = 9.0
-export BANK_STRIP_HEIGHT = 22.0
+export BANK_STRIP_HEIGHT = 20.0
 export BANK_CORE_MARGIN = 1.08
 BANK_CORE_WIDTH := $(shell echo "$(BANK_WAYS) * 16.72 + $(BANK_WAYS) / 2 * $(BANK_CHANNEL_WIDTH)" | bc)
 BANK_CORE_HEIGHT := $(shell echo "84 + $(BANK_STRIP_HEIGHT)" | bc)
