@@ -25,7 +25,7 @@ include tools/slice.mk
 # abstract of its floorplan size with its pins on the spine edge.
 SLICE_BANK_VIEWS = build/sf_bank/views
 SLICE_BANK_PLACEHOLDER = build/sf_slice/abstract
-SLICE_BANK_PLACEHOLDER_SIZE = 129.48 108.16
+SLICE_BANK_PLACEHOLDER_SIZE = 171.92 106.16
 ifneq ($(wildcard $(SLICE_BANK_VIEWS)/sf_bank.lef),)
 SLICE_BANK_LEF = $(CURDIR)/$(SLICE_BANK_VIEWS)/sf_bank.lef
 SLICE_BANK_LIB = $(CURDIR)/$(SLICE_BANK_VIEWS)/sf_bank_slow.lib
