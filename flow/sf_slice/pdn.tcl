@@ -1,8 +1,8 @@
 # Top power grid
 # An M8 and M9 mesh over the whole die carries the supply. M7 straps drop
 # from it to the M1 and M2 rails of the top's own rows, to the banks' M6
-# supply pins and, through M5 straps, to the victim store SRAMs, whose supply
-# runs on M4. Vias through V6 and between M8 and M9 are spread to the deck's
+# supply pins and, through a strap stack of their own, to the victim store
+# SRAMs, whose supply runs on M4. Vias through V6 and between M8 and M9 are spread to the deck's
 # cut spacing, and the wide M8 and M9 straps keep the 1 um that the LEF asks
 # between wires over 1 um wide.
 
@@ -28,9 +28,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -macro -cells sf_bank -halo 0.5 -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
-# victim store: M5 straps across its M4 supply lines, stacked up to the M8
-# mesh, since the top's M7 straps stop at the SRAM's halo
+# victim store: M5 straps across its M4 supply lines, then M6 and M7 straps of
+# its own up to the M8 mesh, since the top's M7 straps stop at the SRAM's halo.
+# A direct M5 to M8 stack would leave 1.6 um tall M6 pads under the M8 straps,
+# wider than M6 may be, so every via of the stack lands on a strap of its
+# own layer.
 define_pdn_grid -name store -macro -cells fakeregfile_128x64 -halo 0.5 -voltage_domains CORE
 add_pdn_stripe -grid store -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid store -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid store -layer M7 -width 0.544 -spacing 0.224 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid store -layers {M4 M5}
-add_pdn_connect -grid store -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid store -layers {M5 M6}
+add_pdn_connect -grid store -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid store -layers {M7 M8}
