@@ -39,6 +39,7 @@ check_bad = mkdir -p $(dir $(2)) && { $(3); } > $(2) 2>&1; status=$$?; \
 
 .PHONY: own-checks own-checks-placed own-checks-bad
 .PHONY: check-slvt check-spares check-cells check-skew check-fourstate check-scan
+.PHONY: check-spares-cases
 .PHONY: check-slvt-bad check-spares-bad check-cells-bad check-skew-bad check-fourstate-bad check-scan-bad
 
 OWN_CHECKS = check-slvt check-spares check-cells check-skew check-fourstate check-scan
@@ -70,25 +71,104 @@ check-slvt-bad:
 	@$(call check_bad,slvt,$(CHECKS_OUT)/bad/slvt.log,\
 	  $(CHECKS_PYTHON) checks/slvt.py tests/cases/check_slvt_bank.def tests/cases/check_slvt_top.def,bank at 40.0%)
 
-# spare coverage, spare flop clocks and chains
+# spare coverage, spare flop clocks and chains, and the tie routing of the
+# final databases
+# $(1) LEFs, $(2) bank DEF, $(3) top DEF, $(4) --routed or nothing
+spares_run = $(CHECKS_PYTHON) checks/spares.py $(addprefix --lef ,$(1)) $(4) $(2) $(3)
+CHECKS_SPARES_CASE_LEFS = $(CHECKS_CELL_LEFS) tests/cases/check_spares_bank.lef
+
 check-spares:
 	@$(call check_run,spares,$(CHECKS_OUT)/spares.log,\
-	  $(CHECKS_PYTHON) checks/spares.py $(addprefix --lef ,$(CHECKS_LEFS_sf_slice) $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef) \
-	    $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).def $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).def)
+	  $(call spares_run,$(CHECKS_LEFS_sf_slice) $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef,\
+	    $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).def,$(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).def,\
+	    $(if $(filter final,$(CHECKS_STAGE)),--routed)))
 
+# one broken input for each rule: coverage, a tie on M1, a gated spare flop
+# and a spare flop outside the chains
 check-spares-bad:
 	@$(call check_bad,spares,$(CHECKS_OUT)/bad/spares.log,\
-	  $(CHECKS_PYTHON) checks/spares.py $(addprefix --lef ,$(CHECKS_CELL_LEFS) tests/cases/check_spares_bank.lef) \
-	    tests/cases/check_spares_bank.def tests/cases/check_spares_top.def,bank nand2 50.*1 spare flop faults)
+	  $(call spares_run,$(CHECKS_SPARES_CASE_LEFS),tests/cases/check_spares_bank.def,tests/cases/check_spares_top.def,),bank nand2 50)
+	@$(call check_bad,spares,$(CHECKS_OUT)/bad/spares_m1_tie.log,\
+	  $(call spares_run,$(CHECKS_SPARES_CASE_LEFS),tests/cases/check_spares_routed_bank_m1_tie.def,\
+	    tests/cases/check_spares_routed_top.def,--routed),1 spare ties not cut above M1)
+	@$(call check_bad,spares,$(CHECKS_OUT)/bad/spares_gated.log,\
+	  $(call spares_run,$(CHECKS_SPARES_CASE_LEFS),tests/cases/check_spares_routed_bank_gated.def,\
+	    tests/cases/check_spares_routed_top.def,--routed),1 spare flops on a gated clock)
+	@$(call check_bad,spares,$(CHECKS_OUT)/bad/spares_chain.log,\
+	  $(call spares_run,$(CHECKS_SPARES_CASE_LEFS),tests/cases/check_spares_routed_bank_chain.def,\
+	    tests/cases/check_spares_routed_top.def,--routed),1 spare flops outside a base chain)
 
-# placed cell count
+# the routed pair that every rule passes on
+check-spares-cases:
+	@$(call check_run,spares,$(CHECKS_OUT)/cases/spares.log,\
+	  $(call spares_run,$(CHECKS_SPARES_CASE_LEFS),tests/cases/check_spares_routed_bank.def,\
+	    tests/cases/check_spares_routed_top.def,--routed))
+
+# placed and routed cell counts, SRAM count
+# The placed count always comes from the placed databases; the routed count
+# joins it at the final stage.
+CHECKS_SRAM_LEFS = $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef
+# $(1) placed bank and top DEFs, $(2) routed bank and top DEFs, or nothing
+cells_run = $(CHECKS_PYTHON) checks/cells.py $(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_SRAM_LEFS)) \
+  --package rtl/sf_pkg.sv --placed $(1) $(if $(strip $(2)),--routed $(2))
+
 check-cells:
 	@$(call check_run,cells,$(CHECKS_OUT)/cells.log,\
-	  $(CHECKS_PYTHON) checks/cells.py $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).def $(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).def)
+	  $(call cells_run,$(CHECKS_BUILD)/sf_bank/placed.def $(CHECKS_BUILD)/sf_slice/placed.def,\
+	    $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_BUILD)/sf_bank/final.def $(CHECKS_BUILD)/sf_slice/final.def)))
 
+# a bank with one array short, and a cut DEF
 check-cells-bad:
 	@$(call check_bad,cells,$(CHECKS_OUT)/bad/cells.log,\
-	  $(CHECKS_PYTHON) checks/cells.py tests/cases/check_cells_cut.def tests/cases/check_slvt_top.def,declares 16 items)
+	  $(call cells_run,tests/cases/check_cells_bank_seven_arrays.def tests/cases/check_cells_top_placed.def,),30 SRAMs placed)
+	@$(call check_bad,cells,$(CHECKS_OUT)/bad/cells_cut.log,\
+	  $(call cells_run,tests/cases/check_cells_cut.def tests/cases/check_cells_top_placed.def,),declares 16 items)
+
+# layer XOR of revision B0 against A0, each level, on every layer through M1
+# A % in a path stands for the level.
+XOR_LEVELS ?= sf_bank sf_slice
+XOR_A ?= $(CHECKS_BUILD)/%/final.gds
+XOR_B ?= $(CHECKS_BUILD)/b0/%/final.gds
+XOR_SAMPLES = $(CHECKS_OUT)/xor
+XOR_BAD_SOURCE ?= $(XOR_SAMPLES)/base.gds
+xor_run = $(CHECKS_PYTHON) checks/xor.py --layers $(CHECKS_PLATFORM)/KLayout/asap7.lyp --threads $(CHECKS_THREADS) $(1) $(2)
+
+.PHONY: check-xor check-xor-bad check-xor-cases
+check-xor:
+	@status=0; for level in $(XOR_LEVELS); do \
+	  echo "$$level:"; \
+	  ( $(call check_run,xor,$(CHECKS_OUT)/$$level/xor.log,\
+	    $(call xor_run,$(subst %,$$level,$(XOR_A)),$(subst %,$$level,$(XOR_B)))) ) || status=1; \
+	done; exit $$status
+
+$(XOR_SAMPLES)/base.gds: tests/cases/check_xor_layouts.py
+	mkdir -p $(@D)
+	$(CHECKS_PYTHON) tests/cases/check_xor_layouts.py sample $(CHECKS_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(@D)
+
+# one standard cell moved by a site in a copy of the source
+check-xor-bad: $(XOR_SAMPLES)/base.gds
+	$(CHECKS_PYTHON) tests/cases/check_xor_layouts.py move $(XOR_BAD_SOURCE) $(XOR_SAMPLES)/moved.gds
+	@$(call check_bad,xor,$(CHECKS_OUT)/bad/xor.log,\
+	  $(call xor_run,$(XOR_BAD_SOURCE),$(XOR_SAMPLES)/moved.gds),layers differ)
+
+# the sample against its metal-only change, which must pass
+check-xor-cases: $(XOR_SAMPLES)/base.gds
+	@$(call check_run,xor,$(CHECKS_OUT)/cases/xor.log,\
+	  $(call xor_run,$(XOR_SAMPLES)/base.gds,$(XOR_SAMPLES)/metal.gds))
+
+# spare map of A0, with the spares that each B0 change log names
+SPARE_MAP = doc/spare_map.rst
+SPARE_MAP_RUN ?=
+SPARE_MAP_BANK_LOG ?= $(wildcard $(CHECKS_BUILD)/b0/sf_bank/eco.txt)
+SPARE_MAP_SLICE_LOG ?= $(wildcard $(CHECKS_BUILD)/b0/sf_slice/eco.txt)
+
+.PHONY: spare-map
+spare-map:
+	$(CHECKS_PYTHON) checks/spare_map.py $(addprefix --lef ,$(CHECKS_LEFS_sf_slice) $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef) \
+	  $(if $(SPARE_MAP_BANK_LOG),--usage sf_bank "2" $(SPARE_MAP_BANK_LOG)) \
+	  $(if $(SPARE_MAP_SLICE_LOG),--usage sf_slice "1 and 2" $(SPARE_MAP_SLICE_LOG)) \
+	  $(if $(SPARE_MAP_RUN),--run "$(SPARE_MAP_RUN)") --output $(SPARE_MAP) \
+	  $(CHECKS_BUILD)/sf_bank/final.def $(CHECKS_BUILD)/sf_slice/final.def
 
 # clock skew and insertion delay, each level
 # $(1) level, $(2) DEF, $(3) a change that breaks the layout, or nothing

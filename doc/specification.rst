@@ -791,10 +791,22 @@ Sizing
 ------
 
 After the first synthesis all cells are counted and the placed count is
-estimated from them (scan, SRAM hold cells, spares and repair), then checked
-at the first placement. ``WAYS`` is set in the range 6 to 10 to come nearest
-105,000 placed cells for the slice. Capacity and the SRAM count
-(4 × ``WAYS`` + 2) follow it, and the bank floorplan is drawn for the count so
+estimated from them (scan, spares and repair), then checked at the first
+placement. The placed count is the standard cells of the placed database at
+the end of placement: the logic, scan flops, clock gates, spares and tie
+cells, and the buffers and resized cells of placement repair. Physical-only
+cells (taps, end caps, fill, decap and any other cell without a logic
+function) are never in it, because they follow the area and not the
+function. Clock-tree and hold cells arrive after placement, so they are not in
+it either. The routed count takes the same kinds of cell from the routed
+database, tree and hold cells included, and is reported beside the placed
+count with the physical-only cells of each. The slice's count is four banks
+and the top's own cells.
+
+``WAYS`` is set in the range 6 to 10 to come nearest 105,000 placed cells for
+the slice. No tolerance is set on the count, because the rule chooses among
+way counts. Capacity and the SRAM count (4 × ``WAYS`` + 2) follow it, and the
+SRAM count is checked exactly. The bank floorplan is drawn for the count so
 that each bank stays at 52%.
 
 The first placements gave the counts below. Each includes scan flops, clock
