@@ -68,7 +68,7 @@ $(BUILD)/sf_slice/synth.v: $(BUILD)/sf_slice/synth/sf_slice.v
 	cp $< $@
 
 # full rebuild and sign-off of every level, outside CI
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff:
 	$(MAKE) bank-final bank-views
 	$(MAKE) bank-signoff
@@ -77,14 +77,5 @@ signoff:
 	$(MAKE) slice-flat-timing
 	$(MAKE) own-checks
 
-# hand-off views of revision A0, gathered from the finished levels
-HANDOFF = $(BUILD)/handoff/A0
-handoff:
-	mkdir -p $(HANDOFF)
-	for level in sf_bank sf_slice; do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc; \
-	done
-	cp $(BUILD)/sf_bank/views/sf_bank.lef $(BUILD)/sf_bank/views/sf_bank_*.lib $(HANDOFF)/
+# hand-off views of each revision
+-include flow/handoff.mk

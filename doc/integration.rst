@@ -1,0 +1,412 @@
+Slice integration
+=================
+
+The chip places 64 copies of ``sf_slice``, one at each mesh stop. The slice
+is a hard block in ASAP7, closed at 900 MHz at the slow corner (SS, 0.63 V,
+100 C), and holds four copies of the hardened bank partition ``sf_bank``.
+This page gives what chip integration needs to place, connect, clock, power
+and time it. What the mesh and the register ring see at the pins (flit
+formats, credits, ordering, registers and resets) is specified in *Slice
+interface*, and the design itself in *Region snoop filter slice:
+specification*. Both revisions, A0 and B0, are delivered, and B0 differs
+from A0 only as `Revision B0`_ states.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of A0 from the routed databases of both
+levels into ``build/handoff/A0``, and ``make handoff-b0`` those of B0 into
+``build/handoff/B0``. Each level has a folder of its own with the files
+below, where ``LEVEL`` is ``sf_slice`` or ``sf_bank``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - the merged layout. The slice's GDS holds the bank's layout in cell
+       ``sf_bank``. The SRAM cells ``fakeram_256x128`` and
+       ``fakeregfile_128x64`` are empty, because the kit's memories come as
+       abstracts and timing views only.
+   * - ``LEVEL.lef``
+     - abstract with the outline, the signal and supply pins, and every
+       layer that the level uses blocked over its whole area
+   * - ``LEVEL.v``
+     - netlist of the logic, without taps, fill and decap and without
+       supply connections, for simulation, timing and equivalence
+   * - ``LEVEL_physical.v``
+     - netlist with every cell, taps, fill and decap included, and the
+       ``VDD`` and ``VSS`` connections, for LVS
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at each corner (SS at 0.63 V and 100 C, TT at 0.70 V
+       and 25 C, FF at 0.77 V and 0 C), library ``LEVEL_CORNER``
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics extracted from the routed database at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints in each mode, in ps and fF
+   * - ``manifest.txt``
+     - the commit, whether the tree differed from it, the checksums of the
+       databases read, and the sha256 checksum of every file above
+
+Each GDS is checked before it is handed off. It must have one top cell of
+the level's name and no empty cell but the SRAMs, and the slice's copy of
+``sf_bank`` must match the bank's own GDS by XOR on every layer. The files
+are checked with ``grep -v '^#' manifest.txt | sha256sum -c`` inside the
+revision's folder. A hand-off written from a tree that differs
+from its commit says so in the manifest and is not a release.
+
+Each timing view is written in a session that loads its own corner alone,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output and hides hold at the level above. The views are written
+from constraints without driving cells and with no source latency on the
+clock, so that the integrating level's own drivers and clock tree count
+once. The model's clock arcs carry the slice's insertion delay from the
+clock pin to its registers. ASAP7 has one set of extraction rules, so the
+three SPEF files are extracted with the same model and are nearly alike,
+and the corners differ in their cells.
+
+The SDC files are written by the timing tool on the extracted layout. The
+port budgets of the source constraints count from the register nearest the
+mean clock arrival, and the written file names that register with
+``-reference_pin``, so it needs no helper script. Each file is read back in a
+session of its own and must give the same clocks, worst slack and total
+negative slack as its source.
+
+The SRAMs have a typical timing view only, which serves every corner with a
+10% derate. Any timing figure that rests on them is an estimate.
+
+Outline, pins and layers
+------------------------
+
+The slice is a rectangle twice as wide as it is tall, long side west to east.
+Its height is two bank heights, the spine (27.0 um) and the north strip
+(10.8 um), rounded up to the 0.27 um row grid, plus 1.08 um margins. At
+eight ways the bank is 171.92 x 106.16 um, which gives a slice of
+504.90 x 252.45 um. The ``SIZE`` line of ``sf_slice.lef`` is the outline to
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 40 10 28
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - stretch
+   * - west
+     - M4
+     - ``west_*``: both request and notice channels, their credits,
+       ``west_link_up`` and ``west_peer_up``
+     - 166
+     - 120 um centred on the slice's west-east axis
+   * - east
+     - M4
+     - ``east_*``: responses, back-invalidations, their credits,
+       ``east_link_up`` and ``east_peer_up``
+     - 214
+     - 120 um centred on the axis
+   * - north
+     - M5
+     - ``ring_*`` (with ``ring_node_id``), ``scan_*``, ``clk_core``,
+       ``clk_ring``, ``rst_core_n``, ``rst_ring_n``
+     - 125
+     - the whole edge
+   * - south
+     -
+     - none
+     -
+     -
+
+The placer orders the pins within each stretch, so their exact places are
+those of the LEF. The west and east stretches are centred on the spine,
+which carries all west-east wiring of the slice.
+
+Signals use M1 to M7, and M8 and M9 carry only the supply. The abstract
+blocks every layer that the slice uses over its whole area, so the chip
+routes nothing across a slice and reaches its pins from outside the edge.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - func
+     - shift
+     - note
+   * - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - core clock, driven from the chip's core tree
+   * - ``clk_ring``
+     - 10 ns
+     - 10 ns
+     - ring clock, asynchronous to ``clk_core``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps for both clocks in both
+modes. The slice builds its own tree below each clock pin, and the Liberty
+views give the insertion delay that the chip's tree must balance against.
+The only paths between the clocks are the ring handshake levels and the
+data held beside them, each synchronized inside the slice, so the chip needs
+no phase relation between the two clocks.
+
+Both resets are asynchronous at the pins and active low, and each is
+synchronized into both clocks inside the slice. They may be asserted alone
+or together, in any cycle of either clock, as *Slice interface*, section
+Resets, describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_core_n``
+     - 40 ns
+     - the core domain, both halves of the ring handshake, every tracked
+       region, and both links
+   * - ``rst_ring_n``
+     - 30 ns
+     - the ring node and both halves of the ring handshake
+
+After ``rst_core_n`` ends every bank clears its tag arrays, and
+``west_link_up`` rises at most 300 core cycles after the synchronized reset
+ends. The derivation of both minimum lengths is in *Region snoop filter
+slice: specification*, section Resets.
+
+``ring_node_id`` is a strap. It must be stable while either reset is
+deasserted, and in the chip it is tied to the stop's node number, which is
+also PA[14:9] of every region that the slice tracks. ``scan_en`` is 0 in
+functional operation.
+
+Link-up and credits
+-------------------
+
+Each edge has a link that is up while both ends say so. The slice drives its
+own half and reads the neighbour's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - slice drives
+     - slice reads
+     - connect to
+   * - west
+     - ``west_link_up``, high once the core is out of reset and every bank
+       has cleared its tag arrays
+     - ``west_peer_up``, high while the router's senders are out of reset
+     - the mesh router of the same stop
+   * - east
+     - ``east_link_up``, high while the core is out of reset
+     - ``east_peer_up``, high while the next stop's receivers are out of
+       reset and ready for credits
+     - the next stop across the channel
+
+While a link is down its sender sends nothing and sets its credits to zero,
+and its receiver returns none. After the link comes up, the receiver returns
+one credit a cycle until the sender holds one for every free buffer entry.
+On the west edge the slice then returns eight credits on each channel in
+eight consecutive cycles, and it ignores ``west_*_valid`` while the west
+link is down. On the east edge the slice starts with no credits and counts
+up to 31 on each channel. Credits are therefore never lost or duplicated
+across a reset of either end. The full rules are in *Slice interface*,
+section Links and credits.
+
+Ordering rules of the mesh
+--------------------------
+
+The slice keeps the order given in *Slice interface*, section Ordering. It
+relies on the mesh, the next stop and the ring master for the rules below,
+and breaks coherence where one of them is broken.
+
+#. The mesh sends to a slice only regions whose PA[14:9] equals its
+   ``ring_node_id``. The slice does not check these bits.
+#. The mesh delivers a cluster's notice for a line at the west pins before
+   that cluster's later request to the same region. A notice that arrives in
+   the same cycle as the request counts as earlier.
+#. A cluster sends no notice for a region while it has a request to that
+   region outstanding, that is, sent and not yet answered.
+#. The next stop delivers the invalidates and responses that leave one slice
+   to each cluster in the order in which they leave the east pins.
+#. The next stop never gives the slice more than 31 credits on one east
+   channel.
+#. The ring master keeps at most one request to a node outstanding.
+
+Rules 2 and 3 come from counterexamples of the protocol model check
+(*Protocol model check*). Without them a notice that belongs to an evicted
+copy of a region can decrement the count of the copy that was allocated
+after it.
+
+Port budgets
+------------
+
+The slice was closed against the budgets below. The outside share is the
+time that the chip may take on the far side of the pin, counted from the
+mean clock arrival at the slice's registers. Minimum delays are 0 in every
+case, so the outside must add no hold requirement. The driver and load are
+the environment that the slice was timed with, and a chip connection must
+be no weaker and no heavier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside share, func
+     - outside share, shift
+     - driver
+     - load
+   * - ``west_*``
+     - ``clk_core``
+     - 450 ps
+     - 450 ps
+     - BUFx4
+     - 5 fF
+   * - ``east_*``
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+     - BUFx4
+     - 15 fF
+   * - ``ring_*``
+     - ``clk_ring``
+     - 4 ns
+     - 4 ns
+     - BUFx2
+     - 10 fF
+   * - ``scan_*``
+     - ``clk_core``, and ``clk_ring`` for chain 7
+     - 450 ps
+     - 4 ns
+     - BUFx2
+     - 10 fF
+   * - ``clk_*``, ``rst_*``
+     -
+     -
+     -
+     - BUFx4
+     -
+
+The cell names are of the kit's LVT library. Every west input and every east
+output is registered at its pin, and so are the east credit inputs.
+
+Three groups of paths carry exceptions, each with its reason in the
+constraints. ``ring_node_id`` is bounded at 5.111 ns into ``clk_core`` with
+no hold check, because it is a strap. The reset pins are bounded at one core
+period to the first stages of their synchronizers, with no hold check. The
+ring handshake between the clocks is bounded at one core period each way,
+with no hold check. These bounds lie inside the slice and ask nothing of the
+chip beyond the strap and the reset lengths above.
+
+Power
+-----
+
+The slice has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner.
+It is fed only from above. An M8 and M9 mesh covers the whole die, with
+1.6 um straps at a 12 um pitch on both layers (M9 runs north to south), and
+its M9 straps are the slice's supply pins. M7 straps take the supply down to
+the top's own rows, to the banks' M6 supply pins and to the victim store.
+
+The static IR-drop budget is 3% of 0.63 V per rail, split into 0.5% inside a
+bank and 2.5% at the top, as *Region snoop filter slice: specification*,
+section Layers and power, derives. The drop was analysed with the slice fed
+from flip-chip bumps on M9 at an assumed pitch: 16 um pads on a 50 um square
+grid centred on the die, ``VDD`` and ``VSS`` alternating as on a
+checkerboard, so that each rail's bumps are 100 um apart along a row or a
+column. At 504.90 x 252.45 um that is ten columns by five rows, 25 sites a
+rail. The chip's bumps must sit over the slice's M9 straps of the right net
+at this pitch or closer, and any drop above the bumps is the chip's own.
+
+The SRAM loads that sign-off counts are fixed: 32 tag SRAMs at 4 mW and the
+two victim store SRAMs at 2 mW, 132 mW in all, or about 210 mA at 0.63 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the sustained workload, with the SRAM loads
+     - *from the top's sign-off power run of the release*
+   * - current per rail
+     - *from the same run's drop analysis, for each rail*
+   * - worst static drop per rail
+     - *from the same run*
+   * - clock insertion delay at the slow and the fast corner
+     - *from the top's sign-off clock check of the release*
+
+Scan
+----
+
+The slice has 24 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 6
+hold the top's core flops, chain 7 the ring-domain flops alone, and bank k
+uses chains 8+4k to 11+4k. No chain mixes clocks. The kit's scan flop has
+only an inverted output, so every chain inverts at each flop, and a shift
+pattern comes out inverted after an odd number of flops. In shift mode both
+clocks run at 10 ns and ``scan_en`` is 1, which also enables every clock
+gate.
+
+Revision B0
+-----------
+
+B0 is a metal-only respin of A0 with two changes, as *Region snoop filter
+slice: specification*, section Respin B0, describes.
+
+#. An eviction notice whose region matches a live in-flight entry is held
+   like a request, so it is served after every earlier transfer to that
+   region. In A0 such a notice waits only on a back-invalidation, and the
+   order between a notice and another cluster's earlier request to its
+   region is free.
+#. Each bank raises a sticky flag when a line count saturates, and the top
+   ORs the four flags into ``STATUS`` bit 2, which reads 0 in A0. The bit
+   stays set until the next core reset.
+
+Ports, outline, pins, supply pins and the clock tree are those of A0, and the
+device layers through M1 match A0 by layer XOR, so a B0 slice takes the
+place of an A0 slice with no change to the chip's floorplan or bumps. The
+timing views, SPEF, netlists and GDS are B0's own and replace A0's together.
+
+Open items
+----------
+
+.. note::
+
+   The list below is not final. It gives every item of the slice that is not
+   signed off, as the sign-off pending list stood when this page was
+   written, and it is replaced from that list at each release. Until every
+   level reaches SIGNOFF PASS the slice is not signed off, and the hand-off
+   is of the best routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - state
+   * - eight-way layouts
+     - The layouts at ``WAYS`` = 8 have not yet been through sign-off at
+       either level. The items below come from the last sign-off runs, on
+       the layouts at ``WAYS`` = 6.
+   * - top DRC
+     - 16 markers on M6 (``M6.W.2``) and V7 (``V7.M7.EN.1``) in the grid's
+       via stacks over the victim store's west edge, in the top's sign-off
+       on layout s12. The grid has since been changed so that no V6 array
+       leaves a 1.6 um tall M6 pad, and the change has not been signed off.
+   * - top power, IR drop and levels
+     - errored in the whole run because the bank's report was being
+       rewritten at the time, and passed when run alone on the same layout
+   * - placed cell count
+     - 134,579 placed cells on the six-way routed layouts (own cell-count
+       check) against the target of about 105,000, not yet counted on the
+       eight-way layouts
+   * - top equivalence
+     - the equivalence tool gave no answer on the top's routed netlist
+       against the RTL, while sign-off's own equivalence and RTL checks
+       passed on it
+   * - B0
+     - the spare map, the layer XOR against A0 and the sign-off of both B0
+       levels go with the B0 hand-off and are not part of it yet
