@@ -142,7 +142,7 @@ $(sf_slice_RESULTS)/5_route.odb: $(sf_slice_RESULTS)/5_1_grt.odb tools/slice_pos
 slice-final: build/sf_slice/final.gds
 
 # the bank's GDS with its via cells renamed, for the merge
-build/sf_slice/sf_bank.gds: build/sf_bank/final.gds flow/sf_slice/bank_gds.py
+$(CURDIR)/build/sf_slice/sf_bank.gds: build/sf_bank/final.gds flow/sf_slice/bank_gds.py
 	klayout -b -r flow/sf_slice/bank_gds.py -rd input=build/sf_bank/final.gds -rd output=$@
 
 build/sf_slice/final.gds: $(sf_slice_RESULTS)/5_route.odb $(SLICE_BANK_GDS)
