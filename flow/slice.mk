@@ -11,7 +11,9 @@
 #   slice-cts, slice-grt, slice-route, slice-final
 #                    clock tree, global route, detailed route, GDS and final files
 #   slice-grt-picture  cells and congestion at global route
-#   slice-equiv-final  routed netlist against the RTL
+#   slice-equiv      placed netlist (or SLICE_EQUIV_NETLIST) against the RTL
+#   slice-equiv-bad  the same check on a copy with one gate changed
+#   slice-equiv-final  final netlist (or SLICE_FINAL_NETLIST) against the RTL
 #   slice-power-sources  bump sites for sign-off's drop analysis
 #   slice-flat-timing  both levels timed flat from their sign-off outputs
 #   slice-signoff, slice-signoff-quick
@@ -189,10 +191,26 @@ build/sf_slice/flat_%.log: flow/sf_slice/flat_timing.tcl constraints/sf_slice.sd
 	  sta -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/flat_timing.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
 
-# equivalence of the routed top with the RTL
-.PHONY: slice-equiv-final
-slice-equiv-final: build/sf_slice/final.gds tools/slice_equiv_netlist.tcl
-	$(call slice_equivalence_run,build/sf_slice/final.odb,$(sf_slice_RTL),$(sf_slice_MACRO_LIBS))
+# Equivalence of a top netlist with the RTL, the banks and the victim store
+# SRAMs compared at their pins. Each netlist must come with the stages of the
+# synthesis that made it (SLICE_EQUIV_HINTS).
+SLICE_EQUIV_NETLIST ?= build/sf_slice/placed.v
+SLICE_FINAL_NETLIST ?= build/sf_slice/final.v
+SLICE_EQUIV_LEFS = $(FLOW_LEFS) $(sf_slice_LEFS)
+
+build/sf_slice/placed.v: build/sf_slice/placed.def
+build/sf_slice/final.v: build/sf_slice/final.gds
+
+.PHONY: slice-equiv slice-equiv-final slice-equiv-bad
+slice-equiv: $(SLICE_EQUIV_NETLIST) tools/slice_equiv_netlist.tcl
+	$(call slice_equivalence_run,$(SLICE_EQUIV_NETLIST),equiv,$(sf_slice_RTL),$(sf_slice_MACRO_LIBS),$(SLICE_EQUIV_LEFS))
+
+slice-equiv-final: $(SLICE_FINAL_NETLIST) tools/slice_equiv_netlist.tcl
+	$(call slice_equivalence_run,$(SLICE_FINAL_NETLIST),equiv_final,$(sf_slice_RTL),$(sf_slice_MACRO_LIBS),$(SLICE_EQUIV_LEFS))
+
+# the same check on a copy with one gate changed, which must be found different
+slice-equiv-bad: $(SLICE_EQUIV_NETLIST) tools/slice_equiv_netlist.tcl
+	$(call slice_equivalence_bad,$(SLICE_EQUIV_NETLIST),equiv_bad,$(sf_slice_RTL),$(sf_slice_MACRO_LIBS),$(SLICE_EQUIV_LEFS))
 
 # Pictures at global route: the cells, and the congestion of a global route
 # with the flow's layer settings
