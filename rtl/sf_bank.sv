@@ -117,6 +117,7 @@ module sf_bank
   logic [WAYS-1:0][3:0] way_count;
   logic [WAYS-1:0]      select;
   logic [DATA_BITS-1:0] way_selected [WAYS];
+  (* keep *) logic [DATA_BITS-1:0] channel_selected [WAYS / 2];
   logic [DATA_BITS-1:0] selected;
 
   logic                 pending;
@@ -369,10 +370,17 @@ module sf_bank
     );
   end
 
+  // The two ways of a pin channel are joined there, so one word a channel
+  // crosses into the strip. The kept net stops synthesis from pairing ways of
+  // different channels.
+  for (genvar p = 0; p < WAYS / 2; p++) begin : g_channel
+    assign channel_selected[p] = way_selected[2 * p] | way_selected[2 * p + 1];
+  end
+
   always_comb begin
     selected = '0;
-    for (int w = 0; w < WAYS; w++)
-      selected |= way_selected[w];
+    for (int p = 0; p < WAYS / 2; p++)
+      selected |= channel_selected[p];
   end
 
   // set state
