@@ -148,7 +148,8 @@ $(1)_ORFS_REPORTS = build/$(1)/orfs/reports/asap7/$(1)/base
 .PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-views $(2)-signoff $(2)-signoff-quick
 
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/cts.sum,flow/$(1)/config.mk flow/$(1)/clock_route.mk constraints/$(1).sdc tools/layout.mk \
-  flow/scripts/wire_rc.tcl flow/scripts/sram_clock_detach.tcl flow/scripts/sram_clock_attach.tcl flow/scripts/post_cts.tcl))
+  flow/scripts/wire_rc.tcl flow/scripts/sram_clock_detach.tcl flow/scripts/sram_clock_attach.tcl flow/scripts/scan_reorder.tcl \
+  flow/scripts/post_cts.tcl))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/route.sum,flow/$(1)/config.mk flow/$(1)/clock_route.mk tools/layout.mk))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/views.sum,constraints/$(1).sdc flow/scripts/write_views.tcl))
 
@@ -158,7 +159,7 @@ $(2)-cts: $$($(1)_RESULTS)/4_cts.odb
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/cts.sum
 	mkdir -p $$($(1)_REPORTS)
 	$$(call orfs_run,$(1),do-cts) > build/$(1)/cts.log 2>&1
-	grep '^sram clocks\|^hold cells' build/$(1)/cts.log
+	grep '^sram clocks\|^scan chain\|^hold cells' build/$(1)/cts.log
 	$$(call stage_report,$(1),4_cts)
 
 # global route, with a stop before detailed routing on overflow or a far
