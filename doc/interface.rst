@@ -393,7 +393,7 @@ has a gap.
      - RO
      - 0
      - bit 0 initialization done, bit 1 a victim is still staged, stored or
-       being invalidated, bit 2 reserved (0), bit 3 any hard or uncorrectable
+       being invalidated, bit 2 a bank's saturation flag (B0; reads 0 in A0), bit 3 any hard or uncorrectable
        error since the core reset
    * - 0x03
      - ``ERR_CORRECTED``

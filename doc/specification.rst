@@ -892,8 +892,18 @@ A0 ships without them, and both revisions are delivered.
    stays set until the next core reset.
 
 A0 already has what B0 needs: the bank ports ``spare_in[1:0]`` and
-``spare_out[1:0]``, the reserved ``STATUS`` bit 2 that reads 0, and the spare
-groups. Each change uses at most 30 gates and is made by rewiring spares only.
+``spare_out[1:0]``, ``STATUS`` bit 2 already wired as the OR of the banks'
+``spare_out[0]`` (which A0's banks drive to 0, so it reads 0), and the spare
+groups. A0 also keeps a few nets through synthesis that only B0 reads, so
+that the changes are rewiring and a handful of gates rather than new logic
+that no spare can reach. In the table these are the OR of the notice head's
+matches (``ntc_any_match``, unread in A0), the dependence source of a new
+entry (``dep_source``), the notice head's wait, the taken head's wait and its
+two alloc terms. In the bank it is ``count_saturating``, unread in A0, which
+is high in a write-back cycle whose written word holds a count of 15. B0 then
+needs 16 AO22 gates and an inverter for the table's change, and a spare flop
+with two gates in each bank for the flag. The top needs no gate for the
+flag. Each change uses at most 30 gates and is made by rewiring spares only.
 It is a script on the routed A0 database, proved equivalent to the changed
 RTL (a patch applied to a copy) and signed off again with the same limits.
 The device layers through M1 must match A0 by layer XOR, and the clock tree

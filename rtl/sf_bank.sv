@@ -579,6 +579,20 @@ module sf_bank
       err_zero <= zero_event;
     end
 
+  // respin hook
+  // A count reaches 15 only by a request hit, which writes its entry back, so
+  // a saturated count shows in the written word of a write-back cycle that
+  // carries a completion. The net is kept and unread, so that the respin's
+  // sticky flag needs only a spare flop and a gate or two.
+  logic [LINES-1:0] line_saturated;
+  (* keep *) logic count_saturating;
+
+  for (genvar l = 0; l < LINES; l++) begin : g_saturated
+    assign line_saturated[l] = &writeback_data[COUNT_LSB + 4 * l +: 4];
+  end
+
+  assign count_saturating = writeback_valid && cpl_valid && |line_saturated;
+
   // Scan chains are stitched after synthesis and the spares are unused in
   // this revision.
   assign scan_out = '0;

@@ -178,7 +178,7 @@ module sf_inflight
 
   // head choice
   logic req_wait;
-  logic ntc_wait;
+  (* keep *) logic ntc_wait;
   logic req_eligible;
   logic ntc_eligible;
   logic prefer_notice;
@@ -187,10 +187,21 @@ module sf_inflight
   logic take_req;
   logic take_ntc;
   logic take;
-  logic take_wait;
+  (* keep *) logic take_wait;
 
   assign req_wait = |req_match;
   assign ntc_wait = |(ntc_match & wait_pend & ~pend_woken);
+
+  // respin hooks
+  // These nets and the head choice's waits are kept through synthesis, and
+  // ntc_any_match is unread, so that the respin can hold a notice behind any
+  // live entry of its region by rewiring them and a few spare gates.
+  (* keep *) logic ntc_any_match;
+  (* keep *) logic [ENTRIES-1:0] dep_source;
+  (* keep *) logic wait_dep_take;
+  (* keep *) logic wait_pend_take;
+
+  assign ntc_any_match = |ntc_match;
 
   // A head that must wait only needs an entry, and one that goes on needs
   // its bank's input credit and, for a request, an egress slot.
@@ -210,6 +221,9 @@ module sf_inflight
   assign take_req = ~replay_go & req_eligible & ~take_ntc;
   assign take = take_req | take_ntc;
   assign take_wait = take_ntc ? ntc_wait : req_wait;
+  assign dep_source = take_req ? req_match : '0;
+  assign wait_dep_take = take_wait & take_req;
+  assign wait_pend_take = take_wait & take_ntc;
 
   assign req_pop = take_req;
   assign ntc_pop = take_ntc;
@@ -280,7 +294,7 @@ module sf_inflight
     // dependences clear as the entries they wait for complete
     always_ff @(posedge clk)
       if (alloc[e])
-        dep[e] <= take_req ? req_match & ~done_event : '0;
+        dep[e] <= dep_source & ~done_event;
       else
         dep[e] <= dep[e] & ~done_event;
   end
@@ -302,8 +316,8 @@ module sf_inflight
     end else begin
       live <= (live & ~done_event) | alloc;
       issued <= (issued & ~done_event & ~pend_event & ~credit_event) | issue_pick | (take_wait ? '0 : alloc);
-      wait_dep <= (wait_dep & ~issue_pick) | (take_wait & take_req ? alloc : '0);
-      wait_pend <= (wait_pend & ~pend_woken) | pend_event | (take_wait & take_ntc ? alloc : '0);
+      wait_dep <= (wait_dep & ~issue_pick) | (wait_dep_take ? alloc : '0);
+      wait_pend <= (wait_pend & ~pend_woken) | pend_event | (wait_pend_take ? alloc : '0);
       wait_credit <= (wait_credit & ~credit_woken) | credit_event;
       ready <= (ready & ~issue_pick) | pend_woken | credit_woken;
       replay <= (replay & ~issue_pick) | credit_woken;

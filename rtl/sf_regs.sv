@@ -24,6 +24,7 @@ module sf_regs (
   input  logic [3:0]  err_zero,
   input  logic        init_done,
   input  logic        store_busy,
+  input  logic        bank_flag,
   output logic        ecc_enable
 );
 
@@ -154,7 +155,7 @@ module sf_regs (
     case (access_address)
       3'd0: read_value = ID_VALUE;
       3'd1: read_value = {31'd0, ecc_enable};
-      3'd2: read_value = {28'd0, error_seen, 1'b0, store_busy, init_done};
+      3'd2: read_value = {28'd0, error_seen, bank_flag, store_busy, init_done};
       3'd3: read_value = count_corrected;
       3'd4: read_value = count_hard;
       3'd5: read_value = count_uncorrectable;

@@ -109,6 +109,7 @@ module sf_slice (
   logic [3:0]  err_stale;
   logic [3:0]  err_zero;
   logic [3:0]  init_done;
+  logic [1:0]  bank_spare [4];
   logic        ecc_enable;
 
   // west
@@ -221,7 +222,7 @@ module sf_slice (
     .bank_tag      (req_tag)
   );
 
-  // banks, spare outputs unused in this revision
+  // banks; spare output 0 of each feeds STATUS bit 2, spare output 1 is unused
   /* verilator lint_off PINCONNECTEMPTY */
   sf_bank u_bank0 (
     .clk_core          (clk_core),
@@ -257,7 +258,7 @@ module sf_slice (
     .ecc_enable        (ecc_enable),
     .init_done         (init_done[0]),
     .spare_in          (2'b00),
-    .spare_out         (),
+    .spare_out         (bank_spare[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
     .scan_out          (scan_out[11:8])
@@ -297,7 +298,7 @@ module sf_slice (
     .ecc_enable        (ecc_enable),
     .init_done         (init_done[1]),
     .spare_in          (2'b00),
-    .spare_out         (),
+    .spare_out         (bank_spare[1]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
     .scan_out          (scan_out[15:12])
@@ -337,7 +338,7 @@ module sf_slice (
     .ecc_enable        (ecc_enable),
     .init_done         (init_done[2]),
     .spare_in          (2'b00),
-    .spare_out         (),
+    .spare_out         (bank_spare[2]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[19:16]),
     .scan_out          (scan_out[19:16])
@@ -377,7 +378,7 @@ module sf_slice (
     .ecc_enable        (ecc_enable),
     .init_done         (init_done[3]),
     .spare_in          (2'b00),
-    .spare_out         (),
+    .spare_out         (bank_spare[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[23:20]),
     .scan_out          (scan_out[23:20])
@@ -477,6 +478,7 @@ module sf_slice (
     .err_zero          (err_zero),
     .init_done         (&init_done),
     .store_busy        (store_busy),
+    .bank_flag         (bank_spare[0][0] | bank_spare[1][0] | bank_spare[2][0] | bank_spare[3][0]),
     .ecc_enable        (ecc_enable)
   );
 
