@@ -615,9 +615,11 @@ Every flop is a scan flop except the first stage of each synchronizer. The
 kit's SDFH has only a QN output, so every chain inverts at each flop, and a
 shift test expects a bit to come out inverted after an odd number of flops.
 Chains are stitched by the flow after the first global placement. A bank has
-four chains, on its ``scan_in[3:0]``, and holds about 3,300 flops at
-``WAYS`` 6 (about 2,500 in the strip, most of them the pLRU and pending
-arrays, and 136 in each way's channel), so about 820 a chain. The top's own
+four chains, on its ``scan_in[3:0]``, and holds about 4,160 flops at
+``WAYS`` 8 (about 3,060 in the strip, most of them the pLRU and pending
+arrays, and 138 in each way's channel), so about 1,040 a chain. After the
+clock tree each chain is walked again leaf by leaf, so that neighbours share
+a clock leaf and their links need no hold cell. The top's own
 logic has about 6,000 flops on eight chains. Chains 0 to 6 hold the core
 flops, and chain 7 holds the 200 or so on ``clk_ring`` alone, so no chain
 mixes clocks. Bank k uses ``scan_in`` and ``scan_out`` 8+4k to 11+4k.
@@ -694,10 +696,7 @@ end of placement, with taps, spares and buffers and without fill and decap,
 over the core area less the SRAM area. Each bank is sized for 52% by it. Sign-off's
 ``utilisation_pct`` counts the SRAMs and is not held to this figure.
 
-The sizes below are those of the first placements at ``WAYS`` 6. The top's
-figures were taken with a placeholder view of the bank of the plan's size
-(175 x 110 um), so they will move when the top is laid out around the bank's
-own view.
+The sizes below are those of the eight-way layouts.
 
 .. list-table::
    :header-rows: 1
@@ -706,22 +705,24 @@ own view.
      - size
      - from
    * - bank core
-     - 127.32 x 106.0 um
-     - six 16.72 um macros (100.3 um) and three 9.0 um pin channels, 84 um
-       macros and a 22 um strip; the die adds 1.08 um on each side
+     - 169.64 x 104.0 um
+     - eight 16.72 um macros (133.8 um) and four 8.96 um pin channels, 84 um
+       macros and a 20 um strip; the die adds 1.08 um on each side, so it is
+       171.92 x 106.16 um (18,251 um²)
    * - bank cells
-     - about 2,650 um² at 52%
-     - 13,496 um² of core less 8,427 um² of SRAM. The first placement at 8.1
-       um channels read 55.3%, so the channels were widened to 9.0 um
+     - about 3,270 um², 51.1% at placement
+     - 17,643 um² of core less 11,236 um² of SRAM. A strip of 21.6 um eased
+       global routing but left 49.4%, so the strip stays at 20 um and the
+       channels' traffic was cut in the RTL instead
    * - spine height
      - 26.9 um
      - about 750 signals at its east end (four banks' responses of 81 bits
        and victims of 104), on M4 and M6 at 70% use
    * - slice
-     - 520 x 260 um
-     - two bank heights, the spine and the north strip, and the 2:1 outline,
-       with the west and east regions taking what the banks and their
-       channel leave of the width
+     - 504.90 x 252.45 um (127,460 um²)
+     - two bank heights, the spine and the north strip, and the 2:1 outline;
+       the bank rows are 354.6 um wide with a 10.8 um plain channel, and the
+       west and east regions take the 74 um left on each side
 
 Layers and power
 ----------------
@@ -809,53 +810,47 @@ way counts. Capacity and the SRAM count (4 × ``WAYS`` + 2) follow it, and the
 SRAM count is checked exactly. The bank floorplan is drawn for the count so
 that each bank stays at 52%.
 
-The first placements gave the counts below. Each includes scan flops, clock
-gates, taps, spares and the buffers of placement repair. Hold cells come with
-the clock tree, so they are estimated here at one to two delay cells on each
-SRAM input (138 inputs a macro, because the SRAM clocks arrive early by
-design and need less than the plan's four).
+The first placements were counted with their taps and an estimate of the
+hold cells, which gave ``WAYS`` 6. By the rule above, taps and hold cells are
+not in the count, and the same placements then give the figures below (the
+top's 32,345 placed cells held about 7,700 taps).
 
-.. list-table:: Placed cells by ``WAYS``
+.. list-table:: Placed cells by ``WAYS`` (first placements, physical-only cells out)
    :header-rows: 1
 
    * - ``WAYS``
-     - bank, placed
+     - bank
      - four banks
-     - top, placed with taps
-     - hold cells, estimate
+     - top
      - slice
    * - 8
-     - 22,825
-     - 91,300
-     - 32,345
-     - 4,400 to 8,800
-     - 128,000 to 132,400
+     - 19,911
+     - 79,644
+     - about 24,600
+     - about 104,200
    * - 7 (interpolated)
-     - 20,270
-     - 81,080
-     - 32,345
-     - 3,900 to 7,700
-     - 117,300 to 121,100
+     - 17,711
+     - 70,844
+     - about 24,600
+     - about 95,400
    * - 6
-     - 17,716
-     - 70,864
-     - 32,345
-     - 3,300 to 6,600
-     - 106,500 to 109,800
+     - 15,512
+     - 62,048
+     - about 24,600
+     - about 86,700
 
-The routed layouts then counted 21,200 cells a bank, 3,360 of them hold
-cells (1,645 on scan inputs and 163 on SRAM inputs), and 43,578 at the top,
-where repair after global routing added about 8,000 buffers on nets into and
-over the banks. The slice has 128,378 placed cells, 22% over the target even
-at the least ``WAYS``.
+``WAYS`` is therefore 8, which gives 34 SRAMs and a capacity of 8,192
+tracked regions per slice (four banks of 256 sets and eight ways). The
+routed eight-way layouts count 19,319 placed cells a bank and 24,471 at the
+top, 101,747 for the slice (``check-cells``).
 
-The top's own logic came out at 19,000 cells after synthesis against the
-plan's 13,000, most of it the specified buffers (two 8-entry west buffers,
-the 16-entry table, a 12-entry response queue and a 12-entry victim staging
-queue, about 6,000 flops), and the top's core needs 7,700 taps because the
-2:1 outline leaves its west and east regions large. ``WAYS`` is therefore 6,
-which gives 26 SRAMs and 6,144 tracked regions per slice (four banks of 256
-sets and six ways).
+The top's own logic is larger than planned: about 24,500 placed cells
+against the plan's estimate of 13,000. Most of it is the specified buffering
+(two 8-entry west buffers, the 16-entry table, a 12-entry response queue and
+a 12-entry victim staging queue, about 6,000 flops with scan), which the
+estimate had counted at about half its flops. The 2:1 outline that the mesh
+tile sets also leaves the top's west and east regions large, which adds taps
+but not placed cells.
 
 .. list-table::
    :header-rows: 1
