@@ -129,9 +129,16 @@ down. That took the overflow from 463 to 76 with the same floorplan, spread
 thinly over the bank, and every one of those edges still has raw tracks
 left.
 
+The same settings on the RTL of commit 8e8974b, whose only change in the
+bank is one kept net that nothing reads, ended 407 tracks over (run b19, the
+main line's layout, +32.4 ps), again with no edge short of raw tracks.
+Detailed routing of b19 finished with no router violation and +69.6 ps of
+setup at the slow corner. So the overflow left over the adjusted capacity
+varies from run to run by several hundred tracks, and 76 was a good draw.
+
 Not done
 --------
 
 Zero overflow over the adjusted capacity was not reached. The layout goes on
-to detailed routing with the 76 tracks listed in the pending list. Runs b6 to
+to detailed routing with the overflow listed in the pending list. Runs b6 to
 b18 were judged at global route only.

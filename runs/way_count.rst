@@ -46,7 +46,7 @@ placements choose ``WAYS`` 8.
      - 106,500 to 109,800
      - about 86,700
 
-``WAYS`` 8 is the nearest by the new count, so ``RTL`` was changed to eight
+``WAYS`` 8 is the nearest by the new count, so the RTL was changed to eight
 ways after the first freeze. The eight-way layouts then counted, by
 ``check-cells`` on the placed and routed databases of commit 8e8974b:
 
