@@ -68,14 +68,19 @@ $(BUILD)/sf_slice/synth.v: $(BUILD)/sf_slice/synth/sf_slice.v
 	cp $< $@
 
 # full rebuild and sign-off of every level, outside CI
+# The top's power, drop and level checks read the bank's sign-off report, so
+# the bank's whole run ends before the top's starts.
 .PHONY: signoff
 signoff:
-	$(MAKE) bank-final bank-views
+	$(MAKE) bank-place bank-final bank-views
 	$(MAKE) bank-signoff
-	$(MAKE) slice-final
+	$(MAKE) slice-place slice-final
 	$(MAKE) slice-signoff
 	$(MAKE) slice-flat-timing
 	$(MAKE) own-checks
 
 # hand-off views of each revision
 -include flow/handoff.mk
+
+# respin B0
+-include eco/eco.mk

@@ -208,7 +208,7 @@ $$($(1)_VIEWS)/$(1).lef: build/$(1)/final.gds $$($(1)_STAMPS)/views.sum
 
 # sign-off of the whole level, and a quick look at slack and electrical rules
 $(2)-signoff: $$($(1)_VIEWS)/$(1).lef
-	signoff run signoff/$(1).toml --out build/signoff/$(1) -j 8
+	signoff run signoff/$(1).toml --out build/signoff/$(1) -j 8 $(SIGNOFF_ARGS)
 
 $(2)-signoff-quick: build/$(1)/final.gds
 	signoff run signoff/$(1).toml --only slack,electrical --out build/signoff/$(1).quick -j 8

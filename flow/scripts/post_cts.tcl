@@ -4,6 +4,12 @@
 # arrival, which exists only now, so they are read again before any repair.
 set ::clock_tree_built 1
 source $::env(BANK_SDC)
+
+# Sign-off reads the inputs' hold paths from its own reference register and
+# extraction, up to 16 ps worse than the flow does here (req_hdr[7] at -1.4
+# ps where the flow read +14.7), so repair meets hold at the inputs with
+# 20 ps more in hand. Sign-off reads the constraints without this line.
+set_input_delay {*}$outside -min -20 $bank_inputs -add_delay
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] sram_clock_attach.tcl]
