@@ -9,7 +9,15 @@ SLICE_CTS_ARGS = -max_skew 30
 # After detailed routing, hold is repaired once more on extracted wires (ps).
 SLICE_ROUTED_HOLD_MARGIN = 5
 
+# Repair after global routing buffers no net against crosstalk. Without the
+# aim the tool still cures resets, inputs of blocks and wires over hardened
+# blocks, which no limit of the specification asks for, and at the top that
+# took 7,217 buffers on 6,326 nets, with no slew, capacitance or fanout limit
+# broken once they were left out.
+SLICE_AIM_PARTS = -noise_cures 0
+
 SLICE_PNR_VARS = SLICE_CTS_ARGS="$(SLICE_CTS_ARGS)" \
+  PNR_AIM_PARTS="$(SLICE_AIM_PARTS)" PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/slice_signoff_parts.tcl \
   POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/slice_post_route.tcl ROUTED_HOLD_SLACK_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN)
 
 # Equivalence of a top netlist with the RTL
