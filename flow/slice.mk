@@ -124,7 +124,7 @@ slice-cts: $(sf_slice_RESULTS)/4_cts.odb
 
 $(sf_slice_RESULTS)/4_cts.odb: $(sf_slice_RESULTS)/3_place.odb constraints/sf_slice.sdc tools/slice.mk \
     flow/sf_slice/wire_rc.tcl flow/sf_slice/sram_clock_detach.tcl flow/sf_slice/sram_clock_attach.tcl \
-    flow/sf_slice/post_cts.tcl flow/sf_slice/stage_report.tcl
+    flow/sf_slice/post_cts.tcl flow/scripts/scan_reorder.tcl flow/sf_slice/stage_report.tcl
 	mkdir -p $(SLICE_REPORTS)
 	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-cts) > build/sf_slice/cts.log 2>&1
 	grep '^sram clocks\|^hold cells' build/sf_slice/cts.log
@@ -132,8 +132,8 @@ $(sf_slice_RESULTS)/4_cts.odb: $(sf_slice_RESULTS)/3_place.odb constraints/sf_sl
 
 slice-grt: $(sf_slice_RESULTS)/5_1_grt.odb
 
-$(sf_slice_RESULTS)/5_1_grt.odb: $(sf_slice_RESULTS)/4_cts.odb
-	$(call orfs_run,sf_slice,do-5_1_grt) > build/sf_slice/grt.log 2>&1
+$(sf_slice_RESULTS)/5_1_grt.odb: $(sf_slice_RESULTS)/4_cts.odb tools/slice_signoff_parts.tcl
+	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-5_1_grt) > build/sf_slice/grt.log 2>&1
 	$(call slice_stage_report,5_1_grt,5_1_grt.sdc)
 
 slice-route: $(sf_slice_RESULTS)/5_route.odb

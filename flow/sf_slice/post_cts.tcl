@@ -1,4 +1,5 @@
-# After the tree: port budgets on the built tree, victim store clocks, repair
+# After the tree: port budgets on the built tree, victim store clocks, scan
+# chains by clock leaf, repair
 # The constraints count the port budgets from the registers' mean clock
 # arrival, which exists only now, so they are read again before any repair.
 set ::clock_tree_built 1
@@ -7,6 +8,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] sram_clock_attach.tcl]
 detailed_placement
+source [file join [file dirname [info script]] .. scripts scan_reorder.tcl]
 estimate_parasitics -placement
 
 report_clock_skew

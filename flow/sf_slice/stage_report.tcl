@@ -9,7 +9,8 @@ if {$stage eq "4_cts"} {
 } elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The final stage's own extraction, as its SPEF gives it to the timer
+  read_spef $::env(RESULTS_DIR)/$stage.spef
 }
 
 foreach corner $::env(CORNERS) {
