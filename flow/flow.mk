@@ -220,3 +220,19 @@ stage_report = REPORT_STAGE=$(2) $(call orfs_run,$(1),run RUN_SCRIPT=$(CURDIR)/f
   | tee $($(1)_REPORTS)/$(2).txt
 
 $(eval $(call route_level,sf_bank,bank,50))
+
+# picture of a routed level, from its final DEF
+# $(1) level, $(2) short name
+define routed_image
+.PHONY: $(2)-routed-image
+$(2)-routed-image: doc/images/$(1)_routed.png
+
+doc/images/$(1)_routed.png: build/$(1)/final.def flow/scripts/layout_image.tcl
+	mkdir -p doc/images
+	LAYOUT_DEF=build/$(1)/final.def LAYOUT_IMAGE=build/$(1)/routed_full.png LAYOUT_LEFS="$$(FLOW_LEFS) $$($(1)_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $$(FLOW_THREADS) flow/scripts/layout_image.tcl > build/$(1)/routed_image.log 2>&1
+	convert build/$(1)/routed_full.png -colors 16 $$@
+endef
+
+$(eval $(call routed_image,sf_bank,bank))
+$(eval $(call routed_image,sf_slice,slice))

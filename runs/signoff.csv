@@ -2,18 +2,18 @@ name,figure,value
 sf_bank,bench_latency_cycles,9
 sf_bank,bench_region_interval_centicycles,703
 sf_bank,bench_throughput_permille,1000
-sf_bank,cell_area_um2,2927.02
-sf_bank,core_area_um2,13471.1
-sf_bank,die_area_um2,14004.6
+sf_bank,cell_area_um2,3531.48
+sf_bank,core_area_um2,17642.6
+sf_bank,die_area_um2,18251
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.003126
+sf_bank,hold_slack_ns,0.002078
 sf_bank,period_ns,1.111
-sf_bank,power_mw,42.0429
-sf_bank,setup_slack_ns,0.077332
-sf_bank,synth_cells,13282
-sf_bank,timed_endpoints,15932
-sf_bank,wire_length_um,218034
+sf_bank,power_mw,55.4899
+sf_bank,setup_slack_ns,0.098371
+sf_bank,synth_cells,16502
+sf_bank,timed_endpoints,19700
+sf_bank,wire_length_um,282622
 sf_slice,bench_latency_cycles,9
 sf_slice,bench_region_interval_centicycles,703
 sf_slice,bench_throughput_permille,1000

@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF
+# Picture of a placed or routed level, from its DEF
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }
