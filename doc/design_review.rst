@@ -5,6 +5,8 @@ The plan was reviewed before design work by reading only. Each row gives the
 failing case that was shown, its severity, what the design does about it, and
 the test or run that covers it. Testbench runs are named by their plusargs
 (``test=NAME``). Rows DR-23 to DR-28 come from a second reading of the plan.
+Rows DR-29 to DR-35 come from the closure of the eight-way slice and name the
+run record where the case was found and the change was measured.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,51 @@ the test or run that covers it. Testbench runs are named by their plusargs
      - Every erring way is corrected and written back in the one extra pass,
        and each way's corrected tag decides.
      - ``test=ecc``
+   * - DR-29
+     - The way count was chosen on a count that held taps and an estimate of
+       hold cells, which gave 26 SRAMs where the size target asks for 34.
+     - serious
+     - The placed count leaves physical-only, tree and hold cells out, and
+       ``WAYS`` is 8.
+     - ``check-cells``; ``runs/way_count.rst``
+   * - DR-30
+     - At eight ways each pin channel sent two selected words down into the
+       strip, and global routing overflowed at the channel mouths.
+     - serious
+     - Each channel ORs its own pair of ways behind a kept net, so one word a
+       channel crosses.
+     - runs b5 to b19 in ``runs/sf_bank_eight_ways.rst``; all twelve bench
+       runs
+   * - DR-31
+     - Scan links between flops on different clock leaves need a hold cell
+       each (2,827 a bank, 7,671 at the top).
+     - moderate
+     - The chains are walked again leaf by leaf after the clock tree.
+     - ``runs/sf_bank_hold_cells.rst``, ``runs/sf_slice_repair.rst``;
+       ``check-scan``
+   * - DR-32
+     - The top's grid stacked M5 straps straight to the M8 mesh over the
+       victim store, leaving M6 pads wider than the deck allows.
+     - serious
+     - The victim store's grid climbs its own M6 and M7 straps.
+     - sign-off ``drc`` of the top
+   * - DR-33
+     - The respin's notice hold needed nets that A0's synthesis does not
+       keep, and 32 gates against a budget of 30.
+     - serious
+     - A0 keeps the table's match OR, dependence source, waits and alloc
+       terms, the bank keeps ``count_saturating``, and ``STATUS`` bit 2 is
+       wired to the banks' ``spare_out[0]``.
+     - ``runs/b0_bench.rst``; the B0 bench and its failing run on A0
+   * - DR-34
+     - Sign-off read the bank's input hold paths up to 16 ps worse than the
+       flow.
+     - moderate
+     - Repair keeps 20 ps more on the bank's input paths.
+     - ``runs/sf_bank_signoff_w8.rst``
+   * - DR-35
+     - The layout tool's repair cured crosstalk on the top's nets into and
+       over the banks, which no limit asks for, with 7,217 buffers.
+     - moderate
+     - The cures are turned off at the top.
+     - ``runs/sf_slice_repair.rst``
