@@ -198,22 +198,22 @@ run record where the case was found and the change was measured.
      - serious
      - The placed count leaves physical-only, tree and hold cells out, and
        ``WAYS`` is 8.
-     - ``check-cells``; ``runs/way_count.rst``
+     - ``check-cells``; run record "Way count"
    * - DR-30
      - At eight ways each pin channel sent two selected words down into the
        strip, and global routing overflowed at the channel mouths.
      - serious
      - Each channel ORs its own pair of ways behind a kept net, so one word a
        channel crosses.
-     - runs b5 to b19 in ``runs/sf_bank_eight_ways.rst``; all twelve bench
-       runs
+     - runs b5 to b19 in the run record "Bank at eight ways: floorplan and
+       global routing"; all twelve bench runs
    * - DR-31
      - Scan links between flops on different clock leaves need a hold cell
        each (2,827 a bank, 7,671 at the top).
      - moderate
      - The chains are walked again leaf by leaf after the clock tree.
-     - ``runs/sf_bank_hold_cells.rst``, ``runs/sf_slice_repair.rst``;
-       ``check-scan``
+     - run records "Bank hold cells" and "Top: repair buffers, hold cells
+       and global-route overflow"; ``check-scan``
    * - DR-32
      - The top's grid stacked M5 straps straight to the M8 mesh over the
        victim store, leaving M6 pads wider than the deck allows.
@@ -227,16 +227,17 @@ run record where the case was found and the change was measured.
      - A0 keeps the table's match OR, dependence source, waits and alloc
        terms, the bank keeps ``count_saturating``, and ``STATUS`` bit 2 is
        wired to the banks' ``spare_out[0]``.
-     - ``runs/b0_bench.rst``; the B0 bench and its failing run on A0
+     - run record "B0 function"; the B0 bench and its failing run on A0
    * - DR-34
      - Sign-off read the bank's input hold paths up to 16 ps worse than the
        flow.
      - moderate
      - Repair keeps 20 ps more on the bank's input paths.
-     - ``runs/sf_bank_signoff_w8.rst``
+     - run record "Bank sign-off at eight ways"
    * - DR-35
      - The layout tool's repair cured crosstalk on the top's nets into and
        over the banks, which no limit asks for, with 7,217 buffers.
      - moderate
      - The cures are turned off at the top.
-     - ``runs/sf_slice_repair.rst``
+     - run record "Top: repair buffers, hold cells and global-route
+       overflow"
