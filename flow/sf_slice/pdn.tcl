@@ -25,8 +25,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # banks: the partition's supply pins are its M6 straps
+# Each bank draws about 80 mA, and at the top's 10.8 um M7 pitch the drop to
+# the far bank pins was 2.87% against 2.5%, so the banks get M7 straps of
+# their own at half that pitch.
 define_pdn_grid -name banks -macro -cells sf_bank -halo 0.5 -voltage_domains CORE
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 # victim store: M5 straps across its M4 supply lines, then M6 and M7 straps of
 # its own up to the M8 mesh, since the top's M7 straps stop at the SRAM's halo.
