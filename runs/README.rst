@@ -99,6 +99,50 @@ view at the top, are estimates.
      - see the sign-off record
      - 5,724
      - `sf_slice_signoff.rst`_
+   * - b5 to b18
+     - ``sf_bank``
+     - 8
+     - global route, floorplan and placement trials
+     - see the record
+     - 0
+     - see the record
+     - 76 to 4,996 over adjusted capacity
+     - \-
+     - \-
+     - `sf_bank_eight_ways.rst`_
+   * - b19
+     - ``sf_bank``
+     - 8
+     - sign-off, commit 3790ebe
+     - +0.087
+     - 0
+     - -0.0014 (FF)
+     - 407 over adjusted capacity, none short
+     - 0
+     - 3,538
+     - `sf_bank_signoff_w8.rst`_
+   * - b20
+     - ``sf_bank``
+     - 8
+     - SIGNOFF PASS, commit 5354d56
+     - +0.098
+     - 0
+     - +0.002 (FF)
+     - 69 over adjusted capacity, none short
+     - 0
+     - 3,532
+     - `sf_bank_signoff_w8.rst`_
+   * - s13
+     - ``sf_slice``
+     - 8
+     - sign-off, commit 3fd7f4e
+     - +0.150
+     - 0
+     - +0.006 (FF)
+     - about 150 over adjusted capacity, none short
+     - 0
+     - 4,533
+     - `sf_slice_signoff_w8.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -109,3 +153,6 @@ give the cause and fix of each run that decided something.
 .. _bank_first_placement.rst: bank_first_placement.rst
 .. _way_count.rst: way_count.rst
 .. _top_first_placement.rst: top_first_placement.rst
+.. _sf_bank_eight_ways.rst: sf_bank_eight_ways.rst
+.. _sf_bank_signoff_w8.rst: sf_bank_signoff_w8.rst
+.. _sf_slice_signoff_w8.rst: sf_slice_signoff_w8.rst
