@@ -6,93 +6,88 @@ lines of the region, answers each request with the clusters to snoop, counts
 lines through eviction notices, and back-invalidates the regions it has to
 evict. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V,
 100 C): a top level around four copies of one hardened bank partition,
-`sf_bank`, each with `WAYS` = 6 tag SRAMs (256x128), and a victim store of two
-128x64 register files.
+`sf_bank`, each with `WAYS` = 8 tag SRAMs (256x128), and a victim store of two
+128x64 register files, 34 SRAMs in all and 8,192 tracked regions.
 
-![placed slice](doc/images/sf_slice_placed.png)
+![routed bank](doc/images/sf_bank_routed.png)
 
-The picture is the placed top (`make slice-place slice-picture`), with the
-four banks in two rows about the west-east spine.
+The picture is the routed bank of the signed-off run b20 (`make
+bank-routed-image`): eight tag arrays in facing pairs along the north edge,
+the strip along the spine edge below them.
 
 ## Targets
 
-Figures come from the runs named in the last column. The bank's sign-off
-figures are those of its recorded run (`runs/sf_bank_signoff_pass.rst`), the
-top's of its whole run on the layout of commit `42932d0` (`runs/sf_slice_signoff_2.rst`), and the cell, SLVT, skew and spare
-figures of `make own-checks` on the same layouts. They are at the slow corner
-unless stated. Figures that rest on the SRAMs' typical-only timing view are
-estimates.
+Each figure names the run that made it and the commit of its layout. Sign-off
+figures are at the slow corner unless stated. Figures that rest on the SRAMs'
+typical-only timing view are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +77 ps, hold +3 ps (FF); top slack met in both modes at SS, TT and FF; flat across both levels +77 ps setup (SS), +0.6 ps hold (FF) | sign-off `slack` of each level, `slice-flat-timing` |
-| throughput | 1,000 transfers per 1,000 cycles | 1,000 | `test=workload` |
-| latency | at most 10 cycles west to east | 9 | `test=latency` |
-| placed cells | about 105,000 | 134,579 (4 x 21,200 + 49,779), +28% | `check-cells` on the routed layouts |
-| SRAMs | 4 x `WAYS` + 2 | 26 (`WAYS` = 6) | `runs/way_count.rst` |
-| bank utilization | 52% | 52.3% at placement | `bank-check` |
-| bank outline | from its contents | 129.5 x 108.2 um | bank floorplan |
-| slice outline | about 2:1 | 513.0 x 256.5 um | top floorplan |
+| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +98 ps, hold +2.1 ps (FF); top setup +150 ps, hold +6.0 ps (FF) | sign-off `slack`, bank run b20 (5354d56), top run s13 (3fd7f4e) |
+| throughput | 1,000 transfers per 1,000 cycles | 1,000 | sign-off `bench`, runs b20 and s13 |
+| latency | at most 10 cycles west to east | 9 | sign-off `bench`, runs b20 and s13 |
+| placed cells | about 105,000 | 101,747 (4 x 19,319 + 24,471), -3.1% | `check-cells` on the layouts of commit 3fd7f4e |
+| routed cells | | 129,501 (4 x 22,267 + 40,433 before the top's repair fix) | `check-cells`, same layouts |
+| SRAMs | 4 x `WAYS` + 2 | 34 | `check-cells` |
+| bank utilization | 52% | 51.1% at placement | `bank-check`, commit 3fd7f4e |
+| bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | sign-off `goals`, run b20 |
+| slice die area | at most 135,000 um² | 127,460 um² (504.90 x 252.45 um) | sign-off `goals`, run s13 |
 | plain channels | at most 12 um | 10.8 um | `slice-check` |
-| SLVT share | at most 32% | top 1.9%, slice 1.4% | `check-slvt` on the routed layouts |
-| spares | one of each type within 20 um | worst 19.4 um (bank), 18.8 um (top) | `check-spares` |
-| clock skew at registers | | bank 69 ps, top 43 ps (insertion 205 and 516 ps mean at SS) | `check-skew` |
-| IR drop | 0.5% bank, 2.5% top | bank 0.41%, top 2.32% (fed from M9 bump sites, banks at their own run's power) | sign-off `ir` |
-| power on the workload | | bank 42.0 mW, slice 189.1 mW with the SRAMs' stated loads | sign-off `power` |
+| IR drop | 0.5% bank, 2.5% top | bank passed; top 2.87% in run s13, open (see Status) | sign-off `ir` |
+| power on the workload | | bank 55.5 mW, slice 241.9 mW with the SRAMs' stated loads | sign-off `power`, runs b20 and s13 |
 | layers | bank to M6, top to M7, M8 and M9 power | as limited | sign-off `routing` |
 
 ## Status
 
-Both levels run from RTL to a routed, merged GDS with `make`, and the
-sign-off command has run on each. The design is **not signed off**: the
-bank partition has reached SIGNOFF PASS, the top has not, and
-`signoff/pending` lists every miss with its figure and cause. RTL freeze is declared at commit `2298ef6`
-(the last change to `rtl/`).
+Both levels run from RTL to a routed, merged GDS with `make`, and `make
+signoff` runs the bank's whole sign-off before the top's. RTL freeze is
+declared again at commit 8e8974b, the last change to `rtl/` (eight ways,
+each pin channel ORing its own pair of ways, and the nets that the respin
+reads kept through synthesis).
 
-Outlines at the RTL freeze, from the routed layouts (utilization is the
-project's own figure: standard-cell area over core area less SRAM and bank
-area):
+Outlines at the RTL freeze (utilization is the project's own figure:
+standard-cell area at placement over core area less SRAM and bank area):
 
-| level | die (um) | die area (um²) | core (um) | core area (um²) | utilization |
-|---|---|---|---|---|---|
-| `sf_bank` | 129.48 x 108.16 | 14,005 | 127.28 x 105.84 | 13,471 | 52.3% at placement, 58.0% routed |
-| `sf_slice` | 513.00 x 256.50 | 131,585 | 510.84 x 254.34 | 129,927 | 5.9% at placement |
+| level | die (um) | die area (um²) | core area (um²) | utilization |
+|---|---|---|---|---|
+| `sf_bank` | 171.92 x 106.16 | 18,251 | 17,643 | 51.1% at placement |
+| `sf_slice` | 504.90 x 252.45 | 127,460 | 125,830 | top's own cells only |
 
 Closed:
 
-- Specification, interface and design review (`doc/`), with the protocol
-  model check (`make model`, nine cases, under a minute each).
-- RTL of both levels at `WAYS` = 6, chosen by the sizing rule
-  (`runs/way_count.rst`).
+- `sf_bank` at eight ways: **SIGNOFF PASS** (run b20, layout of commit
+  5354d56, record "Bank sign-off at eight ways"), and its DRC on four
+  further sampled window sets (seeds 11 to 14), all passing.
+- Specification, interface and design review (`doc/`), with the placed-count
+  rule, the eight-way sizes and the rows DR-29 to DR-35 of this closure.
 - Testbench of twelve runs with a reference model that predicts every
-  victim: all pass in Verilator and in the four-state simulator; coverage
-  over 90% of lines and branches; mutants 26 of 30 and 18 of 20 in control.
-- Bank partition: SIGNOFF PASS (`runs/sf_bank_signoff_pass.rst`):
-  placement at 52.3%, clock tree, routing with no router violation, views
-  for the top, every timing, layout, DRC, LVS, IR and function check.
-- Top: routed and merged with the banks' GDS; flat timing across both levels
-  (+77 ps setup at SS, +0.6 ps hold at FF).
-- Own checks: SLVT share, spare coverage, placed cell count, clock skew, a
-  four-state run of the control outputs after reset, and a scan shift through
-  all 24 chains (`make own-checks`).
+  victim; mutants pass in sign-off at both levels.
+- Own checks (`make own-checks`): placed and routed cell counts and 34 SRAMs,
+  SLVT share, spare coverage with ties cut above M1 and spare flops on
+  ungated leaves in base chains, clock skew, four-state start, scan shift,
+  and the layer XOR for the respin; each fails on its bad input
+  (`make own-checks-bad`, `check-xor-bad`).
+- Top equivalence with the banks as black boxes (`make slice-equiv`,
+  `slice-equiv-final`), with a failing bad case.
+- Hand-off: `make handoff` writes GDS, LEF, Liberty and SPEF per corner,
+  netlists with and without physical cells, SDC per mode and a manifest;
+  `doc/integration.rst` is written for chip integration.
+- Respin B0 function: the RTL and bench patches in `eco/` pass the B0 bench,
+  and the B0 bench fails on A0 as it must (`make b0-bench`, `b0-bench-bad`).
 
-Open:
+Open (see `signoff/pending`):
 
-- See `signoff/pending` for each sign-off item that is not met.
-- `sf_slice` ends in SIGNOFF FAIL: 25 checks pass, and DRC finds 16 markers
-  on M6 and V7 at x = 432 um, on the power grid's V6 via arrays over the
-  victim store's west edge, whose M6 pads are taller than the deck allows. Power (189.1 mW), IR drop (2.32%) and levels errored in the whole run
-  because the bank's report was being rewritten at the time, and passed when
-  run alone on the same layout.
-- Placed cells are 134,579 against the target of about 105,000, although
-  `WAYS` is at its least. The top's own logic is twice the plan's estimate,
-  the 2:1 outline gives it 8,500 taps, and repair after global routing adds
-  about 8,000 buffers on the top's nets into and over the banks.
-- The equivalence tool could not prove the top's routed netlist (no answer,
-  exit 2); sign-off's own `equiv` and `rtl` checks passed on it.
-- The respin B0 (ECO scripts, spare map, layer XOR) is not started.
-- Hand-off views are built by `make bank-views` for the bank; there is no
-  single hand-off target yet.
+- `sf_slice` is **not signed off**. Run s13 failed on the drop (2.87%
+  against 2.5% at the far bank pins), on an unlisted crossing from the banks'
+  tied spare outputs, and on pending rows that no longer failed; the fixes
+  are in commit e379541 and its whole run is recorded below when it ends.
+- Global routing ends over the adjusted capacity at both levels (bank 69,
+  top about 150 tracks), with no edge short of raw tracks and no router
+  violation.
+- Respin B0 is not signed off: the spare rewiring of each level, its
+  equivalence and sign-off, the layer XOR on real B0 layouts and the B0
+  hand-off have not run on these layouts.
+- Release 1.0 is not tagged.
 
 ## Building
 
@@ -109,6 +104,9 @@ versions and steps. Nothing else is installed by the build.
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the protocol model check (needs `rumur`; outside CI) |
 | `make bank-place`, `make slice-place` | each level through detailed placement |
+| `make signoff` | both levels from RTL to GDS, the bank's whole sign-off, then the top's, flat timing and the own checks |
+| `make handoff` | hand-off views of A0 (`HANDOFF_REVISIONS="a0 b0"` adds B0) |
+| `make b0-bench` | the respin's RTL and bench, patched from `eco/` into the build folder |
 
 `build/` holds every product and is never committed.
 
