@@ -1,0 +1,82 @@
+# Revision B0: A0's sources with the respin's patches applied to copies
+#
+#   b0-rtl, b0-tb  build/b0/rtl, and build/b0/tb beside a copy of tests/
+#   b0-sources     both, and the design files of both levels
+#   b0-bench       sign-off's design and bench checks on B0, at both levels
+#   b0-bench-bad   B0's testbench on A0's RTL, whose B0 runs must fail
+#
+# rtl.patch and tb.patch in eco/b0/ are relative to the folder that they
+# change (patch -p1 inside the copy), so rtl/ and tb/ are never touched. A
+# hunk that does not apply exactly, without fuzz, stops the build.
+
+B0_BUILD ?= $(or $(BUILD),build)/b0
+B0_RTL = $(B0_BUILD)/rtl
+B0_TB = $(B0_BUILD)/tb
+B0_TESTS = $(B0_BUILD)/tests
+B0_PATCH = patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
+
+.PHONY: b0-sources b0-rtl b0-tb b0-bench b0-bench-bad
+
+b0-sources: $(B0_BUILD)/sf_slice.json $(B0_BUILD)/sf_bank.json
+b0-rtl: $(B0_RTL)/patched
+b0-tb: $(B0_TB)/patched
+
+$(B0_RTL)/patched: eco/b0/rtl.patch $(wildcard rtl/*)
+	rm -rf $(B0_RTL)
+	mkdir -p $(B0_RTL)
+	cp -r rtl/. $(B0_RTL)/
+	$(B0_PATCH) -d $(B0_RTL) < eco/b0/rtl.patch
+	touch $@
+
+$(B0_TB)/patched: eco/b0/tb.patch $(wildcard tb/* tests/*)
+	rm -rf $(B0_TB) $(B0_TESTS)
+	mkdir -p $(B0_TB) $(B0_TESTS)
+	cp -r tb/. $(B0_TB)/
+	cp -r tests/. $(B0_TESTS)/
+	$(B0_PATCH) -d $(B0_TB) < eco/b0/tb.patch
+	touch $@
+
+# Design files of both levels, naming the copies. Sign-off reads them
+# through the variable b0 of signoff/sf_*_b0.toml.
+b0_design = sed -e 's\#"rtl/\#"$(1)/\#g' -e 's\#"tb/\#"$(B0_TB)/\#g' $(2) > $(3)
+
+$(B0_BUILD)/sf_slice.json: design.json $(B0_RTL)/patched $(B0_TB)/patched
+	$(call b0_design,$(B0_RTL),$<,$@)
+
+$(B0_BUILD)/sf_bank.json: designs/sf_bank.json $(B0_RTL)/patched $(B0_TB)/patched
+	$(call b0_design,$(B0_RTL),$<,$@)
+
+# function sign-off of B0
+B0_SIGNOFF = $(B0_BUILD)/signoff
+B0_SIGNOFF_THREADS ?= $(or $(THREADS),4)
+
+b0-bench: b0-sources
+	signoff run signoff/sf_bank_b0.toml -D b0=$(B0_BUILD) --only lock,design,bench \
+	  -j $(B0_SIGNOFF_THREADS) --out $(B0_SIGNOFF)/sf_bank_b0.function
+	signoff run signoff/sf_slice_b0.toml -D b0=$(B0_BUILD) --only lock,design,bench \
+	  -j $(B0_SIGNOFF_THREADS) --out $(B0_SIGNOFF)/sf_slice_b0.function
+
+# The bad case: B0's testbench on A0's RTL. The three runs that carry B0's
+# cases must fail with the lines of those cases, and every other run must
+# pass.
+B0_BAD = $(B0_BUILD)/a0_rtl
+B0_BAD_OUT = $(B0_SIGNOFF)/sf_slice_b0.a0_rtl
+B0_BAD_LOGS = $(B0_BAD_OUT)/bench
+
+b0-bench-bad: $(B0_TB)/patched
+	mkdir -p $(B0_BAD)
+	$(call b0_design,rtl,design.json,$(B0_BAD)/sf_slice.json)
+	! signoff run signoff/sf_slice_b0.toml -D b0=$(B0_BAD) --only design,bench \
+	  -j $(B0_SIGNOFF_THREADS) --out $(B0_BAD_OUT) > $(B0_BAD)/signoff.txt 2>&1
+	grep '^PASS  design' $(B0_BAD)/signoff.txt
+	grep '^FAIL  bench' $(B0_BAD)/signoff.txt
+	grep -m 1 -F 'register 02 reads 00000001, expected 00000005' $(B0_BAD_LOGS)/run.test=basic.log
+	grep -m 1 -F 'the notice went ahead of the request it met' $(B0_BAD_LOGS)/run.test=races.log
+	grep -m 1 -F 'left STATUS bit 2 clear' $(B0_BAD_LOGS)/run.test=reset_mid.log
+	for log in $(B0_BAD_LOGS)/run.*.log; do \
+	  case $$log in */run.test=basic.log|*/run.test=races.log|*/run.test=reset_mid.log) continue;; esac; \
+	  grep -q '^BENCH PASS$$' $$log || { echo "$$log: a run without B0's cases failed"; exit 1; }; \
+	done
+
+# patch synthesis, spare rewiring, GDS, views and equivalence of each level
+include tools/eco.mk

@@ -1,0 +1,122 @@
+# Revision B0 of the top on the routed A0 database: the notice hold, built
+# from spares and A0's respin hooks. The status bit needs nothing here, since
+# A0 already reads the OR of the banks' spare_out[0] into STATUS bit 2.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] spare_patch.tcl]
+source [file join [file dirname [info script]] net_signatures.tcl]
+
+# The database holds the A0 bank's abstract, and B0 only rewires inside the
+# bank, so the two abstracts must be the same.
+proc lef_text {path} {
+  set file [open $path]
+  set text [regsub -all -line {^#.*$} [read $file] ""]
+  close $file
+  return $text
+}
+if {[lef_text $::env(ECO_A0_BANK_LEF)] ne [lef_text $::env(SLICE_BANK_LEF)]} {
+  error "the B0 bank's abstract differs from the A0 bank's"
+}
+puts "bank abstract: B0 equals A0"
+
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+patch_timing A0 $::env(REPORTS_DIR)/eco_a0.spef
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_a0_drc.rpt
+set a0_markers [patch_marker_count $::env(REPORTS_DIR)/eco_a0_drc.rpt]
+
+# Nets by their values against the reference synthesis of the A0 RTL. The
+# hooks keep these nets through synthesis, but layout repair may rename one
+# or clone its driver, so every net that carries the value counts, not only
+# the one of the RTL's name.
+set values [signature_nets $block]
+set index [signature_index $values]
+set reference [signature_read $::env(ECO_SIGNATURES)]
+
+proc cut_net {label value} {
+  if {![dict exists $::index $value]} {
+    error "no net of the A0 top carries $label"
+  }
+  set net [lindex [dict get $::index $value] 0]
+  puts "found: $label on $net"
+  return $net
+}
+
+# A value that few random states show is looked for only behind the nets it
+# is made of.
+proc cut_roots {label value seeds} {
+  set roots [signature_roots $::block $::values $value [lmap name $seeds {$::block findNet $name}] 3]
+  if {[llength $roots] == 0} {
+    error "no net of the A0 top carries $label"
+  }
+  puts "found: $label on [lmap net $roots {$net getName}]"
+  return $roots
+}
+
+set take_req [dict get $reference u_inflight.take_req]
+set cuts [dict create \
+  take_req [list net [cut_net take_req $take_req]] \
+  take_req_inverted [list net [cut_net ~take_req [expr {~$take_req & $::signature_mask}]]]]
+for {set bit 0} {$bit < 16} {incr bit} {
+  foreach name {req_match ntc_match} {
+    set label "$name\[$bit\]"
+    dict set cuts $label [list net [cut_net $label [dict get $reference u_inflight.$label]]]
+  }
+  set label "dep_source\[$bit\]"
+  set seeds [dict get $index [dict get $reference "u_inflight.req_match\[$bit\]"]]
+  dict set cuts $label [list nets [cut_roots $label [dict get $reference u_inflight.$label] $seeds]]
+}
+set take_wait [dict get $reference u_inflight.take_wait]
+set ntc_any_match [cut_net ntc_any_match [dict get $reference u_inflight.ntc_any_match]]
+set take_wait_net [cut_net take_wait $take_wait]
+set ntc_waits [cut_roots ntc_wait [dict get $reference u_inflight.ntc_wait] {}]
+set take_waits [dict get $index $take_wait]
+set wait_dep_takes [cut_roots wait_dep_take [dict get $reference u_inflight.wait_dep_take] $take_waits]
+set wait_pend_takes [cut_roots wait_pend_take [dict get $reference u_inflight.wait_pend_take] $take_waits]
+
+# dependence vector, on spares
+set patch [patch_read $::env(ECO_PATCH_DIR)/sf_slice_inflight_patch.v]
+puts "patch cells: [llength [dict get $patch cells]] (notice hold)"
+set touched [patch_apply $block $patch $cuts {} b0_]
+foreach line $::patch_report {
+  puts "spare $line"
+}
+
+# waits, by rewiring: the notice waits on any match, a waiting notice goes to
+# wait_dep as a request does, and nothing sets wait_pend at allocation
+foreach net $ntc_waits {
+  lappend touched {*}[patch_move_loads $block $net [$block findNet $ntc_any_match]]
+}
+foreach net $wait_dep_takes {
+  lappend touched {*}[patch_move_loads $block $net [$block findNet $take_wait_net]]
+}
+foreach net $wait_pend_takes {
+  lappend touched {*}[patch_tie_loads $block $net]
+}
+
+# routing
+set touched [lsort -unique $touched]
+puts "touched nets: [llength $touched]"
+patch_route $block $touched $::env(RESULTS_DIR)/eco_trial.def \
+  [list -bottom_routing_layer M2 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -output_drc $::env(REPORTS_DIR)/eco_trial_drc.rpt -verbose 1] $a0_markers
+puts "wiring faults: [check_wiring]"
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+set markers [patch_marker_count $::env(REPORTS_DIR)/eco_route_drc.rpt]
+puts "router markers: $a0_markers in A0, $markers in B0"
+if {$markers > $a0_markers} {
+  error "the change leaves router markers that A0 doesn't have"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+patch_timing B0 $::env(RESULTS_DIR)/6_final.spef
+
+# outputs
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+write_sdc $::env(RESULTS_DIR)/6_final.sdc
