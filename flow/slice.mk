@@ -93,10 +93,10 @@ slice-timing: $(sf_slice_RESULTS)/3_place.odb flow/sf_slice/mode_timing.tcl cons
 .PHONY: slice-picture
 slice-picture: build/sf_slice/placed.def flow/sf_slice/layout_image.tcl
 	mkdir -p doc/images
-	LAYOUT_DEF=build/sf_slice/placed.def LAYOUT_IMAGE=$(CURDIR)/doc/images/sf_slice_placed.png \
+	LAYOUT_DEF=build/sf_slice/placed.def LAYOUT_IMAGE=$(CURDIR)/build/sf_slice/placed_full.png \
 	  LAYOUT_LEFS="$(FLOW_LEFS) $(sf_slice_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/layout_image.tcl
-	test -s doc/images/sf_slice_placed.png
+	convert build/sf_slice/placed_full.png -resize 1000x -colors 32 doc/images/sf_slice_placed.png
 
 .PHONY: slice-check
 slice-check: build/sf_slice/placed.def flow/sf_slice/check_floorplan.tcl

@@ -37,3 +37,48 @@ passed in the whole run, so their pending rows left. Three causes remained:
   at a 10.8 um pitch, so the banks now have M7 straps of their own at 5.4 um.
 * The whole run finished the bank's run first, so the top read a complete
   bank report, and power, drop and levels ran.
+
+Run s14
+-------
+
+The whole sign-off on the layout of commit e379541 (the bank of run b20
+unchanged, ``make slice-signoff SIGNOFF_ARGS=--record``, 31 minutes) ended
+in SIGNOFF PASS. Its figures were written to ``runs/signoff.csv``.
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  power        4 of 4 items passed   (242.1 mW on test=workload, TT)
+   PASS  ir           2 of 2 items passed   (VDD 2.233 %, VSS 2.396 % at most 2.5,
+                                            worst at the victim store)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: ... setup_slack_ns=0.094236 hold_slack_ns=0.011828 power_mw=242.11
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s13
+     - s14
+   * - drop, worst rail
+     - 2.87% at a bank's pins
+     - 2.40% at the victim store
+   * - setup, SS (ps)
+     - +150.2
+     - +94.2
+   * - hold, FF (ps)
+     - +6.0
+     - +11.8
+   * - unlisted crossings
+     - 4
+     - 0
+   * - verdict
+     - SIGNOFF FAIL
+     - SIGNOFF PASS
+
+The denser M7 over the banks took tracks that the top's signals used across
+the banks, and setup fell by 56 ps, still with 94 ps in hand.

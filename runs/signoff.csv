@@ -17,15 +17,16 @@ sf_bank,wire_length_um,282622
 sf_slice,bench_latency_cycles,9
 sf_slice,bench_region_interval_centicycles,703
 sf_slice,bench_throughput_permille,1000
-sf_slice,cell_area_um2,5724.02
-sf_slice,core_area_um2,129927
-sf_slice,die_area_um2,131584
+sf_slice,cell_area_um2,4438.33
+sf_slice,core_area_um2,125831
+sf_slice,die_area_um2,127462
 sf_slice,excepted_endpoints,1040
 sf_slice,exceptions,10
-sf_slice,hold_slack_ns,0.005677
+sf_slice,hold_slack_ns,0.011828
 sf_slice,max_delays_ns,6.222
 sf_slice,period_ns,1.111
-sf_slice,setup_slack_ns,0.147593
-sf_slice,synth_cells,18752
-sf_slice,timed_endpoints,26320
-sf_slice,wire_length_um,483252
+sf_slice,power_mw,242.107
+sf_slice,setup_slack_ns,0.094236
+sf_slice,synth_cells,18784
+sf_slice,timed_endpoints,26234
+sf_slice,wire_length_um,529506
