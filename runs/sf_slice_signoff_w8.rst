@@ -80,5 +80,5 @@ in SIGNOFF PASS. Its figures were written to ``runs/signoff.csv``.
      - SIGNOFF FAIL
      - SIGNOFF PASS
 
-The denser M7 over the banks took tracks that the top's signals used across
-the banks, and setup fell by 56 ps, still with 94 ps in hand.
+Setup fell by 56 ps between the two layouts and kept 94 ps in hand. Their
+worst paths were not compared.
