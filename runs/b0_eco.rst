@@ -451,3 +451,41 @@ What is open
   its record check on the missing B0 row.
 - The saturation flag takes 30 cells, the limit, because ``count_saturating``
   does not survive layout.
+
+Bank B0 on the signed-off A0 bank
+---------------------------------
+
+The bank's rewiring ran again on the A0 bank of run b20 (``make b0-bank
+b0-bank-equiv``, build folder ``build/b0``). It used 30 spare cells (the
+budget is 30), added, removed and moved none, and touched 87 nets. The
+farthest spare stands 41.5 um from its pins. The equivalence tool proved the
+B0 netlist equal to B0's RTL (EQUIVALENT, exit 0), and the layer XOR found
+every layer through M1 unchanged:
+
+::
+
+
+Bank B0 on the signed-off A0 bank
+---------------------------------
+
+The bank's rewiring ran again on the A0 bank of run b20 (``make b0-bank
+b0-bank-equiv``, build folder ``build/b0``). It used 30 spare cells (the
+budget is 30), added, removed and moved none, and touched 87 nets. The
+farthest spare stands 41.5 um from its pins. The equivalence tool proved the
+B0 netlist equal to B0's RTL (EQUIVALENT, exit 0), and the layer XOR found
+every layer through M1 unchanged:
+
+::
+
+      1/0   well drawing         2760.424       2760.424             0   0.000000      0
+      2/0   fin drawing          1431.331       1431.331             0   0.000000      0
+      7/0   Gate drawing         2045.382       2045.382             0   0.000000      0
+     10/0   GCut drawing         1160.130       1160.130             0   0.000000      0
+     11/0   Active drawing       1698.308       1698.308             0   0.000000      0
+     12/0   Nselect drawing       2760.424       2760.424             0   0.000000      0
+     19/0   M1 drawing           1393.882       1393.882             0   0.000000      0
+   check xor: pass (19 layers through M1 identical)
+
+The flow's own timing on the rewired bank read +17.4 ps setup and -1.9 ps
+hold, against +59.1 and -1.4 on A0 with the same extraction. Sign-off has not
+run on this B0 bank, nor the top's B0, which does not build (pending list).
