@@ -25,7 +25,7 @@ typical-only timing view are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +98 ps, hold +2.1 ps (FF); top setup +94 ps, hold +11.8 ps (FF); flat across both levels setup +94 ps (SS) | sign-off `slack`, bank run b20 (5354d56), top run s14 (e379541); `slice-flat-timing` on the same layouts |
+| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +98 ps, hold +2.1 ps (FF); top setup +94 ps, hold +11.8 ps (FF); flat across both levels setup +94 ps (SS), hold +11.8 ps (FF) | sign-off `slack`, bank run b20 (5354d56), top run s14 (e379541); `slice-flat-timing` on the same layouts |
 | throughput | 1,000 transfers per 1,000 cycles | 1,000 | sign-off `bench`, runs b20 and s14 |
 | latency | at most 10 cycles west to east | 9 | sign-off `bench`, runs b20 and s14 |
 | placed cells | about 105,000 | 101,113 (4 x 19,319 + 23,837), -3.7% | `check-cells` on the layouts of runs b20 and s14 |
@@ -95,10 +95,12 @@ Open (see `signoff/pending`):
 - Global routing ends over the adjusted capacity at both levels (bank 69,
   top about 150 tracks), with no edge short of raw tracks and no router
   violation.
-- Respin B0 is not signed off. The bank's spare rewiring was built and
-  proved equal to B0's RTL on an earlier A0 bank, with the layers through M1
-  unchanged, but its sign-off fails the frozen check's M1 item on the V1 vias
-  that every rewired pin needs. The top's B0 does not build: layout removes
+- Respin B0 is not signed off. The bank's spare rewiring was built on the
+  signed-off A0 bank (30 spares, none added or moved) and proved equal to
+  B0's RTL, with every layer through M1 unchanged by XOR, but its own timing
+  reads -1.9 ps of hold, its sign-off has not run on it, and on an earlier
+  bank that sign-off failed the frozen check's M1 item on the V1 vias that
+  every rewired pin needs (a tool row in the pending list). The top's B0 does not build: layout removes
   A0's unread hook nets (`ntc_any_match`, `count_saturating`), so A0 must
   keep them through layout and time their logic before B0 can be made.
 - Release 1.0 is not tagged, and the DRC of the top on further seeds is
