@@ -101,6 +101,7 @@ package sf_ref_pkg;
     region_key_t drain_region;
     bit [7:0]    drain_lines;
     bit [63:0]   drain_presence;
+    longint      drain_seq;
     longint      last_binv_cycle;
 
     longint      seq;
@@ -458,6 +459,18 @@ package sf_ref_pkg;
       plru_touch(set_key, way);
     endfunction
 
+    // A miss that arrived after an eviction in its set waits on the set's
+    // pending bit until that victim's last invalidate has left.
+    function bit victim_held_before(int set_key, longint seq);
+      if (draining && set_of(drain_region) == set_key && drain_seq < seq)
+        return 1'b1;
+      if (evict_seq.exists(set_key))
+        foreach (evict_seq[set_key][i])
+          if (evict_seq[set_key][i] < seq)
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
     // East observations
     function void response(bit [15:0] hdr, bit [63:0] vector);
       request_t request;
@@ -489,6 +502,9 @@ package sf_ref_pkg;
       if (request.resolved && request.vector != vector)
         fail($sformatf("response %h region %h line %0d: vector %h, expected %h",
                        hdr, region, request.line, vector, request.vector));
+      if (request.resolved && request.allocated && victim_held_before(set_of(region), request.seq))
+        fail($sformatf("miss %h in set %0d of bank %0d answered while an earlier victim of its set is held",
+                       hdr, set_of(region) / 4, set_of(region) % 4));
       if (request.resolved)
         track_ways(request);
       begin
@@ -554,6 +570,7 @@ package sf_ref_pkg;
       match_victims(set_key);
       drain_region = region;
       drain_presence = entry.presence;
+      drain_seq = evict_at;
       drain_lines = line_mask(entry.counts);
       if (!drain_lines[line])
         fail($sformatf("invalidate of line %0d of victim %h with count zero (lines %b)", line, region, drain_lines));

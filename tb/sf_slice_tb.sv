@@ -1256,6 +1256,47 @@ module sf_slice_tb;
                      model.state(region_of(3, set, HOT_TAG)).presence));
   endtask
 
+  // Victims that fill the stamp queue while every response is held, so the
+  // later ones join its tail. Odd rounds start with one more victim, so the
+  // tail meets each of the eight entries whatever a round adds.
+  task automatic stamp_rounds();
+    int held;
+    bit [15:0] h;
+    for (int i = 0; i < 12; i++)
+      for (int w = 0; w < WAYS; w++)
+        void'(push_req(6'(w), address(i % 4, 160 + i / 4, 1900 + w, w)));
+    for (int k = 0; k < 31; k++)
+      void'(push_req(6'd0, address(k % 4, 170 + k / 4, 1800, 0)));
+    wait_quiet();
+    for (int round = 0; round < 16; round++) begin
+      if (round % 2 == 1) begin
+        h = push_req(6'd50, address(3, 162, 2000 + 16 * round + 15, 0));
+        wait_quiet();
+      end
+
+      // spend the response credits that the slice holds
+      rsp_rx.policy = POLICY_HOLD;
+      cycles(5);
+      held = rsp_rx.given;
+      for (int k = 0; k < held; k++)
+        h = push_req(6'(round + 1), address(k % 4, 170 + k / 4, 1800, 0));
+      wait_response(h);
+      cycles(20);
+      if (rsp_rx.given != 0)
+        fail($sformatf("slice still holds %0d response credits", rsp_rx.given));
+
+      // eleven victims: the first one's stamp is met at once, eight fill the
+      // queue and the last two join the tail
+      for (int i = 0; i < 11; i++) begin
+        void'(push_req(6'(i), address(i % 4, 160 + i / 4, 2000 + 16 * round + i, 0)));
+        cycles(2);
+      end
+      cycles(80);
+      rsp_rx.policy = POLICY_AT_ONCE;
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_races();
     int victim;
     bit [15:0] h;
@@ -1324,6 +1365,7 @@ module sf_slice_tb;
       wait_quiet();
     end
     check_registers();
+    stamp_rounds();
 
     // an invalidate must not overtake an earlier response of its bank
     fill_set(3, 10, 700, WAYS, 0);
@@ -1377,27 +1419,47 @@ module sf_slice_tb;
   // A credit that returns while the bank has a credit waiter belongs to the
   // oldest waiter, so a later miss of the bank that needs one keeps waiting.
   task automatic test_credit_order();
+    localparam int WAITER_SETS = 41;
     bit [15:0] oldest;
     bit [15:0] later;
+    int oldest_set;
+    int later_set;
     binv_rx.policy = POLICY_AT_ONCE;
-    for (int s = 40; s < 53; s++)
+    for (int s = 40; s < 40 + WAITER_SETS; s++)
       fill_set(0, s, 100, WAYS, 8);
     wait_quiet();
     fill_bank_store(300);
     oldest = push_req(6'd40, address(0, 40, 300, 0));
+    oldest_set = 40;
     cycles(60);
     if (!model.outstanding.exists(oldest))
       fail("a miss finished with every store credit of its bank in use");
-    for (int k = 0; k < 12; k++) begin
+
+    // 128 rounds, twice the range of the bank's six-bit credit counts. The
+    // hold alternates by one cycle so that the rounds don't keep step with
+    // them. Each woken waiter reads its set through an ECC retry, so its
+    // replay mark also passes the retry queue.
+    for (int k = 0; k < 128; k++) begin
+      later_set = 40 + (k + 1) % WAITER_SETS;
+      sf_sram_fault_pkg::stuck_instance = "u_bank0";
+      sf_sram_fault_pkg::stuck_set = oldest_set;
+      sf_sram_fault_pkg::stuck_bit = VALID_BIT;
+      sf_sram_fault_pkg::stuck_value = 1'b0;
+      sf_sram_fault_pkg::stuck_enable = 1'b1;
       binv_rx.extra = 1;
-      cycles(k);
-      later = push_req(6'(41 + k), address(0, 41 + k, 300, 0));
-      cycles(80);
+      cycles(k % 12);
+      later = push_req(6'(41 + k), address(0, later_set, 301 + k, 0));
+      cycles(80 + k % 2);
+      sf_sram_fault_pkg::stuck_enable = 1'b0;
+      corrected_expected++;
+      hard_expected++;
+      hard_seen = 1'b1;
       if (model.outstanding.exists(oldest))
-        fail($sformatf("oldest credit waiter %h not served by the returned credit (later miss sent %0d cycles after)", oldest, k));
+        fail($sformatf("oldest credit waiter %h not served by the returned credit (round %0d)", oldest, k));
       if (!model.outstanding.exists(later))
-        fail($sformatf("later miss %h took the credit reserved for the oldest waiter (sent %0d cycles after)", later, k));
+        fail($sformatf("later miss %h took the credit reserved for the oldest waiter (round %0d)", later, k));
       oldest = later;
+      oldest_set = later_set;
     end
     binv_rx.policy = POLICY_AT_ONCE;
     wait_quiet();
@@ -1497,6 +1559,113 @@ module sf_slice_tb;
     end
   endtask
 
+  // Stored word of a tracked region, with its check byte
+  function automatic bit [127:0] entry_word(region_key_t region, region_t entry);
+    bit [127:0] word;
+    int column;
+    word = '0;
+    word[22:0] = region[32:10];
+    word[23] = 1'b1;
+    word[87:24] = entry.presence;
+    word[119:88] = entry.counts;
+
+    // Hsiao columns: the values with three, five or seven bits set, in order
+    column = 0;
+    for (int value = 0; value < 256; value++)
+      if ($countones(value) == 3 || $countones(value) == 5 || $countones(value) == 7) begin
+        if (word[column])
+          word[127:120] = word[127:120] ^ 8'(value);
+        column++;
+      end
+    return word;
+  endfunction
+
+  // One stuck bit at every position of one set in every bank, at both values,
+  // so that every way corrects every column. The set holds WAYS - 1 regions
+  // and one clean invalid way. Evictions in other sets of each bank go on
+  // beside the stale notices, so pending clears meet their retries at many
+  // offsets.
+  task automatic ecc_columns();
+    localparam int SET = 200;
+    region_key_t members[$];
+    region_t entry;
+    bit [127:0] word;
+    bit differs;
+    int tag;
+    int cluster;
+
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < WAYS - 1; i++) begin
+        tag = int'(rnd() & 32'h007F_FFFF);
+        for (int k = 0; k < 3; k++)
+          void'(push_req(6'(rnd()), address(b, SET, tag, rnd_range(8))));
+      end
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 4; s++)
+        for (int w = 0; w < WAYS; w++)
+          void'(push_req(6'(w), address(b, 210 + s, 3000 + w, 0)));
+    wait_quiet();
+
+    for (int step = 0; step < 256; step++) begin
+      for (int b = 0; b < 4; b++)
+        void'(push_req(6'(rnd()), address(b, 210 + step % 4, 4000 + step, 0)));
+      cycles((step / 2) % 24);
+      sf_sram_fault_pkg::stuck_instance = "";
+      sf_sram_fault_pkg::stuck_set = SET;
+      sf_sram_fault_pkg::stuck_bit = step / 2;
+      sf_sram_fault_pkg::stuck_value = 1'(step % 2);
+      sf_sram_fault_pkg::stuck_enable = 1'b1;
+      for (int b = 0; b < 4; b++)
+        push_ntc(6'(rnd()), address(b, SET, 5000 + step, 0));
+      wait_notices_sent();
+      cycles(40);
+      sf_sram_fault_pkg::stuck_enable = 1'b0;
+
+      // a bank counts the notice once if any way reads a changed bit
+      for (int b = 0; b < 4; b++) begin
+        members.delete();
+        foreach (model.tracked_list[i])
+          if (set_of(model.tracked_list[i]) == 4 * SET + b)
+            members.push_back(model.tracked_list[i]);
+        differs = members.size() < WAYS && step % 2 == 1;
+        foreach (members[i]) begin
+          word = entry_word(members[i], model.state(members[i]));
+          if (word[step / 2] != 1'(step % 2))
+            differs = 1'b1;
+        end
+        if (differs) begin
+          corrected_expected++;
+          hard_expected++;
+        end
+      end
+    end
+    hard_seen = 1'b1;
+    wait_quiet();
+    check_registers();
+
+    // with the fault gone the set reads clean, hits, and empties as the model says
+    members.delete();
+    foreach (model.tracked_list[i])
+      if (set_of(model.tracked_list[i]) / 4 == SET)
+        members.push_back(model.tracked_list[i]);
+    foreach (members[i])
+      void'(push_req(6'(rnd()), {members[i], NODE, 3'(rnd_range(8)), 6'(rnd())}));
+    wait_quiet();
+    foreach (members[i]) begin
+      entry = model.state(members[i]);
+      cluster = first_cluster(entry.presence);
+      for (int l = 0; l < 8; l++)
+        repeat (count_of(entry.counts, 3'(l)))
+          push_ntc(6'(cluster), {members[i], NODE, 3'(l), 6'(rnd())});
+    end
+    wait_quiet();
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < WAYS; w++)
+        void'(push_req(6'(w), address(b, SET, 6000 + w, w)));
+    wait_quiet();
+    check_registers();
+  endtask
+
   task automatic test_ecc();
     bit [15:0] h;
     // tag bit 0 stuck at 0 in every way of bank 2, set 77: odd tags read wrong
@@ -1565,6 +1734,7 @@ module sf_slice_tb;
     wait_quiet();
     check_registers();
     order_ok = 1'b1;
+    ecc_columns();
   endtask
 
   task automatic core_reset_pulse(real length_ns);
@@ -1785,6 +1955,31 @@ module sf_slice_tb;
         h = push_req(6'(offset), address(kind, offset, 5, 0));
         wait_quiet();
       end
+
+    // A write cut by a ring reset that starts within 21.5 ns of its data word
+    // on the pins is never applied. The node raises its request at the
+    // earliest one cycle after the word has left its two input registers,
+    // and by then the core's copy of the reset (at most three core cycles)
+    // already holds the core half of the handshake.
+    for (int step = 0; step < 11; step++) begin
+      reg_write(8'h01, 32'h0);
+      control_expected = 32'h0;
+      fork
+        ring_access(1'b1, 8'h01, 32'h1, answered, status, data);
+        begin
+          while (access_sent_cycle < 0 || !access_open) begin
+            @(negedge clk_ring);
+            #0.1;
+          end
+          #(RING_PERIOD - 0.1 + 1.5 + 2.0 * step);
+          ring_reset_pulse(30.0);
+        end
+      join
+      repeat (6) @(negedge clk_ring);
+      if (answered)
+        fail($sformatf("write cut by a ring reset %0.1f ns after its data word was answered", 1.5 + 2.0 * step));
+      reg_expect(8'h01, 32'h0);
+    end
     reg_write(8'h01, 32'h1);
     control_expected = 32'h1;
 
@@ -1951,6 +2146,17 @@ module sf_slice_tb;
     wait_quiet(40000);
     if (model.victims_checked - evictions_before != 4 * SETS)
       fail($sformatf("%0d victims checked in the second sweep", model.victims_checked - evictions_before));
+
+    // two misses in every set back to back: the second waits on the set's
+    // pending bit until the first one's victim has left
+    evictions_before = model.victims_checked;
+    for (int i = 0; i < 4 * SETS; i++) begin
+      void'(push_req(6'(rnd()), address(i % 4, i / 4, sweep_tag(WAYS + 2, i), 0)));
+      void'(push_req(6'(rnd()), address(i % 4, i / 4, sweep_tag(WAYS + 3, i), 1)));
+    end
+    wait_quiet(40000);
+    if (model.victims_checked - evictions_before != 2 * 4 * SETS)
+      fail($sformatf("%0d victims checked in the paired sweep", model.victims_checked - evictions_before));
     check_registers();
   endtask
 
