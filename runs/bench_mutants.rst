@@ -146,4 +146,4 @@ The function sign-off ran again on the RTL of commit 8e8974b with this bench
 passed, the slice in 635 s with survivor 108 alone, the bank in 251 s with
 none. The signed-off layouts of runs b20 and s14 were judged with the bench
 before this change. The respin's bench patch still applies to this bench
-(checked with ``patch --dry-run``), but the B0 bench has not run on it.
+and ``make b0-bench`` passed on it (bank 15 of 15, slice 16 of 16 items).
