@@ -154,8 +154,10 @@ module sf_inflight
   assign replay_go = |candidate;
 
   // search
+  // The notice head's results are kept as nets, since the respin's notice
+  // hold reads each of them (see the respin hooks below).
   logic [ENTRIES-1:0] req_match;
-  logic [ENTRIES-1:0] ntc_match;
+  (* keep *) logic [ENTRIES-1:0] ntc_match;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_search
     assign req_match[e] = live[e] & (entry_region[e] == req_head_region);
