@@ -76,7 +76,8 @@ $(eval $(call flow_level,sf_slice,slice))
 # the slice's own hooks
 build/sf_slice/synth/sf_slice.v: $(SLICE_BANK_LEF)
 $(sf_slice_RESULTS)/2_floorplan.odb: flow/sf_slice/config.mk flow/sf_slice/macro_place.tcl flow/sf_slice/pins.tcl \
-  flow/sf_slice/tapcell.tcl flow/sf_slice/pdn.tcl flow/sf_slice/post_pdn.tcl $(SLICE_BANK_LEF)
+  flow/sf_slice/tapcell.tcl flow/sf_slice/pdn.tcl flow/sf_slice/post_pdn.tcl $(SLICE_BANK_LEF) \
+  flow/sf_slice/pre_floorplan.tcl flow/sf_slice/post_floorplan.tcl flow/sf_slice/respin_hooks.tcl
 $(sf_slice_RESULTS)/3_3_place_gp.odb: flow/sf_slice/post_global_place.tcl flow/sf_slice/spares.tcl flow/sf_slice/scan_stitch.tcl
 $(sf_slice_RESULTS)/3_place.odb: flow/sf_slice/post_detail_place.tcl
 
@@ -124,7 +125,7 @@ slice-cts: $(sf_slice_RESULTS)/4_cts.odb
 
 $(sf_slice_RESULTS)/4_cts.odb: $(sf_slice_RESULTS)/3_place.odb constraints/sf_slice.sdc tools/slice.mk \
     flow/sf_slice/wire_rc.tcl flow/sf_slice/sram_clock_detach.tcl flow/sf_slice/sram_clock_attach.tcl \
-    flow/sf_slice/post_cts.tcl flow/scripts/scan_reorder.tcl flow/sf_slice/stage_report.tcl
+    flow/sf_slice/post_cts.tcl flow/sf_slice/respin_timing.tcl flow/scripts/scan_reorder.tcl flow/sf_slice/stage_report.tcl
 	mkdir -p $(SLICE_REPORTS)
 	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-cts) > build/sf_slice/cts.log 2>&1
 	grep '^sram clocks\|^hold cells' build/sf_slice/cts.log

@@ -33,8 +33,11 @@ export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) \
   $(shell echo "$(SLICE_DIE_WIDTH) - $(SLICE_MARGIN)" | bc) $(shell echo "$(SLICE_DIE_HEIGHT) - $(SLICE_MARGIN)" | bc)
 export DIE_AREA = 0 0 $(SLICE_DIE_WIDTH) $(SLICE_DIE_HEIGHT)
 
-# scan flops in place of plain ones, but for the synchronizers' first stages
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+# The respin's hook nets survive the floorplan step's dead-logic removal.
+# Then scan flops take the place of plain ones, but for the synchronizers'
+# first stages.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sf_slice/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/sf_slice/post_floorplan.tcl
 export SCAN_PLAIN_PATTERN = *_sync.stage\[0\]*
 
 export IO_CONSTRAINTS = $(FLOW_DIR)/sf_slice/pins.tcl

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] respin_timing.tcl]
 
 source [file join [file dirname [info script]] sram_clock_attach.tcl]
 detailed_placement

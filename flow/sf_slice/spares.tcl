@@ -200,5 +200,62 @@ for {set y [$::core yMin]} {$y <= [$::core yMax]} {incr y $sample} {
 }
 puts "spares: [llength $::groups] groups, $ring_groups of them on clk_ring"
 
+# Reserve for the respin's notice hold
+# The notice hold turns each bit of the in-flight table's dependence vector
+# (u_inflight.dep_source) into a two-way choice, and puts a buffer behind the
+# notice wait, all inside the one-cycle search. Spares of the cover grid lie
+# up to 50 um from those gates, which costs the change its timing, so each
+# of these A0 gates gets a spare of the type that replaces it at its side: an
+# AO22 beside each dependence bit's driver and a buffer beside the notice
+# wait's driver, each with its own tie cell. They are spare groups of one
+# gate, numbered after the cover grid's groups, and legalization places them.
+proc reserve_driver {name} {
+  foreach net [$::block getNets] {
+    if {[string map {\\ ""} [$net getName]] ne $name} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  error "spare reserve: no driver of $name"
+}
+
+proc reserve_spare {inst kind master_name} {
+  set db [ord::get_db]
+  set number [expr {[llength $::groups] + $::reserved}]
+  incr ::reserved
+  set prefix spare_$number
+  lassign [$inst getLocation] x y
+  set row [expr {round(double($y - [$::core yMin]) / $::row_height)}]
+  set y [expr {[$::core yMin] + $row * $::row_height}]
+  set tie_net [odb::dbNet_create $::block ${prefix}_low]
+  set tie [odb::dbInst_create $::block $::tie_master ${prefix}_tie]
+  set gate [odb::dbInst_create $::block [$db findMaster $master_name] ${prefix}_$kind]
+  foreach iterm [concat [$tie getITerms] [$gate getITerms]] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getInst] eq $tie || [$iterm isInputSignal]} {
+      $iterm connect $tie_net
+    }
+  }
+  $tie setLocation $x $y
+  $gate setLocation $x [expr {$y + $::row_height}]
+  foreach cell [list $tie $gate] {
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+  }
+}
+
+set ::reserved 0
+for {set bit 0} {$bit < 16} {incr bit} {
+  reserve_spare [reserve_driver "u_inflight.dep_source\[$bit\]"] mux [dict get $::spare_cells mux]
+}
+reserve_spare [reserve_driver u_inflight.ntc_wait] buf [dict get $::spare_cells buf]
+puts "spares: $::reserved reserve groups beside the notice hold's gates"
+
 # supplies of the new cells
 global_connect

@@ -1,0 +1,58 @@
+# Respin hook nets of the in-flight table
+# The respin's notice hold reads nets of A0 that nothing in A0 reads: the OR
+# of the notice head's search results (ntc_any_match) and the results
+# themselves (ntc_match). Synthesis keeps them, and the floorplan step's
+# dead-logic removal would take them out with their logic, so their drivers
+# are dont_touch until it has run (hold) and free again afterwards (release),
+# so that repair can size them like any other gate.
+proc respin_hook_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    set name [string map {\\ ""} [$net getName]]
+    if {$name eq "u_inflight.ntc_any_match" || [string match {u_inflight.ntc_match\[*\]} $name]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc respin_hook_drivers {block} {
+  set drivers {}
+  foreach net [respin_hook_nets $block] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc respin_hooks_hold {} {
+  set block [ord::get_db_block]
+  set nets [respin_hook_nets $block]
+  set drivers [respin_hook_drivers $block]
+  # 16 search results and their OR
+  if {[llength $nets] != 17 || [llength $drivers] == 0} {
+    error "respin hooks: [llength $nets] of 17 nets, [llength $drivers] drivers"
+  }
+  foreach inst $drivers {
+    $inst setDoNotTouch 1
+  }
+  set ::respin_hook_drivers [lmap inst $drivers {$inst getName}]
+  puts "respin hooks: [llength $nets] nets held, [llength $drivers] drivers dont_touch"
+}
+
+proc respin_hooks_release {} {
+  set block [ord::get_db_block]
+  set nets [respin_hook_nets $block]
+  if {[llength $nets] != 17} {
+    error "respin hooks: [llength $nets] of 17 nets survived the floorplan step"
+  }
+  set released 0
+  foreach inst [respin_hook_drivers $block] {
+    $inst setDoNotTouch 0
+    incr released
+  }
+  puts "respin hooks: [llength $nets] nets kept, $released drivers released"
+}
