@@ -78,7 +78,12 @@ set take_waits [dict get $index $take_wait]
 set wait_dep_takes [cut_roots wait_dep_take [dict get $reference u_inflight.wait_dep_take] $take_waits]
 set wait_pend_takes [cut_roots wait_pend_take [dict get $reference u_inflight.wait_pend_take] $take_waits]
 
-# dependence vector, on spares
+# the notice's wait: A0's kept OR of the search results, through a spare
+# buffer that takes the loads of A0's notice wait
+dict set cuts ntc_any_match [list net $ntc_any_match]
+dict set cuts ntc_wait [list nets $ntc_waits]
+
+# dependence vector and the notice's wait, on spares
 set patch [patch_read $::env(ECO_PATCH_DIR)/sf_slice_inflight_patch.v]
 puts "patch cells: [llength [dict get $patch cells]] (notice hold)"
 set touched [patch_apply $block $patch $cuts {} b0_]
@@ -86,11 +91,8 @@ foreach line $::patch_report {
   puts "spare $line"
 }
 
-# waits, by rewiring: the notice waits on any match, a waiting notice goes to
-# wait_dep as a request does, and nothing sets wait_pend at allocation
-foreach net $ntc_waits {
-  lappend touched {*}[patch_move_loads $block $net [$block findNet $ntc_any_match]]
-}
+# wait flags, by rewiring: a waiting notice goes to wait_dep as a request
+# does, and nothing sets wait_pend at allocation
 foreach net $wait_dep_takes {
   lappend touched {*}[patch_move_loads $block $net [$block findNet $take_wait_net]]
 }

@@ -48,7 +48,7 @@
  module sf_inflight
    import sf_pkg::*;
  (
-@@ -190,18 +190,18 @@
+@@ -192,18 +192,18 @@
    (* keep *) logic take_wait;
  
    assign req_wait = |req_match;
@@ -71,7 +71,7 @@
  
    // A head that must wait only needs an entry, and one that goes on needs
    // its bank's input credit and, for a request, an egress slot.
-@@ -221,9 +221,9 @@
+@@ -223,9 +223,9 @@
    assign take_req = ~replay_go & req_eligible & ~take_ntc;
    assign take = take_req | take_ntc;
    assign take_wait = take_ntc ? ntc_wait : req_wait;
