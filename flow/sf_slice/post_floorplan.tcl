@@ -1,5 +1,7 @@
-# After the floorplan step's dead-logic removal: the respin hooks are free
-# for repair again, then scan flops take the place of plain ones
+# After the floorplan step's dead-logic removal: the respin hooks' drivers
+# are free for sizing again and the nets that the respin rewires are held,
+# then scan flops take the place of plain ones
 source [file join [file dirname [info script]] respin_hooks.tcl]
 respin_hooks_release
+respin_hooks_freeze
 source [file join [file dirname [info script]] .. scripts scan_swap.tcl]

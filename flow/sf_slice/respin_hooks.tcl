@@ -4,7 +4,12 @@
 # themselves (ntc_match). Synthesis keeps them, and the floorplan step's
 # dead-logic removal would take them out with their logic, so their drivers
 # are dont_touch until it has run (hold) and free again afterwards (release),
-# so that repair can size them like any other gate.
+# so that repair can size them like any other gate. From then on every net
+# that the respin rewires is dont_touch itself (freeze): repair may size its
+# driver but may neither buffer it nor merge its gate into the next one, so
+# that the net keeps its RTL name and its value to the end. Without this,
+# repair merged several bits of the dependence vector (dep_source) into the
+# gates behind them, and the routed top had no net left that carried them.
 proc respin_hook_nets {block} {
   set found {}
   foreach net [$block getNets] {
@@ -55,4 +60,35 @@ proc respin_hooks_release {} {
     incr released
   }
   puts "respin hooks: [llength $nets] nets kept, $released drivers released"
+}
+
+# Every net that the respin's ECO reads or rewires by name
+proc respin_frozen_nets {block} {
+  set names {u_inflight.ntc_any_match u_inflight.ntc_wait u_inflight.take_wait
+    u_inflight.wait_dep_take u_inflight.wait_pend_take}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "u_inflight.ntc_match\[$bit\]" "u_inflight.dep_source\[$bit\]"
+  }
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[dict exists $wanted [string map {\\ ""} [$net getName]]]} {
+      lappend found $net
+    }
+  }
+  if {[llength $found] != [llength $names]} {
+    error "respin hooks: [llength $found] of [llength $names] nets to freeze"
+  }
+  return $found
+}
+
+proc respin_hooks_freeze {} {
+  set nets [respin_frozen_nets [ord::get_db_block]]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "respin hooks: [llength $nets] nets dont_touch"
 }
