@@ -57,26 +57,41 @@ proc cut_roots {label value seeds} {
   return $roots
 }
 
+# A net that A0's layout keeps by its RTL name (dont_touch from the floorplan
+# on) is taken by that name, once its value agrees with the reference. Many
+# nets of the table are zero in nearly every random state, so their values
+# alone cannot tell them apart.
+proc named_net {label value} {
+  set net [patch_find_net $::block u_inflight.$label]
+  set name [$net getName]
+  if {![dict exists $::values $name] || [dict get $::values $name] != $value} {
+    error "the A0 top's net $name does not carry $label"
+  }
+  # A0's layout holds it; the change may now rewire it
+  $net setDoNotTouch 0
+  puts "found: $label on $name (by name)"
+  return $name
+}
+
 set take_req [dict get $reference u_inflight.take_req]
 set cuts [dict create \
   take_req [list net [cut_net take_req $take_req]] \
   take_req_inverted [list net [cut_net ~take_req [expr {~$take_req & $::signature_mask}]]]]
 for {set bit 0} {$bit < 16} {incr bit} {
-  foreach name {req_match ntc_match} {
-    set label "$name\[$bit\]"
-    dict set cuts $label [list net [cut_net $label [dict get $reference u_inflight.$label]]]
-  }
+  set label "req_match\[$bit\]"
+  dict set cuts $label [list net [cut_net $label [dict get $reference u_inflight.$label]]]
+  set label "ntc_match\[$bit\]"
+  dict set cuts $label [list net [named_net $label [dict get $reference u_inflight.$label]]]
   set label "dep_source\[$bit\]"
-  set seeds [dict get $index [dict get $reference "u_inflight.req_match\[$bit\]"]]
-  dict set cuts $label [list nets [cut_roots $label [dict get $reference u_inflight.$label] $seeds]]
+  set net [named_net $label [dict get $reference u_inflight.$label]]
+  dict set cuts $label [list nets [list [$block findNet $net]]]
 }
 set take_wait [dict get $reference u_inflight.take_wait]
-set ntc_any_match [cut_net ntc_any_match [dict get $reference u_inflight.ntc_any_match]]
-set take_wait_net [cut_net take_wait $take_wait]
-set ntc_waits [cut_roots ntc_wait [dict get $reference u_inflight.ntc_wait] {}]
-set take_waits [dict get $index $take_wait]
-set wait_dep_takes [cut_roots wait_dep_take [dict get $reference u_inflight.wait_dep_take] $take_waits]
-set wait_pend_takes [cut_roots wait_pend_take [dict get $reference u_inflight.wait_pend_take] $take_waits]
+set ntc_any_match [named_net ntc_any_match [dict get $reference u_inflight.ntc_any_match]]
+set take_wait_net [named_net take_wait $take_wait]
+set ntc_waits [list [$block findNet [named_net ntc_wait [dict get $reference u_inflight.ntc_wait]]]]
+set wait_dep_takes [list [$block findNet [named_net wait_dep_take [dict get $reference u_inflight.wait_dep_take]]]]
+set wait_pend_takes [list [$block findNet [named_net wait_pend_take [dict get $reference u_inflight.wait_pend_take]]]]
 
 # the notice's wait: A0's kept OR of the search results, through a spare
 # buffer that takes the loads of A0's notice wait
