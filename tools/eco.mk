@@ -21,7 +21,10 @@ B0_A0_BUILD ?= $(or $(BUILD),build)
 B0_BANK_A0_DB ?= $(B0_A0_BUILD)/sf_bank/final.odb
 B0_SLICE_A0_DB ?= $(B0_A0_BUILD)/sf_slice/final.odb
 B0_BANK_A0_STAGES ?= $(B0_A0_BUILD)/sf_bank/synth/stages
-B0_SLICE_A0_STAGES ?= $(B0_A0_BUILD)/sf_slice/synth/stages
+# The top's check pairs registers by the stages of B0's own synthesis: with
+# A0's stages it ran out of its 900 s without an answer, with B0's it
+# answered in under 30 s.
+B0_SLICE_HINT_STAGES ?= $(B0_SLICE)/synth/stages
 B0_THREADS ?= $(or $(THREADS),4)
 
 B0_BANK = $(B0_BUILD)/sf_bank
@@ -80,11 +83,19 @@ b0-slice: b0-slice-gds
 b0-bank-patch: $(B0_BANK)/patch.v
 b0-slice-patch: $(B0_SLICE)/sf_slice_inflight_patch.v
 
-$(B0_BANK)/patch.v: eco/b0/sf_bank_patch.sv tools/eco.mk
+# The patch synthesis is redone when its source or its settings change in
+# content: the settings' stamp is rewritten only when they differ.
+B0_PATCH_STAMP = $(B0_BUILD)/stamps/patch_settings.txt
+$(B0_PATCH_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo '$(B0_SPARE_CELLS) $(B0_PATCH_PERIOD) $(SYNTH_EXE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B0_BANK)/patch.v: eco/b0/sf_bank_patch.sv $(B0_PATCH_STAMP)
 	mkdir -p $(@D)
 	$(call b0_patch_synth,sf_bank_patch,$<,$@)
 
-$(B0_SLICE)/%_patch.v: eco/b0/%_patch.sv tools/eco.mk
+$(B0_SLICE)/%_patch.v: eco/b0/%_patch.sv $(B0_PATCH_STAMP)
 	mkdir -p $(@D)
 	$(call b0_patch_synth,$*_patch,$<,$@)
 
@@ -217,8 +228,8 @@ b0-bank-equiv: $(B0_BANK)/final.odb $(B0_RTL)/patched
 	cd $(B0_BANK)/equiv_root && \
 	  $(call equivalence_run,sf_bank,$(abspath $(B0_BANK)/final.odb),$(B0_BANK_RTL),$(sf_bank_MACRO_LIBS))
 
-b0-slice-equiv: $(B0_SLICE)/final.odb $(B0_RTL)/patched
-	$(call b0_equiv_root,sf_slice,$(B0_SLICE_A0_STAGES))
+b0-slice-equiv: $(B0_SLICE)/final.odb $(B0_RTL)/patched $(B0_SLICE)/synth.v
+	$(call b0_equiv_root,sf_slice,$(B0_SLICE_HINT_STAGES))
 	cd $(B0_SLICE)/equiv_root && \
-	  $(call slice_equivalence_run,$(abspath $(B0_SLICE)/final.odb),$(B0_SLICE_RTL),$(REGFILE_LIB) $(abspath $(B0_BANK)/views/sf_bank_slow.lib))
+	  $(call slice_equivalence_run,$(abspath $(B0_SLICE)/final.v),equiv_b0,$(B0_SLICE_RTL),$(REGFILE_LIB) $(abspath $(B0_BANK)/views/sf_bank_slow.lib),$(abspath $(FLOW_LEFS) $(REGFILE_LEF) $(B0_BANK)/views/sf_bank.lef))
 
