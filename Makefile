@@ -67,17 +67,47 @@ ci-early: $(BUILD)/sf_slice/synth.v $(BUILD)/sf_bank/placed.def
 $(BUILD)/sf_slice/synth.v: $(BUILD)/sf_slice/synth/sf_slice.v
 	cp $< $@
 
-# full rebuild and sign-off of every level, outside CI
+# Full rebuild and sign-off of both levels and both revisions, outside CI
 # The top's power, drop and level checks read the bank's sign-off report, so
-# the bank's whole run ends before the top's starts.
-.PHONY: signoff
+# the bank's whole run ends before the top's starts, in each revision. Once
+# A0's top is laid out, its whole run goes side by side with B0 (the bank's
+# rewiring and whole run, then the top's), each in a make run of its own,
+# logged under build/signoff/. Then flat timing, the own checks of the A0
+# layouts, the respin's checks (gates, B0's bench on A0, layer XOR,
+# equivalence of both B0 levels) and the hand-off views of both revisions.
+# The layouts repeat exactly at a fixed thread count: the signed-off ones
+# were made at eight.
+SIGNOFF_FLOW_THREADS = 8
+SIGNOFF_SIDE_JOBS = 7
+
+# side_by_side: $(1) and $(2) are make targets, run at once
+side_by_side = mkdir -p build/signoff && \
+  { $(MAKE) $(1) > build/signoff/$(firstword $(1)).make.log 2>&1 & first=$$!; \
+    $(MAKE) $(2) > build/signoff/$(firstword $(2)).make.log 2>&1 & second=$$!; \
+    wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+    tail -n 40 build/signoff/$(firstword $(1)).make.log build/signoff/$(firstword $(2)).make.log; \
+    test $$first_status -eq 0 -a $$second_status -eq 0; }
+
+.PHONY: signoff signoff-a0-top signoff-b0
 signoff:
-	$(MAKE) bank-place bank-final bank-views
+	$(MAKE) THREADS=$(SIGNOFF_FLOW_THREADS) bank-place bank-final bank-views
 	$(MAKE) bank-signoff
-	$(MAKE) slice-place slice-final
-	$(MAKE) slice-signoff
+	$(MAKE) THREADS=$(SIGNOFF_FLOW_THREADS) slice-place slice-final
+	$(call side_by_side,signoff-a0-top,signoff-b0)
 	$(MAKE) slice-flat-timing
 	$(MAKE) own-checks
+	$(MAKE) THREADS=8 b0-checks
+	$(MAKE) THREADS=8 handoff HANDOFF_REVISIONS="a0 b0"
+
+signoff-a0-top:
+	$(MAKE) slice-signoff SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
+
+# B0's rewiring runs at four threads, as its recorded runs did.
+signoff-b0:
+	$(MAKE) THREADS=4 b0-sources b0-bank b0-bank-synth
+	$(MAKE) b0-bank-signoff B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS)
+	$(MAKE) THREADS=4 b0-slice b0-slice-synth
+	$(MAKE) b0-slice-signoff B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS)
 
 # hand-off views of each revision
 -include flow/handoff.mk

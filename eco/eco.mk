@@ -80,3 +80,28 @@ b0-bench-bad: $(B0_TB)/patched
 
 # patch synthesis, spare rewiring, GDS, views and equivalence of each level
 include tools/eco.mk
+
+# Sign-off of B0 at each level, with the same locked limits as A0. The B0
+# bank's whole run ends before the B0 top's starts, since the top reads its
+# report.
+B0_SIGNOFF_RUN_THREADS ?= 8
+.PHONY: b0-bank-signoff b0-slice-signoff b0-checks
+
+b0-bank-signoff: b0-sources
+	signoff run signoff/sf_bank_b0.toml -D b0=$(B0_BUILD) --out $(B0_SIGNOFF)/sf_bank_b0 \
+	  -j $(B0_SIGNOFF_RUN_THREADS) $(SIGNOFF_ARGS)
+
+b0-slice-signoff: b0-sources
+	signoff run signoff/sf_slice_b0.toml -D b0=$(B0_BUILD) --out $(B0_SIGNOFF)/sf_slice_b0 \
+	  -j $(B0_SIGNOFF_RUN_THREADS) $(SIGNOFF_ARGS)
+
+# The respin's own checks on built B0 levels: gates of each change (and the
+# patch that must fail), B0's bench on A0's RTL (which must fail), the layer
+# XOR of both levels (and the moved cell that must fail), and the
+# equivalence of each B0 level with B0's RTL. Every one runs; the target
+# fails if any did.
+B0_CHECKS = b0-gates b0-gates-bad b0-bench-bad check-xor check-xor-bad b0-bank-equiv b0-slice-equiv
+b0-checks:
+	@status=0; for check in $(B0_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "b0-checks: $$check failed"; status=1; }; \
+	done; exit $$status

@@ -9,6 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # the database that the equivalence check reads: CI's last stage by default
 EQUIV_STAGE ?= 3_3_place_gp
 FLOW_THREADS ?= $(or $(THREADS),4)
+# cores of one whole sign-off run
+SIGNOFF_JOBS ?= 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
@@ -208,7 +210,7 @@ $$($(1)_VIEWS)/$(1).lef: build/$(1)/final.gds $$($(1)_STAMPS)/views.sum
 
 # sign-off of the whole level, and a quick look at slack and electrical rules
 $(2)-signoff: $$($(1)_VIEWS)/$(1).lef
-	signoff run signoff/$(1).toml --out build/signoff/$(1) -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/$(1).toml --out build/signoff/$(1) -j $$(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 $(2)-signoff-quick: build/$(1)/final.gds
 	signoff run signoff/$(1).toml --only slack,electrical --out build/signoff/$(1).quick -j 8

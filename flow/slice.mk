@@ -230,7 +230,7 @@ slice-grt-picture: $(sf_slice_RESULTS)/5_1_grt.odb flow/sf_slice/stage_def.tcl f
 # between layouts
 .PHONY: slice-signoff slice-signoff-quick
 slice-signoff: build/sf_slice/final.gds
-	signoff run signoff/sf_slice.toml --out build/signoff/sf_slice -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/sf_slice.toml --out build/signoff/sf_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 slice-signoff-quick: build/sf_slice/final.gds
 	signoff run signoff/sf_slice.toml --only slack,electrical --out build/signoff/sf_slice.quick -j 8
