@@ -19,3 +19,17 @@ foreach port {rst_core_n rst_ring_n} {
   set_dont_touch [get_cells -of_objects $loads]
   puts "reset port buffer: $port [get_full_name [get_cells -of_objects $loads]] kept"
 }
+
+# spares stay where placement left them
+# The gates are dont_touch, but the flops are not (the tree builder refuses a
+# dont_touch flop), and a later legalization moved a corner group's flop by
+# 31 um, out of the 20 um cover. Every spare is FIRM from here on, so that no
+# later legalization moves it.
+set firm 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr firm
+  }
+}
+puts "spares: $firm cells FIRM after detailed placement"
