@@ -241,3 +241,16 @@ run record where the case was found and the change was measured.
      - The cures are turned off at the top.
      - run record "Top: repair buffers, hold cells and global-route
        overflow"
+   * - DR-36
+     - Layout removed A0's unread hook nets (the table's match OR and five of
+       its search results) and repair merged eight bits of the dependence
+       source into the gates behind them, so the top's B0 had nothing to
+       rewire, and on a trial top whose hooks survived, B0 missed setup by
+       218 ps on an unsized OR and cover-grid spares up to 53 um away.
+     - serious
+     - The search results are kept nets, the top's layout holds the hook
+       drivers across dead-logic removal and the 37 rewired nets from the
+       floorplan on, a flow-only max delay times the OR, and 17 reserve
+       spares stand beside the gates that B0 replaces.
+     - run record "Respin B0: the metal-only change on spares" (top run s16
+       and its B0); ``make b0-slice-equiv``

@@ -648,6 +648,15 @@ metal-only change can reconnect them. Spare flops hang on an ungated leaf of
 chains. A flop on a gated leaf would miss the synchronous reset and leave
 reset as X, and the frozen clock tree of the respin could not repair it.
 
+The top also holds a reserve for the respin's notice hold (see Respin B0):
+an AO22x1 beside the driver of each of the 16 bits of the table's dependence
+source, and a buffer beside the driver of the notice head's wait, each with
+its own tie cell. The first change sits inside the one-cycle search, and its
+16 two-way choices could not meet the clock from cover-grid spares up to
+50 um away (a trial top missed by 218 ps). The reserve cells are spare
+groups of one gate, numbered after the cover grid's groups, and count as
+spares in every check.
+
 Floorplan
 ---------
 
@@ -894,11 +903,28 @@ that the changes are rewiring and a handful of gates rather than new logic
 that no spare can reach. In the table these are the OR of the notice head's
 matches (``ntc_any_match``, unread in A0), the dependence source of a new
 entry (``dep_source``), the notice head's wait, the taken head's wait and its
-two alloc terms. In the bank it is ``count_saturating``, unread in A0, which
-is high in a write-back cycle whose written word holds a count of 15. B0 then
-needs 16 AO22 gates and an inverter for the table's change, and a spare flop
-with two gates in each bank for the flag. The top needs no gate for the
-flag. Each change uses at most 30 gates and is made by rewiring spares only.
+two alloc terms, and the 16 search results of the notice head
+(``ntc_match``). In the bank it is ``count_saturating``, unread in A0, which
+is high in a write-back cycle whose written word holds a count of 15.
+
+Synthesis keeps these nets, but layout would not on its own: the floorplan
+step's dead-logic removal takes out unread logic, and repair merges a kept
+gate into the one behind it. So the top's layout holds the drivers of
+``ntc_any_match`` and ``ntc_match`` across dead-logic removal, and holds the
+37 nets that B0 rewires from the floorplan on (repair may size their drivers
+but not buffer or merge them). Nothing in A0 reads ``ntc_any_match``, so no
+sign-off check times it; the top's flow gives its last gate a max delay of
+the notice wait's required time at the slow corner less 40 ps, a flow-only
+requirement that sizes the OR as a live path and that B0's sign-off replaces
+with the real paths. The bank does not hold ``count_saturating``, which the
+floorplan step removes, so the bank's flag is rebuilt from the 32 count bits
+of the written word.
+
+B0 then needs 16 AO22 gates and a buffer for the table's change (17 cells,
+on the reserve beside the gates they replace), and 30 cells in each bank for
+the flag (21 NOR2, 4 AO22, 2 NAND2, 2 INV and a spare flop). The top needs no
+gate for the flag. Each change uses at most 30 gates and is made by rewiring
+spares only.
 It is a script on the routed A0 database, proved equivalent to the changed
 RTL (a patch applied to a copy) and signed off again with the same limits.
 The device layers through M1 must match A0 by layer XOR, and the clock tree
