@@ -143,6 +143,83 @@ view at the top, are estimates.
      - 0
      - 4,533
      - `sf_slice_signoff_w8.rst`_
+   * - s14
+     - ``sf_slice``
+     - 8
+     - SIGNOFF PASS, commit e379541
+     - +0.094
+     - 0
+     - +0.012 (FF)
+     - about 150 over adjusted capacity, none short
+     - 0
+     - 4,438
+     - `sf_slice_signoff_w8.rst`_
+   * - s15
+     - ``sf_slice``
+     - 8
+     - routed, commit f0d0918 (respin hooks held); sign-off stopped, B0 not equal to its RTL
+     - +0.089 (flow)
+     - 0
+     - +0.006 (FF, flow)
+     - 213 over adjusted capacity, none short
+     - 0
+     - 4,450
+     - `sf_slice_signoff_hooks.rst`_
+   * - s16
+     - ``sf_slice``
+     - 8
+     - sign-off, commit 4a3f735: all checks but ``levels`` (the bank's report predates an RTL change)
+     - +0.098
+     - 0
+     - +0.008 (FF)
+     - 222 over adjusted capacity, none short
+     - 0
+     - 4,480
+     - `sf_slice_signoff_hooks.rst`_
+   * - b21
+     - ``sf_bank``
+     - 8
+     - SIGNOFF PASS on the layout of b20, after commit fd1abe4
+     - +0.098
+     - 0
+     - +0.002 (FF)
+     - 69 over adjusted capacity, none short
+     - 0
+     - 3,532
+     - `sf_slice_signoff_hooks.rst`_
+   * - bb1
+     - ``sf_bank`` B0
+     - 8
+     - SIGNOFF OPEN (frozen M1 item, a tool row), B0 rewiring of b20
+     - +0.029
+     - 0
+     - +0.002 (FF)
+     - \-
+     - 0
+     - 3,532
+     - `b0_eco.rst`_
+   * - s17
+     - ``sf_slice``
+     - 8
+     - SIGNOFF PASS, commit 5ab8045 (spares FIRM after detailed placement)
+     - +0.128
+     - 0
+     - +0.009 (FF)
+     - 225 over adjusted capacity (222 after repair), none short
+     - 0
+     - 4,428
+     - `sf_slice_signoff_hooks.rst`_
+   * - sb1
+     - ``sf_slice`` B0
+     - 8
+     - SIGNOFF OPEN (frozen M1 item, a tool row, and levels), B0 rewiring of s17 with the bank of bb1
+     - +0.037
+     - 0
+     - +0.009 (FF)
+     - \-
+     - 0
+     - 4,428
+     - `b0_eco.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -156,3 +233,5 @@ give the cause and fix of each run that decided something.
 .. _sf_bank_eight_ways.rst: sf_bank_eight_ways.rst
 .. _sf_bank_signoff_w8.rst: sf_bank_signoff_w8.rst
 .. _sf_slice_signoff_w8.rst: sf_slice_signoff_w8.rst
+.. _sf_slice_signoff_hooks.rst: sf_slice_signoff_hooks.rst
+.. _b0_eco.rst: b0_eco.rst

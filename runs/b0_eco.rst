@@ -6,21 +6,25 @@ saturates and drives it on ``spare_out[0]``, and the top ORs the four flags
 into ``STATUS`` bit 2 (the saturation flag). The in-flight table holds an
 eviction notice behind any live entry of its region (the notice hold). A0
 already carries the top's part of the flag (``STATUS`` bit 2 reads the OR of
-the banks' ``spare_out[0]``) and keeps a few nets of the table by name for the
-notice hold, so each level's ECO has one change to make.
+the banks' ``spare_out[0]``) and keeps the table's nets that the notice hold
+reads, so each level's ECO has one change to make.
 
 Each change is a patch module in ``eco/b0/``, written on the nets of A0 that
 it reads and drives, and synthesized onto the cell types of a spare group
 alone. The ECO script of each level (``eco/sf_bank_b0.tcl``,
-``eco/sf_slice_b0.tcl``) finds those nets in the routed A0 database, by
-register, pin and port name in the bank and by their values in the top (see
-below), gives every patch cell the nearest free spare of its type, rewires,
-and routes the touched nets. ``make b0-bank b0-slice`` runs it through GDS
-and the bank's views, and ``make b0-gates`` counts the gates of each change.
+``eco/sf_slice_b0.tcl``) finds those nets in the routed A0 database (by
+register, pin and port name in the bank; in the top by the RTL names that
+A0's layout holds, each checked against its value over 2,048 random states
+of a reference synthesis, and by value alone for the rest), gives every patch
+cell the nearest free spare of its type, rewires, and routes the touched
+nets. ``make b0-bank b0-slice`` runs it through GDS and the bank's views,
+``make b0-gates`` counts the gates of each change, and ``make
+b0-bank-signoff b0-slice-signoff`` runs each level's whole sign-off.
 
-The runs below are on the routed A0 bank and top of the main line's build as
-it stood after commit 2c8d3d2. The top's ECO also ran on a second A0 top,
-laid out from commit 91ae99c with two test changes (see "The notice hold").
+The runs below are on the A0 bank of run b20 (layout of commit 5354d56,
+signed off again as run b21 after the RTL change of commit fd1abe4, which
+touches only the top) and the A0 top of run s17 (layout of commit 5ab8045),
+at four threads for the rewiring.
 
 Gates of each change
 --------------------
@@ -47,25 +51,32 @@ netlist of twice the bank's patch, which must fail.
    * - notice hold
      - top
      - ``eco/b0/sf_slice_inflight_patch.sv``
-     - 16 AO22, and four nets moved
-
-The flag reads the 32 count bits of the written-back word and the valid flops
-of the write-back cycle. All of them come from scan flops with QN only, so the
-patch takes them inverted and needs no inverter on its inputs. The flag takes
-a spare scan flop, which stays in its scan chain and on its ungated
-``clk_core`` leaf. A0's RTL keeps a net ``count_saturating`` for this, but it
-has no load, and the floorplan step's dead-logic removal takes it out with its
-logic (``1_synth.odb`` has it, ``2_1_floorplan.odb`` has not). With the net in
-place the flag would take about four cells.
+     - 17 (16 AO22, 1 buffer), and two nets moved
 
 The bank
 --------
+
+The flag reads the 32 count bits of the written-back word and the valid
+flops of the write-back cycle. All of them come from scan flops with QN only,
+so the patch takes them inverted and needs no inverter on its inputs. The
+flag takes a spare scan flop, which stays in its scan chain and on its
+ungated ``clk_core`` leaf. A0's RTL keeps a net ``count_saturating`` for
+this, but it has no load, and the floorplan step's dead-logic removal takes
+it out with its logic, so the flag is built from the count bits and takes
+30 cells, the limit. With the net held through layout, as the top holds its
+hooks, it would take about four; that needs a new bank layout, which was not
+made.
+
+The rewiring used 30 spare cells, added, removed and moved none, and touched
+87 nets; no other wire moved. ``make b0-bank-equiv`` proved the B0 bank equal
+to B0's RTL (equivalent, exit 0), and ``checks/xor.py`` found the two GDS
+identical on all 19 layers through M1.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - A0
+     - A0 (b20)
      - B0
    * - setup slack at the ECO's own extraction (ps)
      - +59.1
@@ -73,53 +84,44 @@ The bank
    * - hold slack at the ECO's own extraction (ps)
      - -1.4
      - -1.9
+   * - sign-off setup slack, SS (ps)
+     - +98.4
+     - +29.3
+   * - sign-off hold slack, FF (ps)
+     - +2.1
+     - +1.7
    * - router markers (``detailed_route -check_only``)
      - 0
      - 0
-   * - nets rerouted (sign-off's frozen check)
-     -
-     - 86
    * - antenna violations
      - 0
      - 0
 
-The setup loss comes from the 32 write-back flops, whose QN nets now also run
-to the patch: the worst path goes from ``writeback_data[102]`` through the
-check byte into an array's write data. The patch touched 87 nets (one of them
-the tie cell's old net of ``spare_out[0]``, which keeps its driver under a new
-name). No other wire moved.
+The setup loss comes from the 32 write-back flops, whose QN nets now also
+run to the patch: the worst path goes from ``writeback_data[102]`` through
+the check byte into an array's write data.
 
-``make b0-bank-equiv`` proved the B0 bank equal to the B0 RTL (eqcheck, mode
-replace, registers free, ``scan_en`` held at 0, 8 arrays compared at their
-pins). ``checks/xor.py`` found the two GDS identical on all 19 layers through
-M1. The whole sign-off, ``signoff run signoff/sf_bank_b0.toml`` with the B0
-testbench, ended in 13.7 minutes on four cores:
+The whole sign-off, ``make b0-bank-signoff SIGNOFF_ARGS=--record`` (run
+bb1), ended in SIGNOFF OPEN, with every check passed but the frozen check's
+M1 item, which stands in the pending list as a tool row:
 
 ::
 
-   FAIL  frozen       7 of 8 items passed
+   OPEN  frozen       7 of 8 items passed
            fail layer/M1: 83 changes: _01812_ (VIA12 new at 67.635 57.195), ...
-   PASS  bench        15 of 15 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  rtl          7 of 7 items passed
-   PASS  gatesim      24 of 24 items passed
    PASS  slack        36 of 36 items passed
    PASS  drc          3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
    PASS  goals        5 of 5 items passed
-   ERROR record       0 of 1 items passed
-   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=86
-            setup_slack_ns=0.029322 hold_slack_ns=0.001677
-   SIGNOFF FAIL sf_bank_b0 (not signed off): 28 passed; failed: frozen, record
+   figures: ... power_mw=55.496 setup_slack_ns=0.029322 hold_slack_ns=0.001677
+   SIGNOFF OPEN sf_bank_b0 (not signed off): 28 passed; open: frozen;
+     not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen check's M1 item counts every VIA12 whose M1 pad lands on a cell
 pin. Each rewired pin needs one, and every pin of a spare's output is new, so
 no metal-only change on this kit can pass that item. The pads lie inside the
-cells' M1 pins (the router keeps vias inside pins on M1), and the layer XOR
-finds no difference. The record check has no B0 row in ``runs/signoff.csv``.
-The DRC deck ran on 40 of the die's 198 windows. The sign-off ran before a
-change in how the script matches net names with escapes, which touches none
-of the bank's nets; the rerun gave the same log figures.
+cells' M1 pins, and the layer XOR finds no difference. The same item failed
+in the same way with the sign-off command of version 1.6d, which was tried
+again for this reason.
 
 Spares of the saturation flag, with the distance from the spare to the centre
 of the pins that the patch cell joins, and places from the bank's die origin:
@@ -286,65 +288,84 @@ of the pins that the patch cell joins, and places from the bank's die origin:
 A group holds one NOR2, so the 21 NOR2 cells take 21 groups along four pin
 channels, and the farthest is 41.5 um from its pins.
 
+
 The notice hold
 ---------------
 
-B0 moves three of A0's kept nets and rebuilds one vector. The notice's wait
-(``ntc_wait``) takes ``ntc_any_match``, the OR of all 16 search results, the
-set term of ``wait_dep`` takes ``take_wait``, the set term of ``wait_pend`` is
-tied low on a spare group's tie cell, and each bit of the dependence vector
-becomes an AO22 of ``take_req`` with ``req_match[j]`` and ``~take_req`` with
-``ntc_match[j]``. The script finds all these nets by value: a synthesis of the
-A0 RTL that keeps the table's nets by name (``eco/sf_slice_probes.tcl``) gives
-each net's value over 2,048 random states (``eco/net_signatures.tcl``), and
-every net of the routed A0 top with the same value is taken, so a net that
-layout repair renamed or cloned is still found. ``make b0-slice-cuts``
-reports what the A0 top has.
+B0 moves two of A0's kept nets and rebuilds two. The notice's wait
+(``ntc_wait``) takes ``ntc_any_match``, the OR of all 16 search results,
+through a spare buffer; the set term of ``wait_dep`` takes ``take_wait``; the
+set term of ``wait_pend`` is tied low on a spare's tie cell; and each bit of
+the dependence source becomes an AO22 of ``take_req`` with ``req_match[j]``
+and ``~take_req`` with ``ntc_match[j]``.
 
-On the A0 top of the main line the script stops, and ``make b0-slice-cuts``
-shows why:
+On the first try A0 could not take this change:
 
-::
+- The floorplan step's dead-logic removal took out ``ntc_any_match`` with its
+  OR tree, and five of the notice head's search results were no longer nets
+  of either polarity.
+- On a trial top whose hooks survived, B0 missed setup by 218 ps: the OR tree
+  was drawn as synthesis left it (x1 cells of the slower flavour, since
+  nothing timed it), and the 16 AO22 took cover-grid spares up to 53 um from
+  their pins.
+- On the first top with the fixes below but the last (commit f0d0918, run
+  s15), repair had merged eight bits of ``dep_source`` into the gates behind
+  them (one AND3 for the AND of the bit and the next term), so the values of
+  those bits no longer existed as nets. Many of the table's nets are zero in
+  nearly every random state, so the script matched them by value to other
+  nets. Sign-off's equivalence check found 105 of 6,165 registers differing
+  from B0's synthesis, and the equivalence tool ran out of its budget.
 
-   Error: sf_slice_b0.tcl, 72 no net of the A0 top carries ntc_match[0]
-   cut summary: ntc_match found for 11 of 16 entries
-   cut ntc_any_match                none
+A0 now keeps them (commits fd1abe4, f0d0918, 4a3f735; its spares are FIRM from
+commit 5ab8045): ``ntc_match`` is a kept
+net in the RTL; the top's layout holds the hook drivers across dead-logic
+removal and the 37 nets that B0 rewires from the floorplan on; a flow-only
+max delay gives the OR's last gate the notice wait's required time less
+40 ps (on run s17 it read -0.3 ps after the tree and +19.2 ps after the
+tree's repair; on s16 +3.7 ps and on s15 +53.9 ps after the tree); and a reserve of 16 AO22 and
+one buffer, each with its own tie cell, stands beside the gates that B0
+replaces. The script takes the held nets by name once their values agree.
 
-``ntc_any_match`` has no load in A0, so the floorplan step removes it with
-its OR tree, and five of the search results are no longer nets of either
-polarity (five more exist only inverted). Rebuilding the OR would take 15
-more gates, and the five missing results are 33-bit comparisons.
-
-To see the rest of the change work, the top was laid out again from the same
-commit with two test changes in a separate build: ``(* keep *)`` on
-``ntc_match`` and a ``PRE_FLOORPLAN_TCL`` that set dont_touch on the drivers
-of ``ntc_any_match`` and ``ntc_match`` (17 drivers). On that A0 the script
-found every net (five of the 16 ``dep_source`` nets only by value, since
-repair had renamed them), placed the 16 AO22, moved 6 loads of ``ntc_wait``,
-16 of ``wait_dep_take`` and 16 of ``wait_pend_take``, and routed the 68
-touched nets with two or more pins with no router marker, no wiring fault and
-no antenna violation. Timing failed:
+On the A0 top of run s17 the script used the 17 reserve spares, added,
+removed and moved none, touched 89 nets, and routed them with no router
+marker, no wiring fault and no antenna violation. The routing's mending pass
+moved 13 held nets beside the change, six of them clock nets behind clock
+gates (their wires only; no clock cell or connection changed, and sign-off's
+frozen check passes its clock-tree item). ``make
+b0-slice-equiv`` proved the B0 top equal to B0's RTL with the banks as boxes
+(equivalent, exit 0, pairing registers by the stages of B0's own synthesis;
+with A0's stages it gave no answer within its 900 s).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, test top
-     - A0
+   * - figure
+     - A0 (s17)
      - B0
    * - setup slack at the ECO's own extraction (ps)
-     - +177.7
-     - -218.3
+     - +115.9
+     - +19.4
+   * - hold slack at the ECO's own extraction (ps)
+     - +10.5
+     - +10.5
    * - total negative slack (ps)
      - 0
-     - -46,975
-   * - hold slack (ps)
-     - +9.5
-     - +9.6
+     - 0
+   * - router markers (``detailed_route -check_only``)
+     - 0
+     - 0
 
-The worst path runs from a notice slot's valid flop through the OR tree of
-``ntc_any_match``, which A0 never sized because nothing read it, into
-``take_ntc`` and the spare AO22s (up to 53 um from their pins) to the
-dependence flops. Spares of that run, places from the top's die origin:
+Whole sign-off of the B0 top (run sb1, ``make b0-slice-signoff`` on the
+B0 top of layout s17 with the B0 bank of run bb1, recorded): SIGNOFF OPEN,
+setup +37.3 ps, hold +8.7 ps, power 241.97 mW. Two items were open: the
+frozen table's M1 layer (93 new VIA12, one per reconnected spare pin; listed
+as a tool row in signoff/pending) and the levels item. The levels item's
+reason was not read before this run's build folder was lost with its
+machine; the release run's record gives it. The frozen table's clock-tree
+item passed.
+
+Spares of the notice hold, with the distance from the spare to the centre of
+the pins that the patch cell joins, and places from the top's die origin:
 
 .. list-table::
    :header-rows: 1
@@ -354,138 +375,99 @@ dependence flops. Spares of that run, places from the top's die origin:
      - spare
      - place (um)
      - distance (um)
+   * - ``u_wait_buffer``
+     - buffer
+     - ``spare_139_buf``
+     - (44.69, 115.69)
+     - 10.5
    * - ``_01_``
      - AO22
-     - ``spare_56_mux``
-     - (47.44, 135.13)
-     - 12.2
+     - ``spare_138_mux``
+     - (42.26, 126.22)
+     - 1.1
    * - ``_02_``
      - AO22
-     - ``spare_57_mux``
-     - (31.62, 137.03)
-     - 12.3
+     - ``spare_137_mux``
+     - (40.58, 126.50)
+     - 1.1
    * - ``_03_``
      - AO22
-     - ``spare_35_mux``
-     - (30.27, 111.38)
-     - 19.7
+     - ``spare_129_mux``
+     - (41.66, 125.95)
+     - 0.4
    * - ``_04_``
      - AO22
-     - ``spare_32_mux``
-     - (49.38, 109.22)
-     - 20.9
+     - ``spare_130_mux``
+     - (42.69, 126.77)
+     - 1.3
    * - ``_05_``
      - AO22
-     - ``spare_54_mux``
-     - (67.64, 133.25)
-     - 29.5
+     - ``spare_127_mux``
+     - (40.53, 128.12)
+     - 1.3
    * - ``_06_``
      - AO22
-     - ``spare_36_mux``
-     - (9.69, 115.69)
-     - 32.7
+     - ``spare_123_mux``
+     - (40.15, 128.38)
+     - 1.6
    * - ``_07_``
      - AO22
-     - ``spare_59_mux``
-     - (9.91, 141.34)
-     - 32.6
+     - ``spare_134_mux``
+     - (43.34, 126.77)
+     - 2.1
    * - ``_08_``
      - AO22
-     - ``spare_79_mux``
-     - (32.05, 163.22)
-     - 36.9
+     - ``spare_128_mux``
+     - (42.80, 125.42)
+     - 2.2
    * - ``_09_``
      - AO22
-     - ``spare_78_mux``
-     - (49.81, 161.87)
-     - 35.9
+     - ``spare_132_mux``
+     - (42.42, 123.80)
+     - 2.5
    * - ``_10_``
      - AO22
-     - ``spare_38_mux``
-     - (75.41, 117.31)
-     - 39.1
+     - ``spare_124_mux``
+     - (41.39, 129.74)
+     - 3.0
    * - ``_11_``
      - AO22
-     - ``spare_77_mux``
-     - (65.58, 159.44)
-     - 40.3
+     - ``spare_131_mux``
+     - (43.06, 123.80)
+     - 2.7
    * - ``_12_``
      - AO22
-     - ``spare_26_mux``
-     - (31.73, 85.19)
-     - 45.5
+     - ``spare_133_mux``
+     - (43.55, 123.80)
+     - 3.1
    * - ``_13_``
      - AO22
-     - ``spare_24_mux``
-     - (49.65, 83.30)
-     - 47.4
+     - ``spare_126_mux``
+     - (42.96, 129.74)
+     - 3.2
    * - ``_14_``
      - AO22
-     - ``spare_30_mux``
-     - (72.93, 91.12)
-     - 48.5
+     - ``spare_125_mux``
+     - (41.28, 130.00)
+     - 3.7
    * - ``_15_``
      - AO22
-     - ``spare_28_mux``
-     - (9.15, 89.50)
-     - 48.9
+     - ``spare_135_mux``
+     - (41.66, 131.09)
+     - 4.6
    * - ``_16_``
      - AO22
-     - ``spare_81_mux``
-     - (8.72, 167.26)
-     - 52.7
+     - ``spare_136_mux``
+     - (41.12, 131.35)
+     - 4.4
 
+B0 readiness of A0
+------------------
 
-What is open
-------------
-
-- The notice hold is not built on the main line's A0: its kept nets do not
-  survive the floorplan step. A0 would need its hook nets held through layout
-  (dont_touch on their drivers before ``eliminate_dead_logic``, as in the
-  test) and the OR tree timed as a live path, or B0 misses setup by about
-  220 ps.
-- The top's B0 GDS, views and sign-off, and the top's equivalence
-  (``make b0-slice-equiv``), have not been run. The test top's B0 reached GDS,
-  but was not proved or signed off.
-- Sign-off's frozen M1 item fails on the VIA12 pads of the rewired pins, and
-  its record check on the missing B0 row.
-- The saturation flag takes 30 cells, the limit, because ``count_saturating``
-  does not survive layout.
-
-Bank B0 on the signed-off A0 bank
----------------------------------
-
-The bank's rewiring ran again on the A0 bank of run b20 (``make b0-bank
-b0-bank-equiv``, build folder ``build/b0``). It used 30 spare cells (the
-budget is 30), added, removed and moved none, and touched 87 nets. The
-farthest spare stands 41.5 um from its pins. The equivalence tool proved the
-B0 netlist equal to B0's RTL (EQUIVALENT, exit 0), and the layer XOR found
-every layer through M1 unchanged:
-
-::
-
-
-Bank B0 on the signed-off A0 bank
----------------------------------
-
-The bank's rewiring ran again on the A0 bank of run b20 (``make b0-bank
-b0-bank-equiv``, build folder ``build/b0``). It used 30 spare cells (the
-budget is 30), added, removed and moved none, and touched 87 nets. The
-farthest spare stands 41.5 um from its pins. The equivalence tool proved the
-B0 netlist equal to B0's RTL (EQUIVALENT, exit 0), and the layer XOR found
-every layer through M1 unchanged:
-
-::
-
-      1/0   well drawing         2760.424       2760.424             0   0.000000      0
-      2/0   fin drawing          1431.331       1431.331             0   0.000000      0
-      7/0   Gate drawing         2045.382       2045.382             0   0.000000      0
-     10/0   GCut drawing         1160.130       1160.130             0   0.000000      0
-     11/0   Active drawing       1698.308       1698.308             0   0.000000      0
-     12/0   Nselect drawing       2760.424       2760.424             0   0.000000      0
-     19/0   M1 drawing           1393.882       1393.882             0   0.000000      0
-   check xor: pass (19 layers through M1 identical)
-
-The flow's own timing on the rewired bank read +17.4 ps setup and -1.9 ps
-hold, against +59.1 and -1.4 on A0 with the same extraction. Sign-off has not
-run on this B0 bank, nor the top's B0, which does not build (pending list).
+The slack of the table's one-cycle search into the notice hold, and of each
+bank's count saturation, with B0's gates on the nearest spares, is the B0
+sign-off's: the notice hold's paths in the top's B0 run and the flag's in the
+bank's (+29.3 ps setup at SS, where the worst path is the write-back word's
+check byte, not the flag). In A0 the OR of the search results meets its
+flow-only max delay with 19.2 ps to spare after the repair that follows the
+tree (run s17's flow log), and within the final stage's worst slack.
