@@ -330,14 +330,25 @@ two victim store SRAMs at 2 mW, 132 mW in all, or about 210 mA at 0.63 V.
 
    * - figure
      - value
-   * - power on the sustained workload, with the SRAM loads
-     - *from the top's sign-off power run of the release*
+   * - power on the sustained workload, with the SRAM loads (typical
+       corner)
+     - 241.9 mW, of which 235.9 mW in the macros (the four banks at the
+       power of their own run and the victim store's SRAMs) and 2.3 mW in
+       the top's clock tree
    * - current per rail
-     - *from the same run's drop analysis, for each rail*
+     - about 384 mA on each of ``VDD`` and ``VSS`` (the power above over
+       0.63 V; the slice has one supply, so both rails carry it)
    * - worst static drop per rail
-     - *from the same run*
-   * - clock insertion delay at the slow and the fast corner
-     - *from the top's sign-off clock check of the release*
+     - ``VDD`` 2.23% (15.6 mV), ``VSS`` 2.39% (16.7 mV), both at the victim
+       store's region SRAM, against 2.5% at the top
+   * - clock insertion delay (mean arrival at the top's registers)
+     - ``clk_core`` 0.518 ns at the slow corner and 0.324 ns at the fast;
+       ``clk_ring`` 0.118 ns and 0.070 ns
+
+The figures are those of the top's whole sign-off in the release 1.0 run
+(power, drop and clock checks of ``sf_slice``, revision A0); the current is
+derived here from its power. The drop is the sign-off's static analysis with
+ideal supplies at the bump sites above, and the power leaves out glitches.
 
 Scan
 ----
@@ -373,13 +384,9 @@ timing views, SPEF, netlists and GDS are B0's own and replace A0's together.
 Open items
 ----------
 
-.. note::
-
-   The list below is not final. It gives every item of the slice that is not
-   signed off, as the sign-off pending list stood when this page was
-   written, and it is replaced from that list at each release. Until every
-   level reaches SIGNOFF PASS the slice is not signed off, and the hand-off
-   is of the best routed databases.
+This list is the sign-off pending list of release 1.0, and the weaknesses
+that its records name. Revision A0 is signed off at both levels (SIGNOFF
+PASS). Revision B0 is not: its sign-off ends OPEN at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -387,26 +394,33 @@ Open items
 
    * - item
      - state
-   * - eight-way layouts
-     - The layouts at ``WAYS`` = 8 have not yet been through sign-off at
-       either level. The items below come from the last sign-off runs, on
-       the layouts at ``WAYS`` = 6.
-   * - top DRC
-     - 16 markers on M6 (``M6.W.2``) and V7 (``V7.M7.EN.1``) in the grid's
-       via stacks over the victim store's west edge, in the top's sign-off
-       on layout s12. The grid has since been changed so that no V6 array
-       leaves a 1.6 um tall M6 pad, and the change has not been signed off.
-   * - top power, IR drop and levels
-     - errored in the whole run because the bank's report was being
-       rewritten at the time, and passed when run alone on the same layout
-   * - placed cell count
-     - 134,579 placed cells on the six-way routed layouts (own cell-count
-       check) against the target of about 105,000, not yet counted on the
-       eight-way layouts
-   * - top equivalence
-     - the equivalence tool gave no answer on the top's routed netlist
-       against the RTL, while sign-off's own equivalence and RTL checks
-       passed on it
-   * - B0
-     - the spare map, the layer XOR against A0 and the sign-off of both B0
-       levels go with the B0 hand-off and are not part of it yet
+   * - B0 sign-off
+     - The sign-off's frozen check counts each new V1 via from a rewired
+       spare's M1 pin to M2 as a change of M1, so no metal-only change can
+       pass its M1 item on this kit; this is an open item of the sign-off
+       command, not of the design. The top's B0 also has its levels item
+       open, because the B0 bank's run is OPEN for the same reason. In its
+       place, a layer XOR of A0 and B0 finds every layer through M1
+       identical at both levels, the clock tree item of the frozen check
+       passes, and the equivalence tool proves each B0 level equal to B0's
+       RTL.
+   * - global routing overflow
+     - Global routing ends over the adjusted capacity at both levels (the
+       bank 69 tracks, the top 222 at the east end of the spine), with no
+       edge short of raw tracks. Detailed routing ends with no violation
+       and the sign-off DRC passes, so the routes are legal; the margin
+       for a later metal change in those places is small.
+   * - SRAM timing views
+     - The kit's SRAMs have a typical view only, which the slow and fast
+       timing use too. Every slack that passes through an SRAM pin is an
+       estimate until views of the chip's memories at each corner replace
+       them.
+   * - DRC sample
+     - The sign-off DRC runs the deck on a sample of windows (40 of the
+       bank's 198 and 266 of the top's 1,326). Four further samples of the
+       bank pass; the top's further samples are listed in the run records
+       with their state.
+   * - bank flag patch
+     - The bank's B0 change uses 30 gates, the specification's limit, since
+       the bank does not hold its count saturation net through layout; any
+       further change to the flag needs a new A0 layout.
