@@ -220,6 +220,17 @@ view at the top, are estimates.
      - 0
      - 4,428
      - `b0_eco.rst`_
+   * - r1
+     - both levels, A0 and B0
+     - 8
+     - release 1.0, ``make signoff`` on a clean clone of 874b89c: A0 SIGNOFF PASS at both levels, B0 SIGNOFF OPEN (frozen M1 tool rows; the B0 top's levels item follows its bank)
+     - +0.098 bank, +0.128 top
+     - 0
+     - +0.002 bank, +0.009 top (FF)
+     - 69 bank, 225 top, over adjusted capacity, none short
+     - 0
+     - 3,532 bank, 4,428 top
+     - `release_1_0.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -235,3 +246,4 @@ give the cause and fix of each run that decided something.
 .. _sf_slice_signoff_w8.rst: sf_slice_signoff_w8.rst
 .. _sf_slice_signoff_hooks.rst: sf_slice_signoff_hooks.rst
 .. _b0_eco.rst: b0_eco.rst
+.. _release_1_0.rst: release_1_0.rst

@@ -357,12 +357,22 @@ with A0's stages it gave no answer within its 900 s).
 
 Whole sign-off of the B0 top (run sb1, ``make b0-slice-signoff`` on the
 B0 top of layout s17 with the B0 bank of run bb1, recorded): SIGNOFF OPEN,
-setup +37.3 ps, hold +8.7 ps, power 241.97 mW. Two items were open: the
-frozen table's M1 layer (93 new VIA12, one per reconnected spare pin; listed
-as a tool row in signoff/pending) and the levels item. The levels item's
-reason was not read before this run's build folder was lost with its
-machine; the release run's record gives it. The frozen table's clock-tree
-item passed.
+setup +37.3 ps, hold +8.7 ps, power 241.97 mW. The release run repeated it
+on the same layouts with the same figures (see the README's release record)::
+
+   OPEN  frozen       7 of 8 items passed
+           fail layer/M1: 81 changes: _10035_ (VIA12 new at 40.635 126.513), ...
+   OPEN  levels       0 of 1 items passed
+           fail sf_bank: build/b0/signoff/sf_bank_b0/report.json says OPEN
+                [open: listed at the block's level]
+   figures: ... power_mw=241.97 setup_slack_ns=0.037305 hold_slack_ns=0.008705
+   SIGNOFF OPEN sf_slice_b0 (not signed off): 28 passed; open: frozen, levels
+
+The frozen table's M1 item counts the 81 new VIA12 of the reconnected spare
+pins (a tool row in signoff/pending, as at the bank). The levels item is open
+because the B0 bank's own run is OPEN on the same tool row, and the command
+leaves a top open while a block below it is open. The frozen table's
+clock-tree item passed.
 
 Spares of the notice hold, with the distance from the spare to the centre of
 the pins that the patch cell joins, and places from the top's die origin:
