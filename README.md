@@ -9,51 +9,62 @@ evict. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V,
 `sf_bank`, each with `WAYS` = 8 tag SRAMs (256x128), and a victim store of two
 128x64 register files, 34 SRAMs in all and 8,192 tracked regions.
 
-![routed slice](doc/images/sf_slice_routed.png)
+<img src="doc/images/sf_slice_routed.png" alt="routed slice" width="480">
 
-The picture is the routed top of the signed-off run s14 (`make
-slice-routed-image`): four banks in two rows about the west-east spine, the
-ingress, table and dispatch in the west region, and the sequencer with the
-victim store in the east region. The routed bank is in
-`doc/images/sf_bank_routed.png`.
+The routed top of revision A0 as released (`make slice-routed-image`): four
+banks in two rows about the west-east spine, the ingress, table and dispatch
+in the west region, and the sequencer with the victim store in the east
+region. `doc/images` also holds the placed top and the placed and routed bank.
+
+## Release 1.0
+
+Release 1.0 is commit 874b89c, tagged `v1.0`. Its figures come from one
+`make signoff` run (run r1) on a clean checkout of that commit, at eight
+threads for the layouts: both levels from RTL to GDS, the whole sign-off of
+each level of A0 and of B0, flat timing, the own checks, the respin's checks
+and the hand-off views of both revisions. The run is recorded in
+`runs/release_1_0.rst`. Later commits change only documents and records.
+
+| level | revision | sign-off verdict (run r1) |
+|---|---|---|
+| `sf_bank` | A0 | **SIGNOFF PASS** (28 checks passed) |
+| `sf_slice` | A0 | **SIGNOFF PASS** (29 checks passed) |
+| `sf_bank` | B0 | SIGNOFF OPEN: frozen check, M1 item (a tool row) |
+| `sf_slice` | B0 | SIGNOFF OPEN: frozen check, M1 item (a tool row), and levels (the B0 bank is OPEN) |
+
+Revision A0 is signed off at both levels. Revision B0 is not signed off: see
+Open below.
 
 ## Targets
 
-Each figure names the run that made it and the commit of its layout. Sign-off
-figures are at the slow corner unless stated. Figures that rest on the SRAMs'
-typical-only timing view are estimates.
+Each figure is from run r1 (commit 874b89c) unless it names another run.
+Sign-off figures are at the slow corner unless stated. Figures that rest on
+the SRAMs' typical-only timing view are estimates.
 
-| target | specification | measured | from |
+| target | specification | measured (A0) | from |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +98 ps, hold +2.1 ps (FF); top setup +94 ps, hold +11.8 ps (FF); flat across both levels setup +94 ps (SS), hold +11.8 ps (FF) | sign-off `slack`, bank run b20 (5354d56), top run s14 (e379541); `slice-flat-timing` on the same layouts |
-| throughput | 1,000 transfers per 1,000 cycles | 1,000 | sign-off `bench`, runs b20 and s14 |
-| latency | at most 10 cycles west to east | 9 | sign-off `bench`, runs b20 and s14 |
-| placed cells | about 105,000 | 101,113 (4 x 19,319 + 23,837), -3.7% | `check-cells` on the layouts of runs b20 and s14 |
-| routed cells | | 114,852 (4 x 22,119 + 26,376) | `check-cells`, same layouts |
+| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +98.4 ps, hold +2.1 ps; top setup +127.6 ps, hold +8.7 ps; flat across both levels setup +114.2 ps (SS), hold +24.7 ps (SS) and +6.6 ps (FF) | sign-off `slack` of each level; `slice-flat-timing` |
+| throughput | 1,000 transfers per 1,000 cycles | 1,000 | sign-off `bench` and goals |
+| latency | at most 10 cycles west to east | 9 | sign-off `bench` and goals |
+| placed cells | about 105,000 | 100,845 (4 x 19,319 + 23,569), -4.0% | `check-cells` |
+| routed cells | | 114,979 (4 x 22,119 + 26,503) | `check-cells` |
 | SRAMs | 4 x `WAYS` + 2 | 34 | `check-cells` |
-| bank utilization | 52% | 51.1% at placement | `bank-check`, run b20 |
-| bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | sign-off `goals`, run b20 |
-| slice die area | at most 135,000 um² | 127,460 um² (504.90 x 252.45 um) | sign-off `goals`, run s14 |
+| bank utilization | 52% | 51.1% at placement | `bank-check` |
+| bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | sign-off goals |
+| slice die area | at most 135,000 um² | 127,460 um² (504.90 x 252.45 um) | sign-off goals |
 | plain channels | at most 12 um | 10.8 um | `slice-check` |
-| IR drop | 0.5% bank, 2.5% top | bank passed; top 2.40% (VSS), 2.23% (VDD) | sign-off `ir`, runs b20 and s14 |
-| power on the workload | | bank 55.5 mW, slice 242.1 mW with the SRAMs' stated loads | sign-off `power`, runs b20 and s14 |
-| SLVT share | at most 32% | worst bank 13.4% | `check-slvt`, same layouts |
-| spares | one of each type within 20 um | met at both levels, ties cut above M1 | `check-spares`, same layouts |
+| IR drop | 0.5% bank, 2.5% top | bank 0.40% (VDD), 0.38% (VSS); top 2.23% (VDD), 2.39% (VSS) | sign-off `ir` |
+| power on the workload | | bank 55.49 mW, slice 241.93 mW with the SRAMs' stated loads | sign-off `power` |
+| SLVT share | at most 32% | worst bank 13.4%, slice 11.7% | `check-slvt` |
+| spares | one of each type within 20 um | bank worst 19.5 um, top worst 17.4 um; ties cut above M1 | `check-spares` |
 | layers | bank to M6, top to M7, M8 and M9 power | as limited | sign-off `routing` |
+| B0 gates per change | at most 30 | notice hold 17, bank flag 30 | `b0-gates` |
+| B0 cells added, removed, moved, resized | 0 | 0 at both levels | B0 sign-off goals |
+| B0 timing | 1.111 ns | bank setup +29.3 ps, hold +1.7 ps; top setup +37.3 ps, hold +8.7 ps | B0 sign-off `slack` |
 
-## Status
-
-Both levels of revision A0 are **signed off** at eight ways: `sf_bank` with
-SIGNOFF PASS in run b20 (layout of commit 5354d56) and `sf_slice` with
-SIGNOFF PASS in run s14 (layout of commit e379541, with the bank of b20).
-The two whole runs were made one after the other by `make bank-signoff` and
-`make slice-signoff`. One `make signoff` from a clean checkout, which does
-the same in one call, has not been run yet. RTL freeze is declared again at
-commit 8e8974b, the last change to `rtl/` (eight ways, each pin channel
-ORing its own pair of ways, and the nets that the respin reads kept through
-synthesis).
-
-Outlines at the RTL freeze (utilization is the project's own figure:
+RTL freeze is declared at commit fd1abe4, the last change to `rtl/` (the
+notice head's search results kept as nets for the respin; function
+unchanged). Outlines at the freeze (utilization is the project's own figure:
 standard-cell area at placement over core area less SRAM and bank area):
 
 | level | die (um) | die area (um²) | core area (um²) | utilization |
@@ -61,69 +72,77 @@ standard-cell area at placement over core area less SRAM and bank area):
 | `sf_bank` | 171.92 x 106.16 | 18,251 | 17,643 | 51.1% at placement |
 | `sf_slice` | 504.90 x 252.45 | 127,460 | 125,830 | top's own cells only |
 
+## Status
+
 Closed:
 
-- `sf_bank`: SIGNOFF PASS, run b20 (record "Bank sign-off at eight ways"),
-  and its DRC on four further sampled window sets (seeds 11 to 14), all
-  passing.
-- `sf_slice`: SIGNOFF PASS, run s14 (record "Top sign-off at eight ways"),
-  after the victim store's grid, the banks' M7 straps and the tied spare
-  outputs' crossing were fixed.
-- Specification, interface and design review (`doc/`), with the placed-count
-  rule, the eight-way sizes and the rows DR-29 to DR-35 of this closure.
-- Testbench of twelve runs with a reference model that predicts every
-  victim; mutants pass in sign-off at both levels.
-- Own checks (`make own-checks`, all passing on the layouts of b20 and s14):
+- `sf_bank` A0: SIGNOFF PASS in run r1 (and in its earlier runs b20 and b21
+  on the same layout). Its DRC passes on four further sampled window sets
+  (seeds 11 to 14, run b20).
+- `sf_slice` A0: SIGNOFF PASS in run r1, with the same figures as its
+  earlier run s17 on the same layout.
+- Own checks on the A0 layouts (`make own-checks`, all passing in run r1):
   placed and routed cell counts and 34 SRAMs, SLVT share, spare coverage with
   ties cut above M1 and spare flops on ungated leaves in base chains, clock
-  skew, four-state start, scan shift through all 24 chains of the slice;
-  each fails on its bad input (`make own-checks-bad`), as does the layer
-  XOR (`check-xor-bad`).
-- Top equivalence with the banks as black boxes (`make slice-equiv`,
-  `slice-equiv-final`), with a failing bad case.
-- Hand-off: `make handoff` writes GDS, LEF, Liberty and SPEF per corner,
-  netlists with and without physical cells, SDC per mode and a manifest;
-  `doc/integration.rst` is written for chip integration. It has not run on
-  the signed-off layouts.
-- Spare map (`doc/spare_map.rst`, generated by `make spare-map` from the
-  signed-off layouts).
-- Respin B0 function: the RTL and bench patches in `eco/` pass the B0 bench,
-  and the B0 bench fails on A0 as it must (`make b0-bench`, `b0-bench-bad`).
+  skew, four-state start, scan shift through all 24 chains of the slice, and
+  flat timing across both levels at SS and FF. Each fails on its bad input
+  (`make own-checks-bad`).
+- Respin B0 as a design: the RTL and bench patches in `eco/` pass the B0
+  bench, and the B0 bench fails on A0's RTL as it must; each level's spare
+  rewiring adds, removes, moves and resizes no cell, the equivalence tool
+  proves each B0 level equal to B0's RTL (the top with the banks as boxes),
+  and the layer XOR finds every layer through M1 identical to A0 at both
+  levels (`make b0-checks`, all passing in run r1).
+- Hand-off of A0 and B0 (`make handoff HANDOFF_REVISIONS="a0 b0"` in run r1):
+  GDS, LEF, Liberty and SPEF per corner, netlists with and without physical
+  cells, SDC per mode and a manifest; `doc/integration.rst` is written for
+  chip integration and lists what is not signed off.
+- Spare map (`doc/spare_map.rst`, generated by `make spare-map` from the A0
+  layouts of run r1, with the spares that B0 uses).
+- Specification, interface and design review (`doc/`); testbench of twelve
+  runs with a reference model; mutants pass in sign-off at both levels.
 
 Open (see `signoff/pending`):
 
+- B0 is SIGNOFF OPEN at both levels, not signed off. The sign-off's frozen
+  check counts each new V1 via from a rewired spare's M1 pin to M2 as an M1
+  change (83 at the bank, 81 at the top), so no metal-only change can pass
+  it on this kit; this stands as a `tool:` row, and the project's layer XOR
+  stands in for that item. The B0 top's levels item is open because the B0
+  bank's run is OPEN.
 - Global routing ends over the adjusted capacity at both levels (bank 69,
-  top about 150 tracks), with no edge short of raw tracks and no router
-  violation.
-- Respin B0 is not signed off. The bank's spare rewiring was built on the
-  signed-off A0 bank (30 spares, none added or moved) and proved equal to
-  B0's RTL, with every layer through M1 unchanged by XOR, but its own timing
-  reads -1.9 ps of hold, its sign-off has not run on it, and on an earlier
-  bank that sign-off failed the frozen check's M1 item on the V1 vias that
-  every rewired pin needs (a tool row in the pending list). The top's B0 does not build: layout removes
-  A0's unread hook nets (`ntc_any_match`, `count_saturating`), so A0 must
-  keep them through layout and time their logic before B0 can be made.
-- Release 1.0 is not tagged, and the DRC of the top on further seeds is
-  recorded only where its runs ended.
+  top 222 tracks after repair), with no edge short of raw tracks and no
+  router violation after detailed routing.
+- The bank's B0 flag uses 30 gates, the limit, since the bank does not keep
+  its count saturation net through layout.
+- The top's DRC on four further sampled window sets: see
+  `runs/drc_seeds.rst` for the seeds run on the released layout and their
+  state.
+- SRAM timing and power are estimates: the kit's SRAMs have a typical view
+  only, which serves every corner.
 
 ## Building
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD, Verilator, and the synthesis, layout, simulation and
-equivalence tools that [tools/README.rst](tools/README.rst) lists with their
-versions and steps. Nothing else is installed by the build.
+platform, OpenROAD, Verilator, KLayout's Python module, and the synthesis,
+layout, simulation and equivalence tools that
+[tools/README.rst](tools/README.rst) lists with their versions and the steps
+each runs. Nothing else is installed by the build.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | function sign-off of both levels (lock, design, bench), the bank flow through detailed placement with its setup, legality and supply checks, equivalence of the placed netlist with the RTL, the floorplan check and its bad case, and the early sign-off of both levels |
+| `make ci` | function sign-off of both levels (lock, design, bench, mutants), the bank flow through detailed placement with its setup, legality and supply checks, equivalence of the placed netlist with the RTL, the floorplan check and its bad case, and the early sign-off of both levels |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the protocol model check (needs `rumur`; outside CI) |
 | `make bank-place`, `make slice-place` | each level through detailed placement |
-| `make signoff` | both levels from RTL to GDS, the bank's whole sign-off, then the top's, flat timing and the own checks |
-| `make handoff` | hand-off views of A0 (`HANDOFF_REVISIONS="a0 b0"` adds B0) |
+| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off, then the top's side by side with B0 (the bank's rewiring and whole run, then the top's), flat timing, the own checks, the respin's checks and the hand-off of A0 and B0; about 80 minutes on 15 cores |
+| `make own-checks`, `make own-checks-bad` | the project's own layout checks, and each on its bad input |
 | `make b0-bench` | the respin's RTL and bench, patched from `eco/` into the build folder |
+| `make b0-checks` | the respin's checks: gates per change, B0's bench on A0, layer XOR, equivalence of both B0 levels, with their bad cases |
+| `make handoff` | hand-off views of A0 (`HANDOFF_REVISIONS="a0 b0"` adds B0) |
+| `make spare-map` | regenerates `doc/spare_map.rst` from the A0 layouts |
 
 `build/` holds every product and is never committed.
 
@@ -136,9 +155,11 @@ versions and steps. Nothing else is installed by the build.
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi models of the protocol |
 | `constraints/` | SDC of each level, for the modes `func` and `shift` |
-| `flow/` | layout settings and hooks of each level |
+| `flow/` | layout settings and hooks of each level, and the hand-off |
+| `eco/` | the respin B0: RTL and bench patches, spare rewiring of each level |
+| `checks/` | the project's own checks and the spare map generator |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, model check |
+| `doc/` | specification, interface, integration, design review, spare map, model check |
 | `runs/` | the run table and records |
 | `tests/` | inputs that the project's checks use |
