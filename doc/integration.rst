@@ -417,9 +417,10 @@ PASS). Revision B0 is not: its sign-off ends OPEN at both levels.
        them.
    * - DRC sample
      - The sign-off DRC runs the deck on a sample of windows (40 of the
-       bank's 198 and 266 of the top's 1,326). Four further samples of the
-       bank pass; the top's further samples are listed in the run records
-       with their state.
+       bank's 198 and 266 of the top's 1,326). Four further samples pass at
+       each level; windows may repeat between samples, so part of each
+       layout has never been checked. Markers in rules that the kit's own
+       blocks break too are not judged by the deck.
    * - bank flag patch
      - The bank's B0 change uses 30 gates, the specification's limit, since
        the bank does not hold its count saturation net through layout; any

@@ -97,9 +97,20 @@ empty cell but the SRAMs), and each revision's slice holds a bank equal by
 XOR on 34 layers to that revision's bank GDS. The hand-off is built, not
 committed; ``make handoff HANDOFF_REVISIONS="a0 b0"`` rebuilds it.
 
-Not in this run
----------------
+After this run
+--------------
 
-The top's DRC on four further seeds ran after r1 on its layout; see the DRC
-record. ``signoff run --release`` (the release bars, under which nothing may
-be open) was not run: B0's open tool rows would fail it.
+The top's DRC ran on four further seeds on this run's layout, each passing
+(see the DRC record). Then, from the working checkout at commit 97282c1
+(which differs from 874b89c only in documents, records, the pending list's
+wording of the B0 row, pictures and the spare map's generator) and with the
+build folder of this run, both A0 levels ran under the release bars
+(``signoff run signoff/LEVEL.toml --release``, under which nothing may be
+open), where the lock item compares the locked limits too:
+
+::
+
+   SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sf_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+B0 was not run under the release bars: its open tool rows fail them.

@@ -23,7 +23,11 @@ Release 1.0 is commit 874b89c, tagged `v1.0`. Its figures come from one
 threads for the layouts: both levels from RTL to GDS, the whole sign-off of
 each level of A0 and of B0, flat timing, the own checks, the respin's checks
 and the hand-off views of both revisions. The run is recorded in
-`runs/release_1_0.rst`. Later commits change only documents and records.
+`runs/release_1_0.rst`. Later commits change only documents, records,
+pictures and the text that the spare map's generator writes. In the release
+clone the sign-off's lock item was not applicable, since the locked limits
+to compare with were not beside that clone; `signoff lock` in the working
+checkout passes.
 
 | level | revision | sign-off verdict (run r1) |
 |---|---|---|
@@ -80,7 +84,13 @@ Closed:
   on the same layout). Its DRC passes on four further sampled window sets
   (seeds 11 to 14, run b20).
 - `sf_slice` A0: SIGNOFF PASS in run r1, with the same figures as its
-  earlier run s17 on the same layout.
+  earlier run s17 on the same layout. Its DRC passes on four further
+  sampled window sets (seeds 11 to 14, on the layout of r1;
+  `runs/drc_seeds.rst`).
+- A0 under the release bars (`signoff run ... --release`, nothing may be
+  open) on the layouts of r1, run from the working checkout so that the
+  lock item compares the locked limits: SIGNOFF PASS at both levels (bank
+  29 checks, top 30; `runs/release_1_0.rst`).
 - Own checks on the A0 layouts (`make own-checks`, all passing in run r1):
   placed and routed cell counts and 34 SRAMs, SLVT share, spare coverage with
   ties cut above M1 and spare flops on ungated leaves in base chains, clock
@@ -115,9 +125,6 @@ Open (see `signoff/pending`):
   router violation after detailed routing.
 - The bank's B0 flag uses 30 gates, the limit, since the bank does not keep
   its count saturation net through layout.
-- The top's DRC on four further sampled window sets: see
-  `runs/drc_seeds.rst` for the seeds run on the released layout and their
-  state.
 - SRAM timing and power are estimates: the kit's SRAMs have a typical view
   only, which serves every corner.
 
