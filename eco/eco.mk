@@ -21,14 +21,22 @@ b0-sources: $(B0_BUILD)/sf_slice.json $(B0_BUILD)/sf_bank.json
 b0-rtl: $(B0_RTL)/patched
 b0-tb: $(B0_TB)/patched
 
-$(B0_RTL)/patched: eco/b0/rtl.patch $(wildcard rtl/*)
+# Each copy is made again when the content of its sources changes, not their
+# dates: the stamps below hold their checksums (content_stamp, in the flow's
+# make file).
+B0_STAMPS = $(B0_BUILD)/stamps
+$(eval $(call content_stamp,$(B0_STAMPS)/rtl.sum,eco/b0/rtl.patch $(sort $(wildcard rtl/*.sv))))
+$(eval $(call content_stamp,$(B0_STAMPS)/tb.sum,eco/b0/tb.patch $(sort $(shell find tb tests -type f))))
+$(eval $(call content_stamp,$(B0_STAMPS)/design.sum,design.json designs/sf_bank.json))
+
+$(B0_RTL)/patched: $(B0_STAMPS)/rtl.sum
 	rm -rf $(B0_RTL)
 	mkdir -p $(B0_RTL)
 	cp -r rtl/. $(B0_RTL)/
 	$(B0_PATCH) -d $(B0_RTL) < eco/b0/rtl.patch
 	touch $@
 
-$(B0_TB)/patched: eco/b0/tb.patch $(wildcard tb/* tests/*)
+$(B0_TB)/patched: $(B0_STAMPS)/tb.sum
 	rm -rf $(B0_TB) $(B0_TESTS)
 	mkdir -p $(B0_TB) $(B0_TESTS)
 	cp -r tb/. $(B0_TB)/
@@ -40,11 +48,11 @@ $(B0_TB)/patched: eco/b0/tb.patch $(wildcard tb/* tests/*)
 # through the variable b0 of signoff/sf_*_b0.toml.
 b0_design = sed -e 's\#"rtl/\#"$(1)/\#g' -e 's\#"tb/\#"$(B0_TB)/\#g' $(2) > $(3)
 
-$(B0_BUILD)/sf_slice.json: design.json $(B0_RTL)/patched $(B0_TB)/patched
-	$(call b0_design,$(B0_RTL),$<,$@)
+$(B0_BUILD)/sf_slice.json: $(B0_STAMPS)/design.sum $(B0_RTL)/patched $(B0_TB)/patched
+	$(call b0_design,$(B0_RTL),design.json,$@)
 
-$(B0_BUILD)/sf_bank.json: designs/sf_bank.json $(B0_RTL)/patched $(B0_TB)/patched
-	$(call b0_design,$(B0_RTL),$<,$@)
+$(B0_BUILD)/sf_bank.json: $(B0_STAMPS)/design.sum $(B0_RTL)/patched $(B0_TB)/patched
+	$(call b0_design,$(B0_RTL),designs/sf_bank.json,$@)
 
 # function sign-off of B0
 B0_SIGNOFF = $(B0_BUILD)/signoff

@@ -1,6 +1,6 @@
 --- a/sf_ref_pkg.sv
 +++ b/sf_ref_pkg.sv
-@@ -107,6 +107,7 @@
+@@ -108,6 +108,7 @@
      longint      now;
      int unsigned stale_count;
      int unsigned zero_count;
@@ -8,7 +8,7 @@
      longint      requests_done;
      int unsigned binv_count;
      int unsigned evictions;
-@@ -145,6 +146,7 @@
+@@ -146,6 +147,7 @@
        draining = 1'b0;
        stale_count = 0;
        zero_count = 0;
@@ -16,7 +16,7 @@
      endfunction
  
      function void fail(string text);
-@@ -259,6 +261,8 @@
+@@ -260,6 +262,8 @@
          entry.presence[cluster] = 1'b1;
          if (count_of(entry.counts, op.line) != 15)
            entry.counts[4*op.line +: 4] = count_of(entry.counts, op.line) + 1;
@@ -25,7 +25,7 @@
          regions[op.region] = entry;
        end else begin
          outstanding[op.hdr].vector = '0;
-@@ -352,10 +356,10 @@
+@@ -353,10 +357,10 @@
          dispatch(ops[i]);
      endfunction
  
@@ -38,7 +38,7 @@
        draining = 1'b0;
        bank_victims[bank_of(drain_region)]--;
        bank_drained[bank_of(drain_region)]++;
-@@ -364,14 +368,7 @@
+@@ -365,14 +369,7 @@
          deferred[drain_region].delete();
        end
        foreach (ops[i])
@@ -175,7 +175,7 @@
      value[3] = hard_seen;
      return value;
    endfunction
-@@ -1302,8 +1320,11 @@
+@@ -1343,8 +1361,11 @@
        push_ntc(6'(holder), address(0, 20, victim, 3));
        h = push_req(6'd47, address(0, 20, victim, 3));
        wait_quiet();
@@ -188,7 +188,7 @@
          fail($sformatf("re-allocated victim state %h %h", entry.presence, entry.counts));
      end
      binv_rx.policy = POLICY_NEED;
-@@ -1349,6 +1370,110 @@
+@@ -1391,6 +1412,110 @@
      wait_quiet();
      rsp_rx.policy = POLICY_AT_ONCE;
      check_registers();
@@ -299,7 +299,7 @@
    endtask
  
    // Spend the invalidate credits that the slice holds on one-line victims
-@@ -1713,6 +1838,65 @@
+@@ -1883,6 +2008,65 @@
      reg_expect(8'h10, 32'h0);
      check_registers();
      ring_forward_on = 1'b0;
