@@ -83,21 +83,34 @@ b0-slice: b0-slice-gds
 b0-bank-patch: $(B0_BANK)/patch.v
 b0-slice-patch: $(B0_SLICE)/sf_slice_inflight_patch.v
 
-# The patch synthesis is redone when its source or its settings change in
-# content: the settings' stamp is rewritten only when they differ.
+# Every step below is redone when its committed inputs change in content,
+# not in date: each stamp holds their checksums and is rewritten only when
+# they differ (content_stamp, in the flow's make file). The patch synthesis
+# has a stamp of its settings too.
+B0_TOOL_STAMPS = $(B0_BUILD)/stamps
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_patch.sum,eco/b0/sf_bank_patch.sv))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/slice_patch.sum,eco/b0/sf_slice_inflight_patch.sv))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_eco.sum,eco/sf_bank_b0.tcl eco/spare_patch.tcl))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/slice_eco.sum,eco/sf_slice_b0.tcl eco/spare_patch.tcl eco/net_signatures.tcl))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_gds.sum,flow/sf_slice/bank_gds.py))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_views.sum,flow/scripts/write_views.tcl constraints/sf_bank.sdc))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_synth.sum,constraints/sf_bank.sdc tools/synth.tcl))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/slice_synth.sum,constraints/sf_slice.sdc tools/synth.tcl))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/reference.sum,eco/sf_slice_probes.tcl constraints/sf_slice.sdc $(sf_slice_RTL)))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/signatures.sum,eco/sf_slice_inflight_cuts.tcl eco/net_signatures.tcl))
 B0_PATCH_STAMP = $(B0_BUILD)/stamps/patch_settings.txt
 $(B0_PATCH_STAMP): FORCE
 	@mkdir -p $(@D)
 	@echo '$(B0_SPARE_CELLS) $(B0_PATCH_PERIOD) $(SYNTH_EXE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(B0_BANK)/patch.v: eco/b0/sf_bank_patch.sv $(B0_PATCH_STAMP)
+$(B0_BANK)/patch.v: $(B0_TOOL_STAMPS)/bank_patch.sum $(B0_PATCH_STAMP)
 	mkdir -p $(@D)
-	$(call b0_patch_synth,sf_bank_patch,$<,$@)
+	$(call b0_patch_synth,sf_bank_patch,eco/b0/sf_bank_patch.sv,$@)
 
-$(B0_SLICE)/%_patch.v: eco/b0/%_patch.sv $(B0_PATCH_STAMP)
+$(B0_SLICE)/sf_slice_inflight_patch.v: $(B0_TOOL_STAMPS)/slice_patch.sum $(B0_PATCH_STAMP)
 	mkdir -p $(@D)
-	$(call b0_patch_synth,$*_patch,$<,$@)
+	$(call b0_patch_synth,sf_slice_inflight_patch,eco/b0/sf_slice_inflight_patch.sv,$@)
 
 b0-gates: $(B0_BANK)/patch.v $(B0_SLICE)/sf_slice_inflight_patch.v
 	@status=0; \
@@ -112,7 +125,7 @@ b0-gates-bad: $(B0_BANK)/patch.v
 # spares wired into the routed A0 database, the touched nets routed
 b0-bank-eco: $(B0_BANK)/final.odb
 
-$(B0_BANK)/final.odb: $(B0_BANK)/patch.v $(B0_BANK_A0_DB) eco/sf_bank_b0.tcl eco/spare_patch.tcl
+$(B0_BANK)/final.odb: $(B0_BANK)/patch.v $(B0_BANK_A0_DB) $(B0_TOOL_STAMPS)/bank_eco.sum
 	$(call b0_gate_check,$(B0_BANK)/patch.v,bank saturation flag)
 	ECO_START_DB=$(abspath $(B0_BANK_A0_DB)) ECO_PATCH=$(abspath $(B0_BANK)/patch.v) \
 	  $(call b0_orfs,sf_bank,run RUN_SCRIPT=$(CURDIR)/eco/sf_bank_b0.tcl) > $(B0_BANK)/eco.log 2>&1
@@ -126,7 +139,7 @@ $(B0_BANK)/final.odb: $(B0_BANK)/patch.v $(B0_BANK_A0_DB) eco/sf_bank_b0.tcl eco
 b0-slice-eco: $(B0_SLICE)/final.odb
 
 $(B0_SLICE)/final.odb: $(B0_SLICE)/sf_slice_inflight_patch.v $(B0_SLICE)/reference.sig $(B0_SLICE_A0_DB) \
-  $(B0_BANK)/views/sf_bank.lef eco/sf_slice_b0.tcl eco/spare_patch.tcl eco/net_signatures.tcl
+  $(B0_BANK)/views/sf_bank.lef $(B0_TOOL_STAMPS)/slice_eco.sum
 	$(call b0_gate_check,$(B0_SLICE)/sf_slice_inflight_patch.v,notice hold)
 	ECO_START_DB=$(abspath $(B0_SLICE_A0_DB)) ECO_PATCH_DIR=$(abspath $(B0_SLICE)) \
 	  ECO_SIGNATURES=$(abspath $(B0_SLICE))/reference.sig \
@@ -147,7 +160,7 @@ $(B0_BANK)/final.gds: $(B0_BANK)/final.odb
 	$(call b0_orfs,sf_bank,do-gds) > $(B0_BANK)/gds.log 2>&1
 	cp $(B0_BANK_RESULTS)/6_final.gds $@
 
-$(B0_SLICE)/sf_bank.gds: $(B0_BANK)/final.gds flow/sf_slice/bank_gds.py
+$(B0_SLICE)/sf_bank.gds: $(B0_BANK)/final.gds $(B0_TOOL_STAMPS)/bank_gds.sum
 	mkdir -p $(@D)
 	klayout -b -r flow/sf_slice/bank_gds.py -rd input=$< -rd output=$@
 
@@ -158,7 +171,7 @@ $(B0_SLICE)/final.gds: $(B0_SLICE)/final.odb $(B0_SLICE)/sf_bank.gds
 # the B0 bank's views for the top, as the A0 flow writes them
 b0-bank-views: $(B0_BANK)/views/sf_bank.lef
 
-$(B0_BANK)/views/sf_bank.lef: $(B0_BANK)/final.odb flow/scripts/write_views.tcl constraints/sf_bank.sdc
+$(B0_BANK)/views/sf_bank.lef: $(B0_BANK)/final.odb $(B0_TOOL_STAMPS)/bank_views.sum
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' constraints/sf_bank.sdc > $(@D)/views.sdc
 	for corner in slow typical fast; do \
@@ -173,12 +186,12 @@ $(B0_BANK)/views/sf_bank.lef: $(B0_BANK)/final.odb flow/scripts/write_views.tcl 
 b0-bank-synth: $(B0_BANK)/synth.v
 b0-slice-synth: $(B0_SLICE)/synth.v
 
-$(B0_BANK)/synth.v: $(B0_RTL)/patched constraints/sf_bank.sdc tools/synth.tcl
+$(B0_BANK)/synth.v: $(B0_RTL)/patched $(B0_TOOL_STAMPS)/bank_synth.sum
 	mkdir -p $(B0_BANK)/synth
 	$(call synth_run,sf_bank,$(B0_BANK_RTL),constraints/sf_bank.sdc,$(B0_BANK)/synth,$(sf_bank_MACRO_LIBS))
 	cp $(B0_BANK)/synth/sf_bank.v $@
 
-$(B0_SLICE)/synth.v: $(B0_RTL)/patched $(B0_BANK)/views/sf_bank.lef constraints/sf_slice.sdc tools/synth.tcl
+$(B0_SLICE)/synth.v: $(B0_RTL)/patched $(B0_BANK)/views/sf_bank.lef $(B0_TOOL_STAMPS)/slice_synth.sum
 	mkdir -p $(B0_SLICE)/synth
 	$(call synth_run,sf_slice,$(B0_SLICE_RTL),constraints/sf_slice.sdc,$(B0_SLICE)/synth,$(REGFILE_LIB) $(abspath $(B0_BANK)/views/sf_bank_slow.lib))
 	cp $(B0_SLICE)/synth/sf_slice.v $@
@@ -192,19 +205,19 @@ B0_A0_BANK_VIEWS = SLICE_BANK_LEF=$(abspath $(B0_A0_BUILD)/sf_bank/views/sf_bank
 
 b0-slice-cuts: $(B0_SLICE)/cuts.txt
 
-$(B0_SLICE)/reference.v: eco/sf_slice_probes.tcl $(sf_slice_RTL) constraints/sf_slice.sdc
+$(B0_SLICE)/reference.v: $(B0_TOOL_STAMPS)/reference.sum
 	mkdir -p $(@D)
 	$(SYNTH_EXE) --top sf_slice $(addprefix --lib ,$(ASAP7_LVT_SS) $(ASAP7_SLVT_SS) $(REGFILE_LIB) \
 	    $(B0_A0_BUILD)/sf_bank/views/sf_bank_slow.lib) \
 	  --sdc constraints/sf_slice.sdc --sdc eco/sf_slice_probes.tcl --sdc-dir /opt/signoff \
 	  --registers keep --same-polarity --threads $(B0_THREADS) -o $@ $(sf_slice_RTL) > $@.log 2>&1
 
-$(B0_SLICE)/reference.sig: $(B0_SLICE)/reference.v eco/sf_slice_inflight_cuts.tcl eco/net_signatures.tcl
+$(B0_SLICE)/reference.sig: $(B0_SLICE)/reference.v $(B0_TOOL_STAMPS)/signatures.sum
 	ECO_SIGNATURE_NETLIST=$(abspath $<) ECO_SIGNATURES=$(abspath $@) \
 	  $(call b0_orfs,sf_slice,run RUN_SCRIPT=$(CURDIR)/eco/sf_slice_inflight_cuts.tcl $(B0_A0_BANK_VIEWS)) \
 	  > $(B0_SLICE)/reference_signatures.log 2>&1
 
-$(B0_SLICE)/cuts.txt: $(B0_SLICE)/reference.sig $(B0_SLICE_A0_DB) eco/sf_slice_inflight_cuts.tcl eco/net_signatures.tcl
+$(B0_SLICE)/cuts.txt: $(B0_SLICE)/reference.sig $(B0_SLICE_A0_DB) $(B0_TOOL_STAMPS)/signatures.sum
 	ECO_START_DB=$(abspath $(B0_SLICE_A0_DB)) ECO_SIGNATURES=$(abspath $(B0_SLICE))/reference.sig \
 	  $(call b0_orfs,sf_slice,run RUN_SCRIPT=$(CURDIR)/eco/sf_slice_inflight_cuts.tcl $(B0_A0_BANK_VIEWS)) \
 	  > $(B0_SLICE)/cuts.log 2>&1
