@@ -54,6 +54,7 @@ $$(eval $$(call content_stamp,$$($(1)_STAMPS)/floorplan.sum,flow/$(1)/config.mk 
   flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/place_gp.sum,flow/scripts/post_global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/place.sum,flow/scripts/post_resize.tcl))
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/placed_report.sum,flow/scripts/placed_report.tcl))
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place-gp $(2)-place $(2)-check $(2)-check-bad $(2)-equiv $(2)-image $(2)-ci
 
@@ -91,7 +92,7 @@ $(2)-place: build/$(1)/placed.def
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_STAMPS)/place.sum
 	$$(call orfs_run,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-build/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb flow/scripts/placed_report.tcl
+build/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/placed_report.sum
 	FLOW_OUT=build/$(1) $$(call orfs_run,$(1),run RUN_SCRIPT=$$(CURDIR)/flow/scripts/placed_report.tcl) \
 	  > build/$(1)/placed_report.log 2>&1
 	grep '^tns\|^wns\|^worst\|^cells\|^utilization\|^SLVT\|^scan_en' build/$(1)/placed_report.log

@@ -65,7 +65,9 @@ sf_slice_LEFS = $(REGFILE_LEF) $(SLICE_BANK_LEF)
 
 slice-abstract: $(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef
 
-$(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef: $(sf_bank_RTL) flow/sf_slice/bank_abstract.tcl tools/slice.mk
+$(eval $(call content_stamp,build/sf_slice/stamps/placeholder.sum,$(sf_bank_RTL) flow/sf_slice/bank_abstract.tcl tools/slice.mk))
+
+$(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef: build/sf_slice/stamps/placeholder.sum
 	mkdir -p $(SLICE_BANK_PLACEHOLDER)
 	$(call port_list,sf_bank,$(SLICE_BANK_PLACEHOLDER)/sf_bank_ports.json,$(sf_bank_RTL))
 	tclsh flow/sf_slice/bank_abstract.tcl $(SLICE_BANK_PLACEHOLDER)/sf_bank_ports.json $(SLICE_BANK_PLACEHOLDER_SIZE) \
@@ -73,13 +75,27 @@ $(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef: $(sf_bank_RTL) flow/sf_slice/ba
 
 $(eval $(call flow_level,sf_slice,slice))
 
-# the slice's own hooks
+# the slice's own hooks, each stage redone on a change of content of its
+# scripts (checksum stamps), and on a new bank abstract
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_floorplan.sum,flow/sf_slice/config.mk flow/sf_slice/macro_place.tcl \
+  flow/sf_slice/pins.tcl flow/sf_slice/tapcell.tcl flow/sf_slice/pdn.tcl flow/sf_slice/post_pdn.tcl \
+  flow/sf_slice/pre_floorplan.tcl flow/sf_slice/post_floorplan.tcl flow/sf_slice/respin_hooks.tcl))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_place_gp.sum,flow/sf_slice/post_global_place.tcl \
+  flow/sf_slice/spares.tcl flow/sf_slice/scan_stitch.tcl))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_place.sum,flow/sf_slice/post_detail_place.tcl))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_cts.sum,constraints/sf_slice.sdc tools/slice.mk \
+  flow/sf_slice/wire_rc.tcl flow/sf_slice/sram_clock_detach.tcl flow/sf_slice/sram_clock_attach.tcl \
+  flow/sf_slice/post_cts.tcl flow/sf_slice/respin_timing.tcl flow/scripts/scan_reorder.tcl flow/sf_slice/stage_report.tcl))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_grt.sum,tools/slice_signoff_parts.tcl))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_route.sum,tools/slice_post_route.tcl))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/bank_gds.sum,flow/sf_slice/bank_gds.py))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/power_sources.sum,flow/sf_slice/power_sources.tcl))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/flat.sum,flow/sf_slice/flat_timing.tcl constraints/sf_slice.sdc))
+
 build/sf_slice/synth/sf_slice.v: $(SLICE_BANK_LEF)
-$(sf_slice_RESULTS)/2_floorplan.odb: flow/sf_slice/config.mk flow/sf_slice/macro_place.tcl flow/sf_slice/pins.tcl \
-  flow/sf_slice/tapcell.tcl flow/sf_slice/pdn.tcl flow/sf_slice/post_pdn.tcl $(SLICE_BANK_LEF) \
-  flow/sf_slice/pre_floorplan.tcl flow/sf_slice/post_floorplan.tcl flow/sf_slice/respin_hooks.tcl
-$(sf_slice_RESULTS)/3_3_place_gp.odb: flow/sf_slice/post_global_place.tcl flow/sf_slice/spares.tcl flow/sf_slice/scan_stitch.tcl
-$(sf_slice_RESULTS)/3_place.odb: flow/sf_slice/post_detail_place.tcl
+$(sf_slice_RESULTS)/2_floorplan.odb: $(sf_slice_STAMPS)/slice_floorplan.sum $(SLICE_BANK_LEF)
+$(sf_slice_RESULTS)/3_3_place_gp.odb: $(sf_slice_STAMPS)/slice_place_gp.sum
+$(sf_slice_RESULTS)/3_place.odb: $(sf_slice_STAMPS)/slice_place.sum
 
 .PHONY: slice-timing
 slice-timing: $(sf_slice_RESULTS)/3_place.odb flow/sf_slice/mode_timing.tcl constraints/sf_slice.sdc
@@ -123,9 +139,7 @@ slice_stage_report = REPORT_STAGE=$(1) REPORT_SDC=$(2) \
 
 slice-cts: $(sf_slice_RESULTS)/4_cts.odb
 
-$(sf_slice_RESULTS)/4_cts.odb: $(sf_slice_RESULTS)/3_place.odb constraints/sf_slice.sdc tools/slice.mk \
-    flow/sf_slice/wire_rc.tcl flow/sf_slice/sram_clock_detach.tcl flow/sf_slice/sram_clock_attach.tcl \
-    flow/sf_slice/post_cts.tcl flow/sf_slice/respin_timing.tcl flow/scripts/scan_reorder.tcl flow/sf_slice/stage_report.tcl
+$(sf_slice_RESULTS)/4_cts.odb: $(sf_slice_RESULTS)/3_place.odb $(sf_slice_STAMPS)/slice_cts.sum
 	mkdir -p $(SLICE_REPORTS)
 	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-cts) > build/sf_slice/cts.log 2>&1
 	grep '^sram clocks\|^hold cells' build/sf_slice/cts.log
@@ -133,19 +147,19 @@ $(sf_slice_RESULTS)/4_cts.odb: $(sf_slice_RESULTS)/3_place.odb constraints/sf_sl
 
 slice-grt: $(sf_slice_RESULTS)/5_1_grt.odb
 
-$(sf_slice_RESULTS)/5_1_grt.odb: $(sf_slice_RESULTS)/4_cts.odb tools/slice_signoff_parts.tcl
+$(sf_slice_RESULTS)/5_1_grt.odb: $(sf_slice_RESULTS)/4_cts.odb $(sf_slice_STAMPS)/slice_grt.sum
 	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-5_1_grt) > build/sf_slice/grt.log 2>&1
 	$(call slice_stage_report,5_1_grt,5_1_grt.sdc)
 
 slice-route: $(sf_slice_RESULTS)/5_route.odb
 
-$(sf_slice_RESULTS)/5_route.odb: $(sf_slice_RESULTS)/5_1_grt.odb tools/slice_post_route.tcl
+$(sf_slice_RESULTS)/5_route.odb: $(sf_slice_RESULTS)/5_1_grt.odb $(sf_slice_STAMPS)/slice_route.sum
 	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/sf_slice/route.log 2>&1
 
 slice-final: build/sf_slice/final.gds
 
 # the bank's GDS with its via cells renamed, for the merge
-$(CURDIR)/build/sf_slice/sf_bank.gds: build/sf_bank/final.gds flow/sf_slice/bank_gds.py
+$(CURDIR)/build/sf_slice/sf_bank.gds: build/sf_bank/final.gds $(sf_slice_STAMPS)/bank_gds.sum
 	klayout -b -r flow/sf_slice/bank_gds.py -rd input=build/sf_bank/final.gds -rd output=$@
 
 build/sf_slice/final.gds: $(sf_slice_RESULTS)/5_route.odb $(SLICE_BANK_GDS)
@@ -167,7 +181,7 @@ SLICE_BUMP_STEP = 4
 .PHONY: slice-power-sources
 slice-power-sources: build/sf_slice/power_sources.toml
 
-build/sf_slice/power_sources.toml: build/sf_slice/final.gds flow/sf_slice/power_sources.tcl
+build/sf_slice/power_sources.toml: build/sf_slice/final.gds $(sf_slice_STAMPS)/power_sources.sum
 	BUMP_DEF=build/sf_slice/final.def BUMP_LEFS="$(FLOW_LEFS) $(sf_slice_LEFS)" BUMP_OUT=$@ \
 	  BUMP_PITCH=$(SLICE_BUMP_PITCH) BUMP_SIZE=$(SLICE_BUMP_SIZE) BUMP_STEP=$(SLICE_BUMP_STEP) \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/power_sources.tcl > build/sf_slice/power_sources.log 2>&1
@@ -184,8 +198,7 @@ SLICE_FLAT_LIBS_FF = $(subst _SS_,_FF_,$(ASAP7_LVT_SS) $(ASAP7_SLVT_SS)) $(SRAM_
 slice-flat-timing: build/sf_slice/flat_SS.log build/sf_slice/flat_FF.log
 	grep -h '^flat' $^
 
-build/sf_slice/flat_%.log: flow/sf_slice/flat_timing.tcl constraints/sf_slice.sdc \
-    $(SLICE_SIGNOFF_OUT)/report.json $(BANK_SIGNOFF_OUT)/report.json
+build/sf_slice/flat_%.log: $(sf_slice_STAMPS)/flat.sum $(SLICE_SIGNOFF_OUT)/report.json $(BANK_SIGNOFF_OUT)/report.json
 	FLAT_CORNER=$* FLAT_LIBS="$(SLICE_FLAT_LIBS_$*)" FLAT_SDC=constraints/sf_slice.sdc \
 	  FLAT_BANK_NETLIST=$(BANK_SIGNOFF_OUT)/layout/final.v FLAT_BANK_SPEF=$(BANK_SIGNOFF_OUT)/parasitics/$*.spef \
 	  FLAT_TOP_NETLIST=$(SLICE_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(SLICE_SIGNOFF_OUT)/parasitics/$*.spef \
