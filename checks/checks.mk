@@ -202,21 +202,28 @@ check-skew-bad:
 	@$(call check_bad,skew,$(CHECKS_OUT)/bad/skew.log,\
 	  $(call skew_run,sf_bank,$(CHECKS_OUT)/sf_bank/cts.def,tests/cases/check_skew_no_tree.tcl),clk_core has no tree)
 
+# Files made from committed sources are made again on a change of their
+# content, not their dates (checksum stamps; content_stamp is in the flow's
+# make file).
+$(eval $(call content_stamp,$(CHECKS_OUT)/stamps/stage_def.sum,checks/stage_def.tcl))
+$(eval $(call content_stamp,$(CHECKS_OUT)/stamps/fourstate.sum,design.json checks/checks.mk))
+$(eval $(call content_stamp,$(CHECKS_OUT)/stamps/cell_models.sum,checks/cell_models.py))
+
 # The clock tree stage's database is read by the layout tool alone, so it is
 # written out as DEF first.
-$(CHECKS_OUT)/%/cts.def: $(CHECKS_BUILD)/%/orfs/results/asap7/%/base/4_cts.odb checks/stage_def.tcl
+$(CHECKS_OUT)/%/cts.def: $(CHECKS_BUILD)/%/orfs/results/asap7/%/base/4_cts.odb $(CHECKS_OUT)/stamps/stage_def.sum
 	mkdir -p $(dir $@)
 	STAGE_DB=$< STAGE_DEF=$@ $(PNR_EXE) -threads $(CHECKS_THREADS) -exit checks/stage_def.tcl > $(dir $@)cts_def.log 2>&1
 
 # four-state start of the RTL, the synthesized netlists and the stage's own
 # netlists, where the chains are stitched and scan_out is a flop's output
-$(CHECKS_OUT)/fourstate/rtl.f: design.json checks/checks.mk
+$(CHECKS_OUT)/fourstate/rtl.f: $(CHECKS_OUT)/stamps/fourstate.sum
 	mkdir -p $(dir $@)
 	{ echo models/cells/ICGx1_ASAP7_75t_L.sv; printf '%s\n' $(CHECKS_MODELS); \
 	  $(CHECKS_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
 	  echo checks/fourstate_tb.sv; } > $@
 
-$(CHECKS_OUT)/fourstate/gates.f: $(CHECKS_OUT)/cells/cells_L.v checks/checks.mk
+$(CHECKS_OUT)/fourstate/gates.f: $(CHECKS_OUT)/cells/cells_L.v $(CHECKS_OUT)/stamps/fourstate.sum
 	mkdir -p $(dir $@)
 	printf '%s\n' $(CHECKS_OUT)/cells/cells_L.v $(CHECKS_OUT)/cells/cells_SL.v $(CHECKS_MODELS) \
 	  $(CHECKS_BUILD)/sf_bank/synth.v $(CHECKS_BUILD)/sf_slice/synth.v checks/fourstate_tb.sv > $@
@@ -243,7 +250,7 @@ check-fourstate-bad: $(CHECKS_OUT)/fourstate/rtl.f
 	  tools/fourstate.sh $(CHECKS_OUT)/fourstate/bad.f fourstate_tb $(CHECKS_OUT)/fourstate/bad,unknown control samples)
 
 # scan shift through every chain
-$(CHECKS_OUT)/cells/cells_L.v: checks/cell_models.py
+$(CHECKS_OUT)/cells/cells_L.v: $(CHECKS_OUT)/stamps/cell_models.sum
 	$(CHECKS_PYTHON) checks/cell_models.py $(CHECKS_PLATFORM)/verilog/stdcell $(dir $@)
 
 # $(1) run name, $(2) top, $(3) scan ports, $(4) netlists, $(5) scan flops, $(6) more defines
