@@ -21,6 +21,8 @@ HANDOFF_B0_BANK ?= $(or $(BUILD),build)/b0/sf_bank/final
 HANDOFF_B0_SLICE ?= $(or $(BUILD),build)/b0/sf_slice/final
 
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_SCRIPTS = flow/scripts/handoff_gds.py flow/scripts/handoff_physical.tcl flow/scripts/handoff_corner.tcl \
+  flow/scripts/handoff_sdc.tcl tools/handoff.mk
 HANDOFF_MODES = func shift
 HANDOFF_RC_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
@@ -66,15 +68,17 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 # $(1) revision, $(2) level
 define handoff_level
 
-# inputs, by their checksums, so that a new database redoes the views
+# inputs, by their checksums, so that a new database, a changed script or
+# changed constraints redo the views, and a new date alone does not
 $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum: FORCE
 	@mkdir -p $$(@D)
 	@$$(call handoff_require,$(call handoff_stem,$(1),$(2)).odb $(call handoff_stem,$(1),$(2)).gds)
-	@sha256sum $(call handoff_stem,$(1),$(2)).odb $(call handoff_stem,$(1),$(2)).gds > $$@.new
+	@sha256sum $(call handoff_stem,$(1),$(2)).odb $(call handoff_stem,$(1),$(2)).gds $(HANDOFF_SCRIPTS) \
+	  constraints/$(2).sdc > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # merged GDS
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum flow/scripts/handoff_gds.py \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum \
     $(if $(filter sf_slice,$(2)),$(HANDOFF_DIR)/$(1)/sf_bank/sf_bank.gds)
 	mkdir -p $$(@D)
 	cp $(call handoff_stem,$(1),$(2)).gds $(HANDOFF_WORK)/$(1)/$(2)/$(2).gds
@@ -89,7 +93,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum flow/scr
 # hand-off only once all of them are there, so a failed session leaves no
 # file that looks finished.
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)/$(2)_physical.v &: \
-    $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum flow/scripts/handoff_physical.tcl
+    $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum
 	mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
 	@$$(call handoff_session,HANDOFF_DB=$(call handoff_stem,$(1),$(2)).odb \
 	  HANDOFF_LEF=$(HANDOFF_WORK)/$(1)/$(2)/$(2).lef HANDOFF_NETLIST=$(HANDOFF_WORK)/$(1)/$(2)/$(2).v \
@@ -99,9 +103,9 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/$(2).v $(HANDOFF_DIR)
 
 # the level's constraints with no mode and without driving cells, for the
 # timing views
-$(HANDOFF_WORK)/$(1)/$(2)/views.sdc: constraints/$(2).sdc
+$(HANDOFF_WORK)/$(1)/$(2)/views.sdc: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum
 	mkdir -p $$(@D)
-	grep -v '^ *set_driving_cell' $$< > $$@
+	grep -v '^ *set_driving_cell' constraints/$(2).sdc > $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(2),$(corner)))
 
@@ -113,7 +117,7 @@ endef
 define handoff_corner
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).lib $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef &: \
-    $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum $(HANDOFF_WORK)/$(1)/$(2)/views.sdc flow/scripts/handoff_corner.tcl \
+    $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum $(HANDOFF_WORK)/$(1)/$(2)/views.sdc \
     $(filter $(HANDOFF_DIR)/%,$(call handoff_libs,$(1),$(2),$(3)))
 	mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
 	@$$(call handoff_session,HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call handoff_libs,$(1),$(2),$(3))" \
@@ -129,7 +133,7 @@ endef
 # $(1) revision, $(2) level, $(3) mode
 define handoff_mode
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: constraints/$(2).sdc flow/scripts/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum \
     $(HANDOFF_DIR)/$(1)/$(2)/$(2)_slow.spef $(HANDOFF_DIR)/$(1)/$(2)/$(2)_fast.spef \
     $(filter $(HANDOFF_DIR)/%,$(call handoff_libs,$(1),$(2),slow) $(call handoff_libs,$(1),$(2),fast))
 	mkdir -p $$(@D)
