@@ -231,6 +231,17 @@ view at the top, are estimates.
      - 0
      - 3,532 bank, 4,428 top
      - `release_1_0.rst`_
+   * - r2
+     - both levels, A0 and B0
+     - 8
+     - ``make signoff`` on a clean clone of 3b2046e (make rules on checksum stamps): the same DEFs and verdicts as r1
+     - +0.098 bank, +0.128 top
+     - 0
+     - +0.002 bank, +0.009 top (FF)
+     - 69 bank, 225 top, over adjusted capacity, none short
+     - 0
+     - 3,532 bank, 4,428 top
+     - `release_1_0.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there

@@ -114,3 +114,16 @@ open), where the lock item compares the locked limits too:
    SIGNOFF PASS sf_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 B0 was not run under the release bars: its open tool rows fail them.
+
+Rebuild after the release (run r2)
+----------------------------------
+
+After the make rules moved from dates to checksum stamps (commits 7cda330
+to 3b2046e; no design source, constraint or layout script changed),
+``make signoff`` ran again on a clean clone of 3b2046e (run r2, 84 minutes,
+exit status 0). Its four routed DEFs (A0 and B0 of each level) equal r1's
+byte for byte, and every verdict and figure above came out the same:
+A0 SIGNOFF PASS at both levels, B0 SIGNOFF OPEN on the same items, own and
+respin checks passing, and the hand-off of both revisions written from a
+clean tree.
+

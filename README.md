@@ -23,8 +23,13 @@ Release 1.0 is commit 874b89c, tagged `v1.0`. Its figures come from one
 threads for the layouts: both levels from RTL to GDS, the whole sign-off of
 each level of A0 and of B0, flat timing, the own checks, the respin's checks
 and the hand-off views of both revisions. The run is recorded in
-`runs/release_1_0.rst`. Later commits change only documents, records,
-pictures and the text that the spare map's generator writes. In the release
+`runs/release_1_0.rst`. Later commits change documents, records, pictures
+and the text that the spare map's generator writes, and the make rules, so
+that every stage is redone on a change of content of its inputs rather than
+of their dates, and the line numbers of the respin bench patch's hunks; no
+design source, constraint or layout script changed. `make signoff` on a
+clean clone of 3b2046e (run r2) gave the same routed DEFs, verdicts and
+figures as r1. In the release
 clone the sign-off's lock item was not applicable, since the locked limits
 to compare with were not beside that clone; `signoff lock` in the working
 checkout passes.
@@ -144,7 +149,7 @@ each runs. Nothing else is installed by the build.
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the protocol model check (needs `rumur`; outside CI) |
 | `make bank-place`, `make slice-place` | each level through detailed placement |
-| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off, then the top's side by side with B0 (the bank's rewiring and whole run, then the top's), flat timing, the own checks, the respin's checks and the hand-off of A0 and B0; about 80 minutes on 15 cores |
+| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off, then the top's side by side with B0 (the bank's rewiring and whole run, then the top's), flat timing, the own checks, the respin's checks and the hand-off of A0 and B0; 84 minutes on 15 cores in runs r1 and r2 |
 | `make own-checks`, `make own-checks-bad` | the project's own layout checks, and each on its bad input |
 | `make b0-bench` | the respin's RTL and bench, patched from `eco/` into the build folder |
 | `make b0-checks` | the respin's checks: gates per change, B0's bench on A0, layer XOR, equivalence of both B0 levels, with their bad cases |
