@@ -210,10 +210,15 @@ $(eval $(call content_stamp,$(CHECKS_OUT)/stamps/fourstate.sum,design.json check
 $(eval $(call content_stamp,$(CHECKS_OUT)/stamps/cell_models.sum,checks/cell_models.py))
 
 # The clock tree stage's database is read by the layout tool alone, so it is
-# written out as DEF first.
-$(CHECKS_OUT)/%/cts.def: $(CHECKS_BUILD)/%/orfs/results/asap7/%/base/4_cts.odb $(CHECKS_OUT)/stamps/stage_def.sum
-	mkdir -p $(dir $@)
-	STAGE_DB=$< STAGE_DEF=$@ $(PNR_EXE) -threads $(CHECKS_THREADS) -exit checks/stage_def.tcl > $(dir $@)cts_def.log 2>&1
+# written out as DEF first. One rule a level: a pattern rule would put its
+# stem only into the first of the two level names in the database's path.
+# $(1) level
+define checks_cts_def
+$(CHECKS_OUT)/$(1)/cts.def: $(CHECKS_BUILD)/$(1)/orfs/results/asap7/$(1)/base/4_cts.odb $(CHECKS_OUT)/stamps/stage_def.sum
+	mkdir -p $$(dir $$@)
+	STAGE_DB=$$< STAGE_DEF=$$@ $$(PNR_EXE) -threads $$(CHECKS_THREADS) -exit checks/stage_def.tcl > $$(dir $$@)cts_def.log 2>&1
+endef
+$(foreach level,sf_bank sf_slice,$(eval $(call checks_cts_def,$(level))))
 
 # four-state start of the RTL, the synthesized netlists and the stage's own
 # netlists, where the chains are stitched and scan_out is a flop's output
