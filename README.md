@@ -58,10 +58,10 @@ the SRAMs' typical-only timing view are estimates.
 | placed cells | about 105,000 | 100,845 (4 x 19,319 + 23,569), -4.0% | `check-cells` |
 | routed cells | | 114,979 (4 x 22,119 + 26,503) | `check-cells` |
 | SRAMs | 4 x `WAYS` + 2 | 34 | `check-cells` |
-| bank utilization | 52% | 51.1% at placement | `bank-check` |
+| bank utilization | 52% | 51.1% at placement | `bank-check` on the layout of r1 |
 | bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | sign-off goals |
 | slice die area | at most 135,000 um² | 127,460 um² (504.90 x 252.45 um) | sign-off goals |
-| plain channels | at most 12 um | 10.8 um | `slice-check` |
+| plain channels | at most 12 um | 10.8 um | `slice-check` on the layout of r1 |
 | IR drop | 0.5% bank, 2.5% top | bank 0.40% (VDD), 0.38% (VSS); top 2.23% (VDD), 2.39% (VSS) | sign-off `ir` |
 | power on the workload | | bank 55.49 mW, slice 241.93 mW with the SRAMs' stated loads | sign-off `power` |
 | SLVT share | at most 32% | worst bank 13.4%, slice 11.7% | `check-slvt` |
@@ -96,12 +96,16 @@ Closed:
   open) on the layouts of r1, run from the working checkout so that the
   lock item compares the locked limits: SIGNOFF PASS at both levels (bank
   29 checks, top 30; `runs/release_1_0.rst`).
-- Own checks on the A0 layouts (`make own-checks`, all passing in run r1):
-  placed and routed cell counts and 34 SRAMs, SLVT share, spare coverage with
-  ties cut above M1 and spare flops on ungated leaves in base chains, clock
-  skew, four-state start, scan shift through all 24 chains of the slice, and
-  flat timing across both levels at SS and FF. Each fails on its bad input
-  (`make own-checks-bad`).
+- Own checks on the A0 layouts (`make own-checks`, all passing in runs r1
+  and r2): placed and routed cell counts and 34 SRAMs, SLVT share, spare
+  coverage with ties cut above M1 and spare flops on ungated leaves in base
+  chains, clock skew, four-state start and scan shift through all 24 chains
+  of the slice; flat timing across both levels at SS and FF
+  (`make slice-flat-timing`, in r1 and r2). Each own check fails on its bad
+  input (`make own-checks-bad`, all ten cases passing on the layouts of r1
+  after commit b4df548, which gave the skew case's clock-tree DEF a rule
+  that works on a clean build). The floorplan checks (`make bank-check
+  slice-check`) pass on the same layouts.
 - Respin B0 as a design: the RTL and bench patches in `eco/` pass the B0
   bench, and the B0 bench fails on A0's RTL as it must; each level's spare
   rewiring adds, removes, moves and resizes no cell, the equivalence tool
