@@ -136,6 +136,11 @@ Open (see `signoff/pending`):
   its count saturation net through layout.
 - SRAM timing and power are estimates: the kit's SRAMs have a typical view
   only, which serves every corner.
+- DRC is sampled: the deck runs on windows drawn by seed (five draws a
+  level so far: the sign-off's and seeds 11 to 14), so part of each layout
+  was never checked, and markers in the rules that the kit's own blocks
+  break too are not judged (18,708 at the bank and 274,558 at the top in
+  run r1) and were not read one by one.
 
 ## Building
 
