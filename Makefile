@@ -28,10 +28,28 @@ lint: | $(BUILD)
 model:
 	$(MAKE) -C model model
 
+# Design files of the 1 GHz grade: each level's design file with the core
+# clock at 1.0 ns, rewritten only when its content changes
+GRADE_DESIGNS = build/designs/sf_slice_1ghz.json build/designs/sf_bank_1ghz.json
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS)
+
+build/designs/sf_slice_1ghz.json: FORCE
+	mkdir -p $(@D)
+	python3 designs/grade.py design.json 1.0 $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/designs/sf_bank_1ghz.json: FORCE
+	mkdir -p $(@D)
+	python3 designs/grade.py designs/sf_bank.json 1.0 $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # sign-off of function on both levels
-signoff-function: | $(BUILD)
+signoff-function: grade-designs | $(BUILD)
 	signoff run signoff/sf_bank.toml --only lock,design,bench --out $(BUILD)/signoff/sf_bank.function
 	signoff run signoff/sf_slice.toml --only lock,design,bench --out $(BUILD)/signoff/sf_slice.function
+	signoff run signoff/sf_slice_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff/sf_slice_1ghz.function
 
 clean:
 	rm -rf $(BUILD)/*

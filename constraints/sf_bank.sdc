@@ -12,10 +12,20 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # clk_core
+# The core period is the speed grade's: each sign-off configuration gives it
+# as CORE_PERIOD_PS in its modes' vars (1111 for 900 MHz, 1000 for 1 GHz).
+# The layout is built for the faster grade and serves both.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 1000
+}
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 1111
+  set period $core_period
 }
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]

@@ -13,10 +13,20 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # clocks
+# The core period is the speed grade's: each sign-off configuration gives it
+# as CORE_PERIOD_PS in its modes' vars (1111 for 900 MHz, 1000 for 1 GHz).
+# The layout is built for the faster grade and serves both.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set grade_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set grade_period $::env(CORE_PERIOD_PS)
+} else {
+  set grade_period 1000
+}
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1111
+  set core_period $grade_period
 }
 set ring_period 10000
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -87,7 +97,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # deasserted. The core domain reads it only to build invalidate addresses,
 # so its paths into clk_core are bounded by its ring budget and one core
 # period, counted from the ring edge, in place of a core clock check.
-set_max_delay 5111 -ignore_clock_latency -from [get_ports ring_node_id*] -to [get_clocks clk_core]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports ring_node_id*] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports ring_node_id*] -to [get_clocks clk_core]
 
 # scan ports
@@ -130,8 +140,8 @@ if {$mode eq "flow"} {
 # level. One core period bounds each of them, well inside the two receiving
 # cycles of its synchronizer, and their hold is meaningless between
 # unrelated clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
@@ -141,5 +151,5 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # the wire to their first stages, and their hold is meaningless. They count
 # from clk_core only to give the bound a start.
 set_input_delay {*}$core_outside 0 [get_ports {rst_core_n rst_ring_n}]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

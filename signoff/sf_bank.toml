@@ -1,19 +1,16 @@
-# Bank partition sign-off
-include = "signoff/sf_bank.limits.toml"
+# Bank partition sign-off, 900 MHz grade
+include = ["signoff/sf_bank.limits.toml", "signoff/common/sf_bank.toml"]
 design = "designs/sf_bank.json"
-
-[files]
-synth = "build/sf_bank/synth.v"
-def = "build/sf_bank/final.def"
-gds = "build/sf_bank/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/sf_bank.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sf_bank.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
 
 # scan ports first: the first entry that matches a port binds
 [[timing.port]]
@@ -31,27 +28,3 @@ input_ns = [0.0, 0.68]
 output_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/sf_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
-
-# The bench is the top's, whose victim store uses the register file.
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-reason = "scan chains are stitched by the flow after the first global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["spare_out"]
-reason = "reserved for the metal-only respin, which drives the saturation flag on spare_out[0]; tied low in A0"
-
-[[allow]]
-what = "unread_input"
-names = ["spare_in"]
-reason = "reserved for the metal-only respin; no logic of A0 reads it"

@@ -1,0 +1,31 @@
+# Bank partition sign-off, 1 GHz grade
+include = ["signoff/sf_bank_1ghz.limits.toml", "signoff/common/sf_bank.toml"]
+# written by make grade-designs (designs/grade.py): the bank's design file at 1.0 ns
+design = "build/designs/sf_bank_1ghz.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_bank.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_bank.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+# scan ports first: the first entry that matches a port binds
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# port budgets of the partition: the outside takes 0.57 ns of each crossing
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
