@@ -62,15 +62,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # bank ports
-# The outside gets 680 ps of every crossing, counted from the mean clock
-# arrival at the bank's registers.
+# The outside's share of each crossing is counted from the mean clock
+# arrival at the bank's registers. At 900 MHz it is 680 ps on every port. At
+# 1 GHz it follows what the top spends on each crossing (the specification's
+# section on the speed grades): 740 ps on the pending set and the victim's
+# valid and tag, whose top side is longest, and 620 ps elsewhere.
+if {$core_period < 1111} {
+  set outside_share 620
+  set long_share 740
+} else {
+  set outside_share 680
+  set long_share 680
+}
 set outside [at_mean_arrival clk_core]
-set bank_inputs [get_ports {rst_core_n req_valid req_notice req_replay req_id* req_hdr* req_line* req_set* req_tag* pend_* ecc_enable spare_in*}]
-set bank_outputs [get_ports {req_credit cpl_* rsp_* vic_* err_* init_done spare_out*}]
-set_input_delay {*}$outside -max 680 $bank_inputs
+set long_inputs [get_ports {pend_set*}]
+set long_outputs [get_ports {vic_valid vic_tag*}]
+set bank_inputs [get_ports {rst_core_n req_valid req_notice req_replay req_id* req_hdr* req_line* req_set* req_tag* pend_valid ecc_enable spare_in*}]
+set bank_outputs [get_ports {req_credit cpl_* rsp_* vic_set* vic_lines* vic_presence* err_* init_done spare_out*}]
+set_input_delay {*}$outside -max $outside_share $bank_inputs
 set_input_delay {*}$outside -min 0 $bank_inputs
-set_output_delay {*}$outside -max 680 $bank_outputs
+set_output_delay {*}$outside -max $outside_share $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
+set_input_delay {*}$outside -max $long_share $long_inputs
+set_input_delay {*}$outside -min 0 $long_inputs
+set_output_delay {*}$outside -max $long_share $long_outputs
+set_output_delay {*}$outside -min 0 $long_outputs
 
 # scan ports
 # In shift mode the scan ports have 4 ns each way. Elsewhere they keep the
@@ -78,7 +94,7 @@ set_output_delay {*}$outside -min 0 $bank_outputs
 if {$mode eq "shift"} {
   set scan_budget 4000
 } else {
-  set scan_budget 680
+  set scan_budget $outside_share
 }
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports {scan_out*}]

@@ -98,8 +98,12 @@ build/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/placed_repor
 	grep '^tns\|^wns\|^worst\|^cells\|^utilization\|^SLVT\|^scan_en' build/$(1)/placed_report.log
 
 # floorplan and scan targets on the placed DEF
+# A level with checks of its own (sf_slice_OWN_CHECKS, flow/slice.mk) gives
+# its own recipes for the check and the equivalence targets.
+ifndef $(1)_OWN_CHECKS
 $(2)-check: build/$(1)/placed.def
 	$$(call floorplan_check,$(1),build/$(1)/placed.def,)
+endif
 
 # The broken copy must fail, and on the orientation of its arrays.
 $(2)-check-bad: build/$(1)/placed.def
@@ -115,8 +119,10 @@ doc/images/$(1)_placed.png: build/$(1)/placed.def flow/scripts/layout_image.tcl
 	convert build/$(1)/placed_full.png -colors 16 $$@
 
 # equivalence of a stage's netlist with the RTL
+ifndef $(1)_OWN_CHECKS
 $(2)-equiv: $$($(1)_RESULTS)/$$(EQUIV_STAGE).odb
 	$$(call equivalence_run,$(1),$$($(1)_RESULTS)/$$(EQUIV_STAGE).odb,$$($(1)_RTL),$$($(1)_MACRO_LIBS))
+endif
 
 # CI's share: through global placement, the checks of each mode, equivalence
 $(2)-ci: $$($(1)_RESULTS)/3_3_place_gp.odb

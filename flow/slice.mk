@@ -73,6 +73,7 @@ $(CURDIR)/$(SLICE_BANK_PLACEHOLDER)/sf_bank.lef: build/sf_slice/stamps/placehold
 	tclsh flow/sf_slice/bank_abstract.tcl $(SLICE_BANK_PLACEHOLDER)/sf_bank_ports.json $(SLICE_BANK_PLACEHOLDER_SIZE) \
 	  $@ $(SLICE_BANK_PLACEHOLDER)/sf_bank.lib
 
+sf_slice_OWN_CHECKS = 1
 $(eval $(call flow_level,sf_slice,slice))
 
 # the slice's own hooks, each stage redone on a change of content of its

@@ -23,10 +23,30 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# port budgets of the partition: the outside takes 0.57 ns of each crossing
+# port budgets of the partition at 1 GHz: the outside takes what the top
+# spends on each crossing, 0.74 ns on the pending set and the victim's valid
+# and tag, 0.62 ns elsewhere
+[[timing.port]]
+name = "pend_set*"
+input_ns = [0.0, 0.74]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "vic_valid"
+output_ns = [0.0, 0.74]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "vic_tag*"
+output_ns = [0.0, 0.74]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.57]
-output_ns = [0.0, 0.57]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
