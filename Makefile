@@ -85,18 +85,20 @@ ci-early: $(BUILD)/sf_slice/synth.v $(BUILD)/sf_bank/placed.def
 $(BUILD)/sf_slice/synth.v: $(BUILD)/sf_slice/synth/sf_slice.v
 	cp $< $@
 
-# Full rebuild and sign-off of both levels and both revisions, outside CI
-# The top's power, drop and level checks read the bank's sign-off report, so
-# the bank's whole run ends before the top's starts, in each revision. Once
-# A0's top is laid out, its whole run goes side by side with B0 (the bank's
-# rewiring and whole run, then the top's), each in a make run of its own,
-# logged under build/signoff/. Then flat timing, the own checks of the A0
-# layouts, the respin's checks (gates, B0's bench on A0, layer XOR,
-# equivalence of both B0 levels) and the hand-off views of both revisions.
-# The layouts repeat exactly at a fixed thread count: the signed-off ones
-# were made at eight.
+# Full rebuild and sign-off of both levels, both revisions and both speed
+# grades, outside CI
+# One layout of each level serves both grades. The top's power, drop and
+# level checks read the bank's sign-off report of the same revision and
+# grade, so each bank run ends before the top's of its revision starts. Once
+# the bank is laid out, its two runs go side by side with the top's layout
+# and B0's bank (rewiring, then its two runs). Then A0's two top runs go side
+# by side with B0's top (rewiring, then its two runs). Each make run of its
+# own is logged under build/signoff/. Then flat timing at both grades, the
+# own checks of the A0 layouts, the respin's checks and the hand-off views
+# of both revisions. The layouts repeat exactly at a fixed thread count: the
+# signed-off ones were made at eight.
 SIGNOFF_FLOW_THREADS = 8
-SIGNOFF_SIDE_JOBS = 7
+SIGNOFF_SIDE_JOBS = 4
 
 # side_by_side: $(1) and $(2) are make targets, run at once
 side_by_side = mkdir -p build/signoff && \
@@ -106,26 +108,35 @@ side_by_side = mkdir -p build/signoff && \
     tail -n 40 build/signoff/$(firstword $(1)).make.log build/signoff/$(firstword $(2)).make.log; \
     test $$first_status -eq 0 -a $$second_status -eq 0; }
 
-.PHONY: signoff signoff-a0-top signoff-b0
+.PHONY: signoff signoff-banks signoff-top-layout signoff-a0-top signoff-b0-bank signoff-b0-top
 signoff:
-	$(MAKE) THREADS=$(SIGNOFF_FLOW_THREADS) bank-place bank-final bank-views
-	$(MAKE) bank-signoff
-	$(MAKE) THREADS=$(SIGNOFF_FLOW_THREADS) slice-place slice-final
-	$(call side_by_side,signoff-a0-top,signoff-b0)
+	$(MAKE) THREADS=$(SIGNOFF_FLOW_THREADS) bank-place bank-final bank-views grade-designs
+	$(call side_by_side,signoff-banks,signoff-top-layout)
+	$(call side_by_side,signoff-a0-top,signoff-b0-top)
 	$(MAKE) slice-flat-timing
 	$(MAKE) own-checks
 	$(MAKE) THREADS=8 b0-checks
 	$(MAKE) THREADS=8 handoff HANDOFF_REVISIONS="a0 b0"
 
+# A0's bank at both grades, then B0's bank
+signoff-banks:
+	$(call side_by_side,bank-signoff SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS),bank-signoff-1ghz SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS))
+	$(MAKE) signoff-b0-bank
+
+signoff-top-layout:
+	$(MAKE) THREADS=$(SIGNOFF_FLOW_THREADS) slice-place slice-final
+
 signoff-a0-top:
-	$(MAKE) slice-signoff SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
+	$(call side_by_side,slice-signoff SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS),slice-signoff-1ghz SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS))
 
 # B0's rewiring runs at four threads, as its recorded runs did.
-signoff-b0:
+signoff-b0-bank:
 	$(MAKE) THREADS=4 b0-sources b0-bank b0-bank-synth
-	$(MAKE) b0-bank-signoff B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS)
+	$(call side_by_side,b0-bank-signoff B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS),b0-bank-signoff-1ghz B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS))
+
+signoff-b0-top:
 	$(MAKE) THREADS=4 b0-slice b0-slice-synth
-	$(MAKE) b0-slice-signoff B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS)
+	$(call side_by_side,b0-slice-signoff B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS),b0-slice-signoff-1ghz B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS))
 
 # hand-off views of each revision
 -include flow/handoff.mk

@@ -17,7 +17,7 @@ B0_PATCH = patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
 .PHONY: b0-sources b0-rtl b0-tb b0-bench b0-bench-bad
 
-b0-sources: $(B0_BUILD)/sf_slice.json $(B0_BUILD)/sf_bank.json
+b0-sources: $(B0_BUILD)/sf_slice.json $(B0_BUILD)/sf_bank.json $(B0_BUILD)/sf_slice_1ghz.json $(B0_BUILD)/sf_bank_1ghz.json
 b0-rtl: $(B0_RTL)/patched
 b0-tb: $(B0_TB)/patched
 
@@ -53,6 +53,13 @@ $(B0_BUILD)/sf_slice.json: $(B0_STAMPS)/design.sum $(B0_RTL)/patched $(B0_TB)/pa
 
 $(B0_BUILD)/sf_bank.json: $(B0_STAMPS)/design.sum $(B0_RTL)/patched $(B0_TB)/patched
 	$(call b0_design,$(B0_RTL),designs/sf_bank.json,$@)
+
+# the same at 1 GHz, from the grade's design files (make grade-designs)
+$(B0_BUILD)/sf_slice_1ghz.json: build/designs/sf_slice_1ghz.json $(B0_RTL)/patched $(B0_TB)/patched
+	$(call b0_design,$(B0_RTL),build/designs/sf_slice_1ghz.json,$@)
+
+$(B0_BUILD)/sf_bank_1ghz.json: build/designs/sf_bank_1ghz.json $(B0_RTL)/patched $(B0_TB)/patched
+	$(call b0_design,$(B0_RTL),build/designs/sf_bank_1ghz.json,$@)
 
 # function sign-off of B0
 B0_SIGNOFF = $(B0_BUILD)/signoff
@@ -93,7 +100,7 @@ include tools/eco.mk
 # bank's whole run ends before the B0 top's starts, since the top reads its
 # report.
 B0_SIGNOFF_RUN_THREADS ?= 8
-.PHONY: b0-bank-signoff b0-slice-signoff b0-checks
+.PHONY: b0-bank-signoff b0-slice-signoff b0-bank-signoff-1ghz b0-slice-signoff-1ghz b0-checks
 
 b0-bank-signoff: b0-sources
 	signoff run signoff/sf_bank_b0.toml -D b0=$(B0_BUILD) --out $(B0_SIGNOFF)/sf_bank_b0 \
@@ -101,6 +108,14 @@ b0-bank-signoff: b0-sources
 
 b0-slice-signoff: b0-sources
 	signoff run signoff/sf_slice_b0.toml -D b0=$(B0_BUILD) --out $(B0_SIGNOFF)/sf_slice_b0 \
+	  -j $(B0_SIGNOFF_RUN_THREADS) $(SIGNOFF_ARGS)
+
+b0-bank-signoff-1ghz: b0-sources
+	signoff run signoff/sf_bank_b0_1ghz.toml -D b0=$(B0_BUILD) --out $(B0_SIGNOFF)/sf_bank_b0_1ghz \
+	  -j $(B0_SIGNOFF_RUN_THREADS) $(SIGNOFF_ARGS)
+
+b0-slice-signoff-1ghz: b0-sources
+	signoff run signoff/sf_slice_b0_1ghz.toml -D b0=$(B0_BUILD) --out $(B0_SIGNOFF)/sf_slice_b0_1ghz \
 	  -j $(B0_SIGNOFF_RUN_THREADS) $(SIGNOFF_ARGS)
 
 # The respin's own checks on built B0 levels: gates of each change (and the

@@ -154,7 +154,7 @@ $(1)_REPORTS = build/$(1)/reports
 $(1)_VIEWS = build/$(1)/views
 $(1)_ORFS_REPORTS = build/$(1)/orfs/reports/asap7/$(1)/base
 
-.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-views $(2)-signoff $(2)-signoff-quick
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-views $(2)-signoff $(2)-signoff-1ghz $(2)-signoff-quick
 
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/cts.sum,flow/$(1)/config.mk flow/$(1)/clock_route.mk constraints/$(1).sdc tools/layout.mk \
   flow/scripts/wire_rc.tcl flow/scripts/sram_clock_detach.tcl flow/scripts/sram_clock_attach.tcl flow/scripts/scan_reorder.tcl \
@@ -215,12 +215,17 @@ $$($(1)_VIEWS)/$(1).lef: build/$(1)/final.gds $$($(1)_STAMPS)/views.sum
 	done
 	test -s $$@
 
-# sign-off of the whole level, and a quick look at slack and electrical rules
+# sign-off of the whole level at each speed grade, and a quick look at
+# slack and electrical rules
 $(2)-signoff: $$($(1)_VIEWS)/$(1).lef
 	signoff run signoff/$(1).toml --out build/signoff/$(1) -j $$(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-$(2)-signoff-quick: build/$(1)/final.gds
+$(2)-signoff-1ghz: $$($(1)_VIEWS)/$(1).lef build/designs/$(1)_1ghz.json
+	signoff run signoff/$(1)_1ghz.toml --out build/signoff/$(1)_1ghz -j $$(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+$(2)-signoff-quick: build/$(1)/final.gds build/designs/$(1)_1ghz.json
 	signoff run signoff/$(1).toml --only slack,electrical --out build/signoff/$(1).quick -j 8
+	signoff run signoff/$(1)_1ghz.toml --only slack,electrical --out build/signoff/$(1)_1ghz.quick -j 8
 endef
 
 # $(1) level, $(2) stage

@@ -122,7 +122,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).lib $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef &
 	mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
 	@$$(call handoff_session,HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call handoff_libs,$(1),$(2),$(3))" \
 	  HANDOFF_DB=$(call handoff_stem,$(1),$(2)).odb HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
-	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)/$(2)/views.sdc HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3).spef \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)/$(2)/views.sdc HANDOFF_LEVEL_SDC=constraints/$(2).sdc HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3).spef \
 	  HANDOFF_LIB=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3).lib HANDOFF_LIBRARY=$(2)_$(3),flow/scripts/handoff_corner.tcl,$(HANDOFF_WORK)/$(1)/$(2)/$(3).log)
 	grep '^corner\|^worst slack' $(HANDOFF_WORK)/$(1)/$(2)/$(3).log
 	@$$(call handoff_move,$(HANDOFF_WORK)/$(1)/$(2),$(HANDOFF_DIR)/$(1)/$(2),$(2)_$(3).lib $(2)_$(3).spef)

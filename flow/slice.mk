@@ -195,16 +195,44 @@ BANK_SIGNOFF_OUT = build/signoff/sf_bank
 SLICE_FLAT_LIBS_SS = $(ASAP7_LVT_SS) $(ASAP7_SLVT_SS) $(SRAM_LIB) $(REGFILE_LIB)
 SLICE_FLAT_LIBS_FF = $(subst _SS_,_FF_,$(ASAP7_LVT_SS) $(ASAP7_SLVT_SS)) $(SRAM_LIB) $(REGFILE_LIB)
 
-.PHONY: slice-flat-timing
-slice-flat-timing: build/sf_slice/flat_SS.log build/sf_slice/flat_FF.log
-	grep -h '^flat' $^
+# Each speed grade is timed at its own core period: SS and FF at 900 MHz
+# (flat_SS.log, flat_FF.log) and at 1 GHz (flat_SS_1ghz.log, flat_FF_1ghz.log),
+# on the same netlists and parasitics.
+FLAT_PERIOD_900mhz = 1111
+FLAT_PERIOD_1ghz = 1000
 
-build/sf_slice/flat_%.log: $(sf_slice_STAMPS)/flat.sum $(SLICE_SIGNOFF_OUT)/report.json $(BANK_SIGNOFF_OUT)/report.json
-	FLAT_CORNER=$* FLAT_LIBS="$(SLICE_FLAT_LIBS_$*)" FLAT_SDC=constraints/sf_slice.sdc \
-	  FLAT_BANK_NETLIST=$(BANK_SIGNOFF_OUT)/layout/final.v FLAT_BANK_SPEF=$(BANK_SIGNOFF_OUT)/parasitics/$*.spef \
-	  FLAT_TOP_NETLIST=$(SLICE_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(SLICE_SIGNOFF_OUT)/parasitics/$*.spef \
-	  sta -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/flat_timing.tcl > $@.tmp 2>&1
-	mv $@.tmp $@
+.PHONY: slice-flat-timing
+slice-flat-timing: build/sf_slice/flat_SS.log build/sf_slice/flat_FF.log build/sf_slice/flat_SS_1ghz.log build/sf_slice/flat_FF_1ghz.log
+	grep -H '^flat' $^
+
+# $(1) corner, $(2) grade, $(3) log
+define flat_timing
+$(3): $(sf_slice_STAMPS)/flat.sum $(SLICE_SIGNOFF_OUT)/report.json $(BANK_SIGNOFF_OUT)/report.json
+	CORE_PERIOD_PS=$(FLAT_PERIOD_$(2)) FLAT_CORNER=$(1) FLAT_LIBS="$(SLICE_FLAT_LIBS_$(1))" FLAT_SDC=constraints/sf_slice.sdc \
+	  FLAT_BANK_NETLIST=$(BANK_SIGNOFF_OUT)/layout/final.v FLAT_BANK_SPEF=$(BANK_SIGNOFF_OUT)/parasitics/$(1).spef \
+	  FLAT_TOP_NETLIST=$(SLICE_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(SLICE_SIGNOFF_OUT)/parasitics/$(1).spef \
+	  sta -no_init -exit -threads $(FLOW_THREADS) flow/sf_slice/flat_timing.tcl > $$@.tmp 2>&1; \
+	  status=$$$$?; grep '^flat $(1) period' $$@.tmp; \
+	  if [ $$$$status -ne 0 ] || ! grep -q '^flat $(1) period [0-9]*: pass' $$@.tmp; then \
+	    mv $$@.tmp $$@.failed; echo "flat timing: FAIL, see $$@.failed"; exit 1; fi
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call flat_timing,SS,900mhz,build/sf_slice/flat_SS.log))
+$(eval $(call flat_timing,FF,900mhz,build/sf_slice/flat_FF.log))
+$(eval $(call flat_timing,SS,1ghz,build/sf_slice/flat_SS_1ghz.log))
+$(eval $(call flat_timing,FF,1ghz,build/sf_slice/flat_FF_1ghz.log))
+
+# The bad case: the same layouts at a 700 ps period must fail.
+FLAT_PERIOD_bad = 700
+$(eval $(call flat_timing,SS,bad,build/sf_slice/flat_SS_bad.log))
+
+.PHONY: slice-flat-timing-bad
+slice-flat-timing-bad:
+	rm -f build/sf_slice/flat_SS_bad.log build/sf_slice/flat_SS_bad.log.failed
+	! $(MAKE) --no-print-directory build/sf_slice/flat_SS_bad.log > build/sf_slice/flat_bad.make.log 2>&1
+	grep '^flat SS period 700: FAIL' build/sf_slice/flat_SS_bad.log.failed
+	@echo "slice-flat-timing-bad: pass (fails at 700 ps as it must)"
 
 # Equivalence of a top netlist with the RTL, the banks and the victim store
 # SRAMs compared at their pins. Each netlist must come with the stages of the
@@ -242,9 +270,13 @@ slice-grt-picture: $(sf_slice_RESULTS)/5_1_grt.odb flow/sf_slice/stage_def.tcl f
 
 # sign-off of the whole top, and a quick look at slack and electrical rules
 # between layouts
-.PHONY: slice-signoff slice-signoff-quick
+.PHONY: slice-signoff slice-signoff-1ghz slice-signoff-quick
 slice-signoff: build/sf_slice/final.gds
 	signoff run signoff/sf_slice.toml --out build/signoff/sf_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-slice-signoff-quick: build/sf_slice/final.gds
+slice-signoff-1ghz: build/sf_slice/final.gds build/designs/sf_slice_1ghz.json
+	signoff run signoff/sf_slice_1ghz.toml --out build/signoff/sf_slice_1ghz -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+slice-signoff-quick: build/sf_slice/final.gds build/designs/sf_slice_1ghz.json
 	signoff run signoff/sf_slice.toml --only slack,electrical --out build/signoff/sf_slice.quick -j 8
+	signoff run signoff/sf_slice_1ghz.toml --only slack,electrical --out build/signoff/sf_slice_1ghz.quick -j 8

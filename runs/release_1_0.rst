@@ -1,8 +1,9 @@
 Release 1.0 (run r1)
 ====================
 
-Run r1 is ``make signoff`` on a clean clone of commit 874b89c (tagged
-``v1.0``), with an empty build folder, on one machine of 15 cores. It began
+Run r1 is ``make signoff`` on a clean clone of commit 874b89c, which is
+release 1.0 (releases are named by their commit), with an
+empty build folder, on one machine of 15 cores. It began
 at 23:59 and ended at 01:23 (84 minutes) with exit status 0. Its sign-off
 runs were not recorded (no ``--record``): the same layouts were recorded in
 ``signoff.csv`` by runs b21, bb1, s17 and sb1, and every figure below equals

@@ -27,6 +27,14 @@ report_checks -path_delay min -fields {slew cap} -digits 1
 # paths that cross between the levels
 report_checks -path_delay max -through [get_pins u_bank*/*] -format end -group_path_count 5
 report_checks -path_delay min -through [get_pins u_bank*/*] -format end -group_path_count 5
-puts [format "flat %s setup %.1f tns %.1f hold %.1f" $::env(FLAT_CORNER) \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# A miss at either check fails the run.
+set period [get_property [get_clocks clk_core] period]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "flat %s period %.0f setup %.1f tns %.1f hold %.1f" $::env(FLAT_CORNER) $period $setup \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
+if {$setup < 0 || $hold < 0} {
+  puts "flat $::env(FLAT_CORNER) period [format %.0f $period]: FAIL"
+  exit 1
+}
+puts "flat $::env(FLAT_CORNER) period [format %.0f $period]: pass"

@@ -18,7 +18,7 @@ region. `doc/images` also holds the placed top and the placed and routed bank.
 
 ## Release 1.0
 
-Release 1.0 is commit 874b89c, tagged `v1.0`. Its figures come from one
+Release 1.0 is commit 874b89c. Its figures come from one
 `make signoff` run (run r1) on a clean checkout of that commit, at eight
 threads for the layouts: both levels from RTL to GDS, the whole sign-off of
 each level of A0 and of B0, flat timing, the own checks, the respin's checks
