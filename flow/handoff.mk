@@ -24,6 +24,11 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_SCRIPTS = flow/scripts/handoff_gds.py flow/scripts/handoff_physical.tcl flow/scripts/handoff_corner.tcl \
   flow/scripts/handoff_sdc.tcl tools/handoff.mk
 HANDOFF_MODES = func shift
+# Each speed grade gets the SDC of each mode at its own core period (ps).
+# The Liberty views and parasitics serve both grades, since one layout does.
+HANDOFF_GRADES = 900mhz 1ghz
+HANDOFF_PERIOD_900mhz = 1111
+HANDOFF_PERIOD_1ghz = 1000
 HANDOFF_RC_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # libraries of each corner
@@ -109,7 +114,7 @@ $(HANDOFF_WORK)/$(1)/$(2)/views.sdc: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum
 
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(2),$(corner)))
 
-$(foreach mode,$(HANDOFF_MODES),$(call handoff_mode,$(1),$(2),$(mode)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(call handoff_mode,$(1),$(2),$(mode),$(grade))))
 endef
 
 # parasitics and the Liberty view at one corner, in a session of their own
@@ -128,21 +133,23 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).lib $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef &
 	@$$(call handoff_move,$(HANDOFF_WORK)/$(1)/$(2),$(HANDOFF_DIR)/$(1)/$(2),$(2)_$(3).lib $(2)_$(3).spef)
 endef
 
-# The SDC of one mode, written on the extracted layout and then read back
-# in a session of its own, which must time exactly as the source did.
-# $(1) revision, $(2) level, $(3) mode
+# The SDC of one mode at one speed grade, written on the extracted layout
+# and then read back in a session of its own, which must time exactly as
+# the source did.
+# $(1) revision, $(2) level, $(3) mode, $(4) grade
 define handoff_mode
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3)_$(4).sdc: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum \
     $(HANDOFF_DIR)/$(1)/$(2)/$(2)_slow.spef $(HANDOFF_DIR)/$(1)/$(2)/$(2)_fast.spef \
     $(filter $(HANDOFF_DIR)/%,$(call handoff_libs,$(1),$(2),slow) $(call handoff_libs,$(1),$(2),fast))
 	mkdir -p $$(@D)
-	@$$(call handoff_session,$(call handoff_sdc_settings,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_SDC_SOURCE=constraints/$(2).sdc \
-	  HANDOFF_SDC_OUT=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3).sdc,flow/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_sdc.log)
+	@$$(call handoff_session,$(call handoff_sdc_settings,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_GRADE=$(4) \
+	  CORE_PERIOD_PS=$(HANDOFF_PERIOD_$(4)) HANDOFF_SDC_SOURCE=constraints/$(2).sdc \
+	  HANDOFF_SDC_OUT=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3)_$(4).sdc,flow/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_$(4)_sdc.log)
 	@$$(call handoff_session,$(call handoff_sdc_settings,$(1),$(2)) \
-	  HANDOFF_SDC_SOURCE=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3).sdc,flow/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_sdc_check.log)
-	@$$(call handoff_sdc_compare,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_sdc.log,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_sdc_check.log)
-	@$$(call handoff_move,$(HANDOFF_WORK)/$(1)/$(2),$(HANDOFF_DIR)/$(1)/$(2),$(2)_$(3).sdc)
+	  HANDOFF_SDC_SOURCE=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_$(3)_$(4).sdc,flow/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_$(4)_sdc_check.log)
+	@$$(call handoff_sdc_compare,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_$(4)_sdc.log,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_$(4)_sdc_check.log)
+	@$$(call handoff_move,$(HANDOFF_WORK)/$(1)/$(2),$(HANDOFF_DIR)/$(1)/$(2),$(2)_$(3)_$(4).sdc)
 endef
 
 # $(1) revision, $(2) level
@@ -166,7 +173,7 @@ $(eval $(call handoff_level,$(1),sf_slice))
 
 HANDOFF_$(1)_FILES = $(foreach level,sf_bank sf_slice,$(addprefix $(HANDOFF_DIR)/$(1)/$(level)/$(level),\
   .gds .lef .v _physical.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),_$(mode)_$(grade).sdc))))
 
 # Every input is looked for first, so that a missing one stops the
 # hand-off before any view is written. The manifest is written anew on
@@ -191,7 +198,7 @@ $(eval $(call handoff_revision,B0,b0))
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 handoff-bad: $(HANDOFF_DIR)/A0/sf_slice/sf_slice.gds $(HANDOFF_DIR)/A0/sf_bank/sf_bank.gds \
-    $(HANDOFF_DIR)/A0/sf_bank/sf_bank_func.sdc
+    $(HANDOFF_DIR)/A0/sf_bank/sf_bank_func_900mhz.sdc
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	! $(MAKE) --no-print-directory handoff-a0 HANDOFF_DIR=$(HANDOFF_BAD)/out HANDOFF_A0_BANK=$(HANDOFF_BAD)/missing/final \
@@ -203,9 +210,9 @@ handoff-bad: $(HANDOFF_DIR)/A0/sf_slice/sf_slice.gds $(HANDOFF_DIR)/A0/sf_bank/s
 	! klayout -b -r flow/scripts/handoff_gds.py -rd gds=$(HANDOFF_DIR)/A0/sf_slice/sf_slice.gds -rd top=sf_slice \
 	  $(HANDOFF_GDS_sf_slice) -rd block_gds=$(HANDOFF_DIR)/A0/sf_bank/sf_bank.gds -rd strip=20/0 > $(HANDOFF_BAD)/xor.log 2>&1
 	grep '^gds sf_slice: FAIL block sf_bank differs from .* on 20/0' $(HANDOFF_BAD)/xor.log
-	grep -v '^set_clock_uncertainty -setup' $(HANDOFF_DIR)/A0/sf_bank/sf_bank_func.sdc > $(HANDOFF_BAD)/sf_bank_func.sdc
+	grep -v '^set_clock_uncertainty -setup' $(HANDOFF_DIR)/A0/sf_bank/sf_bank_func_900mhz.sdc > $(HANDOFF_BAD)/sf_bank_func.sdc
 	@$(call handoff_session,$(call handoff_sdc_settings,A0,sf_bank) HANDOFF_SDC_SOURCE=$(HANDOFF_BAD)/sf_bank_func.sdc,\
 	  flow/scripts/handoff_sdc.tcl,$(HANDOFF_BAD)/sdc.log)
-	! ( $(call handoff_sdc_compare,$(HANDOFF_WORK)/A0/sf_bank/func_sdc.log,$(HANDOFF_BAD)/sdc.log) ) > $(HANDOFF_BAD)/compare.log 2>&1
+	! ( $(call handoff_sdc_compare,$(HANDOFF_WORK)/A0/sf_bank/func_900mhz_sdc.log,$(HANDOFF_BAD)/sdc.log) ) > $(HANDOFF_BAD)/compare.log 2>&1
 	grep '^handoff: .* times the written SDC unlike its source' $(HANDOFF_BAD)/compare.log
 	@echo "handoff-bad: pass (each broken input fails as it must)"

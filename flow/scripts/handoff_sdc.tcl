@@ -41,7 +41,8 @@ if {[info exists ::env(HANDOFF_SDC_OUT)]} {
   write_sdc -digits 4 $out.body
   set body [open $out.body]
   set file [open $out w]
-  puts $file "# [[ord::get_db_block] getName] in mode $::env(HANDOFF_MODE), in ps and fF"
+  set grade [string map {mhz " MHz" ghz " GHz"} $::env(HANDOFF_GRADE)]
+  puts $file "# [[ord::get_db_block] getName] in mode $::env(HANDOFF_MODE) at the $grade grade, in ps and fF"
   puts $file "# Written from $::env(HANDOFF_SDC_SOURCE) on the routed layout with its extracted"
   puts $file "# parasitics. Port delays count from the named register, the one nearest"
   puts $file "# the mean clock arrival at the slow and the fast corner. The reason for"
