@@ -2,14 +2,16 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Spine rail feeds
-# Each top strap drops a via stack from M7 to every rail of its net, and in
-# the spine each stack takes an M4 and an M6 track from the buses that run
-# along it. The spine's cells draw little current, so its rails keep the
-# stacks of every third strap pair only, counted from the east end, where
-# every eastbound net gathers to leave the spine. The two pairs nearest the
-# east region keep none: the region's own straps feed those rails from the
-# east, so no rail runs more than 32.4 um between feeds. The M7 straps stay,
-# tied to the M8 mesh.
+# In the spine every via stack from an M7 strap down to a rail takes M2, M4
+# and M6 tracks from the buses that run along it, and a column of them at
+# every rail cut the capacity across each strap by about a quarter. The
+# spine's cells draw little current, so each strap column there feeds every
+# third rail of its net, in turn with its neighbours, and the two columns
+# nearest the east region, where every eastbound net gathers, feed none. A
+# rail is then fed every 32.4 um, and at most 54 um apart at the east end.
+# Only rails that run the spine's whole length are thinned: the short rows in
+# the channel's width between the banks' halos have one strap column. The
+# M7 straps stay whole, tied to the M8 mesh.
 set upper [[$block findInst u_bank0] getBBox]
 set lower [[$block findInst u_bank3] getBBox]
 set spine_west [$upper xMin]
@@ -18,9 +20,12 @@ set spine_bottom [$lower yMax]
 set spine_top [$upper yMin]
 set spine_axis [expr {($spine_bottom + $spine_top) / 2}]
 set feed_every 3
-set feed_phase 2
+set east_unfed 2
+set core_bottom [[$block getCoreArea] yMin]
+set rail_pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 set removed 0
+set kept 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
 
@@ -38,21 +43,29 @@ foreach name {VDD VSS} {
     }
   }
   set columns [lsort -unique -integer -decreasing -index 0 $columns]
-  set unfed {}
-  set index 0
-  foreach column $columns {
-    if {$index % $feed_every != $feed_phase} {
-      lappend unfed $column
-    }
-    incr index
-  }
 
-  # stack vias from M2 to M7 and their fill pads under the unfed columns
+  # rails that run the spine's whole length
+  set long_rails [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$y <= $spine_bottom || $y >= $spine_top} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"
+          && [$box xMin] <= $spine_west && [$box xMax] >= $spine_east} {
+        dict set long_rails [expr {([$box yMin] + [$box yMax]) / 2}] 1
+      }
+    }
+  }
+
+  # stack vias from M2 to M7 and their fill pads, kept on every third rail
+  # away from the east end
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+      } else {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {$y <= $spine_bottom || $y >= $spine_top || ![dict exists $long_rails $y]} {
         continue
       }
       if {[$box isVia]} {
@@ -67,19 +80,31 @@ foreach name {VDD VSS} {
       } elseif {[$box getWireShapeType] ne "DRCFILL"} {
         continue
       }
-      foreach column $unfed {
+      set rail [expr {($y - $core_bottom) / $rail_pitch}]
+      set index 0
+      foreach column $columns {
         lassign $column left right
         if {$x >= $left && $x <= $right} {
-          odb::dbSBox_destroy $box
-          incr removed
+          if {$index >= $east_unfed && ($rail + $index) % $feed_every == 0} {
+            incr kept
+          } else {
+            odb::dbSBox_destroy $box
+            incr removed
+          }
           break
         }
+        incr index
       }
     }
   }
-  puts "spine feeds: $name [expr {[llength $columns] - [llength $unfed]}] of [llength $columns] strap columns"
+  puts "spine feeds: $name [llength $columns] strap columns"
 }
-puts "spine feeds: $removed stack vias and fill pads removed"
+puts "spine feeds: $kept stack vias and fill pads kept, $removed removed"
+
+# every rail still joined to the mesh
+foreach name {VDD VSS} {
+  check_power_grid -net $name -floorplanning
+}
 
 # The plain channels between the banks carry no top signal wiring: block the
 # signal layers there, above the grid that already stands.
