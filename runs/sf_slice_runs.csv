@@ -14,3 +14,7 @@ s10,finish (flow's extraction),bank run 2,+0.251,0,-0.003,-0.011,288 over adjust
 s11,sign-off (whole run),bank run 2,+0.384,0,+0.017,+0.004,288 over adjusted capacity,0,38683,5511,uncommitted on 15f4bac or later,sf_slice_signoff.rst
 s12,finish (flow's extraction),bank run 2,+0.199,0,-0.018,-0.020,260 over adjusted capacity,0,41274,5724,uncommitted on 15f4bac or later,sf_slice_signoff.rst
 s12,sign-off (slack only),bank run 2,+0.148,0,+0.019,+0.006,260 over adjusted capacity,0,41274,5724,uncommitted on 15f4bac or later,sf_slice_signoff.rst
+sg0,global route (1.0 ns),release 1.0,-0.040 (respin hook; clk_core +0.093),-0.040,+0.027,+0.010,66 over adjusted capacity (52 after repair),-,27465,4535,f5c1b77,slice_grid_overflow.rst
+sg1,global route (1.0 ns),release 1.0,-0.024 (respin hook; clk_core +0.072),-0.055,+0.029,+0.011,19 over adjusted capacity (8 after repair); 7 rail pieces cut off,-,27532,4541,03e27d0,slice_grid_overflow.rst
+sg2,global route (1.0 ns),release 1.0,-0.061 (respin hook),-0.064,+0.029,+0.011,16 over adjusted capacity (9 after repair); 3 rail pieces cut off,-,27735,4561,uncommitted on 03e27d0,slice_grid_overflow.rst
+sg3,global route (1.0 ns),release 1.0,-0.044 (respin hook; clk_core +0.031),-0.044,+0.026,+0.010,22 over adjusted capacity (11 after repair),-,27542,4547,3086324,slice_grid_overflow.rst
