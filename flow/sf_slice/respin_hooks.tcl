@@ -92,3 +92,100 @@ proc respin_hooks_freeze {} {
   }
   puts "respin hooks: [llength $nets] nets dont_touch"
 }
+
+# Fast OR of the notice head's search results
+# Nothing in A0 reads ntc_any_match, so synthesis leaves its OR untimed as a
+# chain of slow wide ORs (OR4, OR5, OR3), about 130 ps. B0 puts that OR in
+# the one-cycle search in place of the notice wait, so here its cone is
+# replaced by a four-level NOR2/NAND2 tree. Every net of the old cone must
+# lie between the 16 search results and the OR, or the step stops.
+proc respin_any_match_tree {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set any ""
+  foreach net [$block getNets] {
+    set name [string map {\\ ""} [$net getName]]
+    if {[string match {u_inflight.ntc_match\[*\]} $name]} {
+      dict set leaves $name $net
+    } elseif {$name eq "u_inflight.ntc_any_match"} {
+      set any $net
+    }
+  }
+  if {$any eq "" || [dict size $leaves] != 16} {
+    error "respin tree: [dict size $leaves] of 16 search results, OR net '$any'"
+  }
+
+  # old cone, from the OR back to the search results
+  set cone {}
+  set inner {}
+  set front [list $any]
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      error "respin tree: [$net getName] is not driven by logic"
+    }
+    if {[lsearch -exact $cone $driver] >= 0} {
+      continue
+    }
+    lappend cone $driver
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set input [$iterm getNet]
+      if {[dict exists $leaves [string map {\\ ""} [$input getName]]]} {
+        continue
+      }
+      lappend inner $input
+      lappend front $input
+    }
+  }
+  foreach net $inner {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $cone [$iterm getInst]] < 0} {
+        error "respin tree: [$net getName] also feeds [[$iterm getInst] getName]"
+      }
+    }
+  }
+
+  # the tree: NOR2 of pairs, NAND2, NOR2, NAND2 gives the OR of all 16
+  foreach inst $cone {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lsort -unique $inner] {
+    odb::dbNet_destroy $net
+  }
+  set db [ord::get_db]
+  set masters [list [$db findMaster NOR2x1_ASAP7_75t_SL] [$db findMaster NAND2x1_ASAP7_75t_SL]]
+  set inputs {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend inputs [dict get $leaves "u_inflight.ntc_match\[$bit\]"]
+  }
+  set level 0
+  while {[llength $inputs] > 1} {
+    set master [lindex $masters [expr {$level % 2}]]
+    set outputs {}
+    for {set pair 0} {2 * $pair < [llength $inputs]} {incr pair} {
+      set inst [odb::dbInst_create $block $master "u_inflight.respin_any_${level}_${pair}"]
+      [$inst findITerm A] connect [lindex $inputs [expr {2 * $pair}]]
+      [$inst findITerm B] connect [lindex $inputs [expr {2 * $pair + 1}]]
+      if {[llength $inputs] == 2} {
+        set output $any
+      } else {
+        set output [odb::dbNet_create $block "u_inflight.respin_any_${level}_${pair}"]
+      }
+      [$inst findITerm Y] connect $output
+      lappend outputs $output
+    }
+    set inputs $outputs
+    incr level
+  }
+  puts "respin tree: [llength $cone] cells of the old OR replaced by a tree of 15 in $level levels"
+}
