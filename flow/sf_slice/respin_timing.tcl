@@ -9,7 +9,7 @@
 # relaxation, and it stays out of the sign-off constraints, which B0's own
 # sign-off replaces with the real paths. Sourced after the constraints, with
 # the clock tree built.
-set respin_buffer_budget 40.0
+set respin_buffer_budget 60.0
 
 proc respin_driver_pin {name} {
   set block [ord::get_db_block]
