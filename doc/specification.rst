@@ -595,7 +595,7 @@ Clocks and modes
      - func
      - shift
    * - ``clk_core``
-     - 1.111 ns
+     - 1.111 ns (900 MHz grade) or 1.000 ns (1 GHz grade)
      - 10 ns
    * - ``clk_ring``
      - 10 ns, asynchronous to ``clk_core``
@@ -796,6 +796,88 @@ Sizes and margins
 
 The SRAMs have only a typical timing view, so they carry a 10% derate, and
 any figure that rests on them is an estimate.
+
+Speed grades
+------------
+
+The slice is sold in two grades of one design: 900 MHz (``clk_core`` at
+1.111 ns) and 1 GHz (1.000 ns), both at the slow corner (SS, 0.63 V, 100 C).
+Function, outline, ports, latency, uncertainty, IR-drop shares and cell
+ceilings are the same, and one layout of each level serves both grades. The
+layout is built for 1.000 ns and signed off at each grade with its own
+configuration. The constraint file of each level reads the core period from
+``CORE_PERIOD_PS`` (1111 or 1000, set by the sign-off configuration of the
+grade, 1000 in the layout flow), so both grades read one file. The ring
+clock and the shift mode stay at 10 ns.
+
+The port budgets at the slice's pins are given in nanoseconds and do not
+move with the clock, because the router next door and the channel east keep
+their delays. At 1.000 ns the west ports leave 1.000 − 0.45 − 0.03 = 0.52 ns
+inside the slice and the east ports 0.47 ns. Every west input and east output
+is registered at its pin, so both fit.
+
+A crossing between a top register and a bank register has
+1.000 − 0.03 = 0.97 ns at 1 GHz. The bank's share is taken from what the top
+actually spends on each crossing, measured in flat timing at 1.000 ns on the
+layouts of release 1.0 (counted from the mean clock arrival at the bank's
+registers, as the bank's constraints count):
+
+.. list-table:: Outside share of the bank crossings at 1.000 ns
+   :header-rows: 1
+
+   * - crossing
+     - top's side, worst bit
+     - bank's side, worst bit
+     - outside budget at 1 GHz
+   * - ``vic_valid``
+     - 714 ps
+     - 186 ps
+     - 740 ps
+   * - ``pend_set``
+     - 644 ps
+     - 194 ps
+     - 740 ps
+   * - ``vic_tag``
+     - 611 ps
+     - 166 ps
+     - 740 ps
+   * - other functional ports (worst ``vic_presence``, ``req_tag``)
+     - 589 ps
+     - 292 ps (``vic_lines``)
+     - 620 ps
+
+No single budget fits both ``vic_valid`` (whose top side needs over 714 ps)
+and ``vic_lines`` (whose bank side needs 292 ps of the 970), so the three
+long crossings get 740 ps and the rest 620 ps. That leaves the bank 230 ps
+and 350 ps of its own. The 900 MHz grade keeps 680 ps on every bank port.
+The flat timing script times the joined paths at both grades.
+
+What limits the clock at 1 GHz, read on the layouts of release 1.0 (built
+for 1.111 ns) at 1.000 ns:
+
+* The bank's write-back path, from a way's syndrome through the correction
+  and the count update to the write-back register (about 22 stages), with
+  +3 ps. It is also the bank's minimum period in its timing view, which the
+  top's sign-off checks against the clock (-15 ps at 1.000 ns).
+* The in-flight search at the top, from an entry's valid and region through
+  the 16 compares to the dispatch slot (+16.6 ps). It is one cycle by
+  architecture.
+* The crossing from the bank's ``vic_valid`` to the sequencer (+69.8 ps
+  flat).
+
+B0 puts its notice hold into the in-flight search, behind the OR of the
+notice head's 16 search results, and its bank flag onto the write-back
+register's inputs. In release 1.0 these cost 90 ps at the top and 69 ps in
+the bank, so at 1 GHz A0 must leave that much on those paths.
+
+The power of the workload scales with the clock in the logic and the SRAM
+internal power that Liberty states, while leakage and the SRAM loads that
+the specification states (4 mW and 2 mW) stay. On the bank of release 1.0
+the sign-off's power check gives 55.49 mW at 900 MHz and 57.98 mW at 1 GHz,
+so the slice comes to about 253 mW at 1 GHz against 241.9 mW, about 402 mA
+on each rail. The top's drop grows with the current, from 2.39% (VSS) at
+900 MHz to about 2.5%, at the top's share of the limit, which makes the
+victim store's feed the item to watch at 1 GHz.
 
 Sizing
 ------
