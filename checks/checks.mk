@@ -58,7 +58,7 @@ own-checks-placed:
 
 # each check on its broken input in tests/cases, which must fail
 own-checks-bad:
-	@status=0; for check in $(addsuffix -bad,$(OWN_CHECKS)); do \
+	@status=0; for check in $(addsuffix -bad,$(OWN_CHECKS)) slice-flat-timing-bad; do \
 	  $(CHECKS_MAKE) $$check || status=1; \
 	done; exit $$status
 
