@@ -51,7 +51,8 @@ $$(eval $$(call content_stamp,$$($(1)_STAMPS)/synth.sum,$$($(1)_RTL) constraints
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/netlist.sum,build/$(1)/synth/$(1).v constraints/$(1).sdc))
 $$($(1)_STAMPS)/netlist.sum: build/$(1)/synth/$(1).v
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/floorplan.sum,flow/$(1)/config.mk tools/layout.mk \
-  flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl))
+  flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
+  $$(wildcard flow/$(1)/pre_floorplan.tcl flow/$(1)/post_floorplan.tcl flow/$(1)/respin_hooks.tcl)))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/place_gp.sum,flow/scripts/post_global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/place.sum,flow/scripts/post_resize.tcl))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/placed_report.sum,flow/scripts/placed_report.tcl))

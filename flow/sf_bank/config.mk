@@ -26,7 +26,8 @@ export CORE_AREA = $(BANK_CORE_MARGIN) $(BANK_CORE_MARGIN) \
 export DIE_AREA = 0 0 \
   $(shell echo "2 * $(BANK_CORE_MARGIN) + $(BANK_CORE_WIDTH)" | bc) $(shell echo "2 * $(BANK_CORE_MARGIN) + $(BANK_CORE_HEIGHT)" | bc)
 
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sf_bank/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/sf_bank/post_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.0
