@@ -15,18 +15,13 @@ detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_a0_drc.rpt
 set a0_markers [patch_marker_count $::env(REPORTS_DIR)/eco_a0_drc.rpt]
 
 # cut points
-# The flag reads the written-back counts (write-back data bits 88 to 119) and
-# the valid flops of the write-back cycle. Every register gives only QN, so
-# the patch takes each of them inverted.
+# The flag reads A0's kept net count_saturating and the reset flop, which
+# gives only QN, so the patch takes the reset inverted.
 set cuts [dict create \
   clk {clock} \
   in_reset {reg rst_n QN} \
-  writeback_idle {reg writeback_valid QN} \
-  completion_idle {reg cpl_valid QN} \
+  count_saturating {net count_saturating} \
   saturated_out {port spare_out[0]}]
-for {set bit 0} {$bit < 32} {incr bit} {
-  dict set cuts "counts_inverted\[$bit\]" [list reg "writeback_data\[[expr {88 + $bit}]\]" QN]
-}
 set flops {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
 
 # spares
