@@ -27,7 +27,7 @@ report_checks -path_delay min -format end -group_path_count 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts "hold cells: $hold_cells"
 
