@@ -52,8 +52,9 @@ $$(eval $$(call content_stamp,$$($(1)_STAMPS)/netlist.sum,build/$(1)/synth/$(1).
 $$($(1)_STAMPS)/netlist.sum: build/$(1)/synth/$(1).v
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/floorplan.sum,flow/$(1)/config.mk tools/layout.mk \
   flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
-  $$(wildcard flow/$(1)/pre_floorplan.tcl flow/$(1)/post_floorplan.tcl flow/$(1)/respin_hooks.tcl)))
-$$(eval $$(call content_stamp,$$($(1)_STAMPS)/place_gp.sum,flow/scripts/post_global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl))
+  $$(wildcard flow/$(1)/pre_floorplan.tcl flow/$(1)/post_floorplan.tcl flow/$(1)/respin_hooks.tcl flow/$(1)/channel_tops.tcl)))
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/place_gp.sum,flow/scripts/post_global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl \
+  $$(wildcard flow/$(1)/post_global_place.tcl)))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/place.sum,flow/scripts/post_resize.tcl))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/placed_report.sum,flow/scripts/placed_report.tcl))
 
@@ -245,4 +246,15 @@ doc/images/$(1)_routed.png: build/$(1)/final.def flow/scripts/layout_image.tcl
 endef
 
 $(eval $(call routed_image,sf_bank,bank))
+
+# cells and congestion of the bank at global route
+.PHONY: bank-grt-picture
+bank-grt-picture: $(sf_bank_RESULTS)/5_1_grt.odb flow/sf_slice/stage_def.tcl flow/sf_bank/congestion_map.py
+	STAGE_DB=5_1_grt.odb STAGE_DEF=$(CURDIR)/$(sf_bank_REPORTS)/5_1_grt.def \
+	  $(call orfs_run,sf_bank,run RUN_SCRIPT=$(CURDIR)/flow/sf_slice/stage_def.tcl) > $(sf_bank_REPORTS)/5_1_grt_def.log 2>&1
+	LAYOUT_DEF=$(sf_bank_REPORTS)/5_1_grt.def LAYOUT_IMAGE=$(sf_bank_REPORTS)/5_1_grt_cells.png LAYOUT_LEFS="$(FLOW_LEFS) $(sf_bank_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS) flow/scripts/layout_image.tcl > $(sf_bank_REPORTS)/5_1_grt_image.log 2>&1
+	python3 flow/sf_bank/congestion_map.py $(sf_bank_ORFS_REPORTS)/congestion.rpt $(sf_bank_REPORTS)/5_1_grt.def \
+	  $(sf_bank_REPORTS)/5_1_grt_congestion.ppm | tee $(sf_bank_REPORTS)/5_1_grt_congestion.txt
+	convert $(sf_bank_REPORTS)/5_1_grt_congestion.ppm $(sf_bank_REPORTS)/5_1_grt_congestion.png
 $(eval $(call routed_image,sf_slice,slice))
