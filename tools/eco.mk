@@ -2,8 +2,8 @@
 # equivalence (see tools/README.rst)
 #
 #   b0-bank-patch, b0-slice-patch   the patch logic of each level, on spares' cells
-#   b0-gates, b0-gates-bad          gates of each change against the limit, and a
-#                                   patch twice too large that must fail
+#   b0-gates, b0-gates-bad          gates of each change against the limit, and
+#                                   copies of the bank patch past it, which must fail
 #   b0-bank-eco, b0-slice-eco       the patch wired into the routed A0 database
 #   b0-bank-gds, b0-slice-gds       B0 GDS; the bank's goes into the top's
 #   b0-bank-views                   LEF and a Liberty view a corner of the B0 bank
@@ -118,9 +118,12 @@ b0-gates: $(B0_BANK)/patch.v $(B0_SLICE)/sf_slice_inflight_patch.v
 	{ $(call b0_gate_check,$(B0_SLICE)/sf_slice_inflight_patch.v,notice hold); } || status=1; \
 	exit $$status
 
+# The bank's patch is a few cells, so the bad case takes as many copies of
+# it as pass the limit.
 b0-gates-bad: $(B0_BANK)/patch.v
-	cat $< $< > $(B0_BANK)/patch_twice.v
-	! { $(call b0_gate_check,$(B0_BANK)/patch_twice.v,bank patch twice); }
+	count=$$(grep -c '^ *[A-Za-z0-9]*_ASAP7_75t_[LRS] ' $<); \
+	  for copy in $$(seq $$(( $(B0_GATE_LIMIT) / count + 1 ))); do cat $<; done > $(B0_BANK)/patch_over.v
+	! { $(call b0_gate_check,$(B0_BANK)/patch_over.v,bank patch past the limit); }
 
 # spares wired into the routed A0 database, the touched nets routed
 b0-bank-eco: $(B0_BANK)/final.odb
