@@ -139,6 +139,8 @@ cells instead of 16, and the net keeps its driver through global routing.
 B0's flag reads the net and the reset register: 4 cells (a flop, an
 inverter and two NOR gates) of at most 30. The bad case of ``b0-gates`` now
 stacks copies of the patch past the limit (32 cells).
+On b3 the floorplan checks pass (``make bank-check``), and the placed
+netlist with the hook's cone is equivalent to the RTL (``make bank-equiv``).
 
 Not run
 -------
