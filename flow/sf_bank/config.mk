@@ -26,9 +26,13 @@ export CORE_AREA = $(BANK_CORE_MARGIN) $(BANK_CORE_MARGIN) \
 export DIE_AREA = 0 0 \
   $(shell echo "2 * $(BANK_CORE_MARGIN) + $(BANK_CORE_WIDTH)" | bc) $(shell echo "2 * $(BANK_CORE_MARGIN) + $(BANK_CORE_HEIGHT)" | bc)
 
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sf_bank/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/sf_bank/post_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/sf_bank/channel_tops.tcl
+export BANK_CHANNEL_TOP_HEIGHT = 25
+export BANK_CHANNEL_TOP_DENSITY = 50
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
@@ -45,7 +49,7 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sf_bank/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/post_resize.tcl
 export SCAN_CHAINS = 4
 
