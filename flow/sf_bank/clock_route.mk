@@ -12,14 +12,16 @@ export BANK_SRAM_CLOCK_REACH = 150
 export BANK_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 
 # repair margins, in ps
-# Hold keeps 15 ps at the fast corner on estimated wires. Sign-off's own
+# Hold keeps 22 ps at the fast corner on estimated wires. Sign-off's own
 # extraction and its reference register took about 8 ps of a 10 ps margin at
-# the bank's ports, and flat timing needs 4 to 6 ps more inside the bank.
+# the bank's ports in release 1.0, and 16 ps of 15 on a scan input at 1.0 ns
+# (scan_in[2], -1.0 ps at FF), and flat timing needs 4 to 6 ps more inside
+# the bank.
 # Hold repair pads no path below the setup margin. With none, it put 55 ps of
 # pads on the shared end of a path whose short branch met setup by far, and
 # the correction path into writeback_data[80] failed at 1.0 ns.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 22
 
 # routing and finish
 export GDS_ALLOW_EMPTY = fakeram.*
