@@ -13,12 +13,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top rows and mesh
+# At 1 GHz the slice draws about 5% more than at 900 MHz, and with 1.6 um
+# straps the drop on VSS came to 2.56% against 2.5%. M8 and M9 carry no
+# signals, so their straps are widened to 2.0 um, the widest that the LEF allows.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 12.0 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}

@@ -179,7 +179,7 @@ proc respin_any_match_tree {} {
       if {[llength $inputs] == 2} {
         set output $any
       } else {
-        set output [odb::dbNet_create $block "u_inflight.respin_any_${level}_${pair}"]
+        set output [odb::dbNet_create $block "u_inflight.respin_any_or_${level}_${pair}"]
       }
       [$inst findITerm Y] connect $output
       lappend outputs $output
