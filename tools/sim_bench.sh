@@ -1,5 +1,5 @@
 #!/bin/sh
-# Testbench runs of the slice in Poppy, four-state
+# Testbench runs of the slice in Poppy, four-state, at BENCH_PERIOD (ns)
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-/var/cache/fuchu-sf/tb/poppy}
@@ -26,7 +26,7 @@ for run in $runs; do
   start=$(date +%s)
   unset IFS
   poppy sim --timescale 1ns/1ps --threads 2 --build-threads 2 --cache "$build/cache" \
-    -f "$build/files.f" --top sf_slice_tb --seed 1 $run +period_ns=1.111 > "$build/$name.log" 2>&1 || true
+    -f "$build/files.f" --top sf_slice_tb --seed 1 $run +period_ns=${BENCH_PERIOD:-1.111} > "$build/$name.log" 2>&1 || true
   IFS='|'
   end=$(date +%s)
   last=$(grep -v '^\s*$' "$build/$name.log" | tail -n 1)
