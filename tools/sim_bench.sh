@@ -2,7 +2,8 @@
 # Testbench runs of the slice in Poppy, four-state, at BENCH_PERIOD (ns)
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-/var/cache/fuchu-sf/tb/poppy}
+build=${BENCH_BUILD:-build/tb/poppy}
+rtl=${BENCH_RTL:-rtl}
 cd "$root"
 mkdir -p "$build"
 
@@ -11,9 +12,9 @@ mkdir -p "$build"
   echo models/sf_sram_fault_pkg.sv
   echo models/fakeram_256x128.sv
   echo models/fakeregfile_128x64.sv
-  echo rtl/sf_pkg.sv
-  echo rtl/sf_bank_pkg.sv
-  ls rtl/*.sv | grep -v -e '_pkg.sv$'
+  echo $rtl/sf_pkg.sv
+  echo $rtl/sf_bank_pkg.sv
+  ls $rtl/*.sv | grep -v -e '_pkg.sv$'
   echo tb/sf_ref_pkg.sv
   echo tb/sf_slice_tb.sv
 } > "$build/files.f"
