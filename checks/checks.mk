@@ -42,7 +42,7 @@ check_bad = mkdir -p $(dir $(2)) && { $(3); } > $(2) 2>&1; status=$$?; \
 .PHONY: check-spares-cases
 .PHONY: check-slvt-bad check-spares-bad check-cells-bad check-skew-bad check-fourstate-bad check-scan-bad
 
-OWN_CHECKS = check-slvt check-spares check-cells check-skew check-fourstate check-scan
+OWN_CHECKS = check-slvt check-spares check-cells check-skew check-fourstate check-scan check-bench-1ghz
 
 # every check on the final databases and netlists
 own-checks:
@@ -280,3 +280,23 @@ check-scan: $(CHECKS_OUT)/cells/cells_L.v
 check-scan-bad: $(CHECKS_OUT)/cells/cells_L.v
 	@$(call check_bad,scan,$(CHECKS_OUT)/bad/scan.log,\
 	  $(call scan_run,bad,sf_bank,4,tests/cases/check_scan_bank.v,$(call scan_flops,tests/cases/check_scan_bank.v)),2 of 4 chains)
+
+# The 1 GHz grade's reset_mid run in the four-state simulator, which stands
+# in for sign-off's run of it: that simulator drops a ring clock edge where
+# the bench's reset lands on a ring edge, and reads the held data word as a
+# second packet. The bad case runs it on a copy of the RTL whose
+# synchronizers never leave reset, which must fail.
+.PHONY: check-bench-1ghz check-bench-1ghz-bad
+bench_1ghz_run = if BENCH_PERIOD=1.0 BENCH_RUNS="+test=reset_mid" BENCH_BUILD=$(1) BENCH_RTL=$(2) tools/sim_bench.sh; \
+  then echo "check bench-1ghz: pass"; else echo "check bench-1ghz: FAIL reset_mid fails at 1.0 ns"; false; fi
+
+check-bench-1ghz:
+	@$(call check_run,bench-1ghz,$(CHECKS_OUT)/bench_1ghz/run.log,$(call bench_1ghz_run,$(CHECKS_OUT)/bench_1ghz,rtl))
+
+check-bench-1ghz-bad:
+	rm -rf $(CHECKS_OUT)/bench_1ghz_bad/rtl
+	mkdir -p $(CHECKS_OUT)/bench_1ghz_bad/rtl
+	cp rtl/*.sv $(CHECKS_OUT)/bench_1ghz_bad/rtl/
+	cp tests/cases/check_fourstate_stuck_sync.sv $(CHECKS_OUT)/bench_1ghz_bad/rtl/sf_sync.sv
+	@$(call check_bad,bench-1ghz,$(CHECKS_OUT)/bad/bench_1ghz.log,\
+	  $(call bench_1ghz_run,$(CHECKS_OUT)/bench_1ghz_bad,$(CHECKS_OUT)/bench_1ghz_bad/rtl),reset_mid fails)
