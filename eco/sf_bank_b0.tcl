@@ -17,6 +17,10 @@ set a0_markers [patch_marker_count $::env(REPORTS_DIR)/eco_a0_drc.rpt]
 # cut points
 # The flag reads A0's kept net count_saturating and the reset flop, which
 # gives only QN, so the patch takes the reset inverted.
+# A0's layout holds count_saturating by its RTL name; the change may now
+# rewire it
+[$block findNet count_saturating] setDoNotTouch 0
+
 set cuts [dict create \
   clk {clock} \
   in_reset {reg rst_n QN} \
