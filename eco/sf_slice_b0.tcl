@@ -79,7 +79,7 @@ set cuts [dict create \
   take_req_inverted [list net [cut_net ~take_req [expr {~$take_req & $::signature_mask}]]]]
 for {set bit 0} {$bit < 16} {incr bit} {
   set label "req_match\[$bit\]"
-  dict set cuts $label [list net [cut_net $label [dict get $reference u_inflight.$label]]]
+  dict set cuts $label [list net [named_net $label [dict get $reference u_inflight.$label]]]
   set label "ntc_match\[$bit\]"
   dict set cuts $label [list net [named_net $label [dict get $reference u_inflight.$label]]]
   set label "dep_source\[$bit\]"

@@ -154,9 +154,9 @@ module sf_inflight
   assign replay_go = |candidate;
 
   // search
-  // The notice head's results are kept as nets, since the respin's notice
-  // hold reads each of them (see the respin hooks below).
-  logic [ENTRIES-1:0] req_match;
+  // Both heads' results are kept as nets, since the respin's notice hold and
+  // its dependence source read each of them (see the respin hooks below).
+  (* keep *) logic [ENTRIES-1:0] req_match;
   (* keep *) logic [ENTRIES-1:0] ntc_match;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_search

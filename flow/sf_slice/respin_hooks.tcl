@@ -67,7 +67,7 @@ proc respin_frozen_nets {block} {
   set names {u_inflight.ntc_any_match u_inflight.ntc_wait u_inflight.take_wait
     u_inflight.wait_dep_take u_inflight.wait_pend_take}
   for {set bit 0} {$bit < 16} {incr bit} {
-    lappend names "u_inflight.ntc_match\[$bit\]" "u_inflight.dep_source\[$bit\]"
+    lappend names "u_inflight.ntc_match\[$bit\]" "u_inflight.dep_source\[$bit\]" "u_inflight.req_match\[$bit\]"
   }
   set wanted [dict create]
   foreach name $names {
