@@ -985,27 +985,28 @@ that the changes are rewiring and a handful of gates rather than new logic
 that no spare can reach. In the table these are the OR of the notice head's
 matches (``ntc_any_match``, unread in A0), the dependence source of a new
 entry (``dep_source``), the notice head's wait, the taken head's wait and its
-two alloc terms, and the 16 search results of the notice head
-(``ntc_match``). In the bank it is ``count_saturating``, unread in A0, which
+two alloc terms, and the 16 search results of each head (``ntc_match`` and
+``req_match``). In the bank it is ``count_saturating``, unread in A0, which
 is high in a write-back cycle whose written word holds a count of 15.
 
 Synthesis keeps these nets, but layout would not on its own: the floorplan
 step's dead-logic removal takes out unread logic, and repair merges a kept
 gate into the one behind it. So the top's layout holds the drivers of
 ``ntc_any_match`` and ``ntc_match`` across dead-logic removal, and holds the
-37 nets that B0 rewires from the floorplan on (repair may size their drivers
-but not buffer or merge them). Nothing in A0 reads ``ntc_any_match``, so no
-sign-off check times it; the top's flow gives its last gate a max delay of
-the notice wait's required time at the slow corner less 40 ps, a flow-only
-requirement that sizes the OR as a live path and that B0's sign-off replaces
-with the real paths. The bank does not hold ``count_saturating``, which the
-floorplan step removes, so the bank's flag is rebuilt from the 32 count bits
-of the written word.
+53 nets that B0 rewires from the floorplan on (repair may size their drivers
+but not buffer or merge them). The bank holds ``count_saturating`` the same
+way. Nothing in A0 reads ``ntc_any_match``, so synthesis draws its OR as an
+untimed chain of wide gates; the top's layout rebuilds it after the
+floorplan step as a four-level NOR2 and NAND2 tree, and gives its last gate
+a max delay of the notice wait's required time at the slow corner less
+60 ps for B0's buffer. That is a flow-only requirement that sizes the OR as
+a live path and that B0's sign-off replaces with the real paths.
 
 B0 then needs 16 AO22 gates and a buffer for the table's change (17 cells,
-on the reserve beside the gates they replace), and 30 cells in each bank for
-the flag (21 NOR2, 4 AO22, 2 NAND2, 2 INV and a spare flop). The top needs no
-gate for the flag. Each change uses at most 30 gates and is made by rewiring
+on the reserve beside the gates they replace), and 4 cells in each bank for
+the flag (a spare flop, an inverter and two NOR2, reading
+``count_saturating`` and the reset). The top needs no gate for the flag.
+Each change uses at most 30 gates and is made by rewiring
 spares only.
 It is a script on the routed A0 database, proved equivalent to the changed
 RTL (a patch applied to a copy) and signed off again with the same limits.
