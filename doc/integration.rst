@@ -2,8 +2,9 @@ Slice integration
 =================
 
 The chip places 64 copies of ``sf_slice``, one at each mesh stop. The slice
-is a hard block in ASAP7, closed at 900 MHz at the slow corner (SS, 0.63 V,
-100 C), and holds four copies of the hardened bank partition ``sf_bank``.
+is a hard block in ASAP7 in two speed grades, 900 MHz and 1 GHz at the slow
+corner (SS, 0.63 V, 100 C), built as one layout that is signed off at each,
+and holds four copies of the hardened bank partition ``sf_bank``.
 This page gives what chip integration needs to place, connect, clock, power
 and time it. What the mesh and the register ring see at the pins (flit
 formats, credits, ordering, registers and resets) is specified in *Slice
@@ -44,8 +45,10 @@ below, where ``LEVEL`` is ``sf_slice`` or ``sf_bank``.
        and 25 C, FF at 0.77 V and 0 C), library ``LEVEL_CORNER``
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - parasitics extracted from the routed database at each corner
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the level's constraints in each mode, in ps and fF
+   * - ``LEVEL_func_900mhz.sdc``, ``LEVEL_shift_900mhz.sdc``,
+       ``LEVEL_func_1ghz.sdc``, ``LEVEL_shift_1ghz.sdc``
+     - the level's constraints in each mode at each speed grade (core
+       period 1.111 ns or 1.000 ns), in ps and fF
    * - ``manifest.txt``
      - the commit, whether the tree differed from it, the checksums of the
        databases read, and the sha256 checksum of every file above
@@ -73,6 +76,20 @@ mean clock arrival, and the written file names that register with
 ``-reference_pin``, so it needs no helper script. Each file is read back in a
 session of its own and must give the same clocks, worst slack and total
 negative slack as its source.
+
+One layout serves both grades, so the GDS, LEF, netlists, SPEF and Liberty
+views are the same for both, and only the SDC files differ. The Liberty
+views hold delays and checks, which do not depend on the period.
+
+Each corner's session prints the level's worst setup and hold slack. These
+are taken with the level's own constraints, drivers included. Release 1.0's
+sessions printed them with the views' constraints, which leave the driving
+cells out, so an input port switched with an ideal edge: the bank read
+-3.4 ps (typical) and -2.4 ps (fast) of hold from ``scan_in[0]`` to the scan
+input of ``u_pending.bits[236]``, and the slice -1.1 ps (fast) from
+``ring_in_data[27]`` to ``u_ring.in_data_stage[0][27]``. With the BUFx4 and
+BUFx2 drivers of the port budgets below those paths meet hold, as sign-off
+found (bank +2.1 ps, slice +8.7 ps at the fast corner).
 
 The SRAMs have a typical timing view only, which serves every corner with a
 10% derate. Any timing figure that rests on them is an estimate.
@@ -139,7 +156,7 @@ Clocks and resets
      - shift
      - note
    * - ``clk_core``
-     - 1.111 ns
+     - 1.111 ns (900 MHz grade) or 1.000 ns (1 GHz grade)
      - 10 ns
      - core clock, driven from the chip's core tree
    * - ``clk_ring``
@@ -245,7 +262,8 @@ after it.
 Port budgets
 ------------
 
-The slice was closed against the budgets below. The outside share is the
+The slice was closed against the budgets below at both grades, since they
+are given in time and not as shares of the period. The outside share is the
 time that the chip may take on the far side of the pin, counted from the
 mean clock arrival at the slice's registers. Minimum delays are 0 in every
 case, so the outside must add no hold requirement. The driver and load are
@@ -296,8 +314,8 @@ The cell names are of the kit's LVT library. Every west input and every east
 output is registered at its pin, and so are the east credit inputs.
 
 Three groups of paths carry exceptions, each with its reason in the
-constraints. ``ring_node_id`` is bounded at 5.111 ns into ``clk_core`` with
-no hold check, because it is a strap. The reset pins are bounded at one core
+constraints. ``ring_node_id`` is bounded at 4 ns plus one core period (5.111 ns or
+5.000 ns) into ``clk_core`` with no hold check, because it is a strap. The reset pins are bounded at one core
 period to the first stages of their synchronizers, with no hold check. The
 ring handshake between the clocks is bounded at one core period each way,
 with no hold check. These bounds lie inside the slice and ask nothing of the
@@ -308,7 +326,7 @@ Power
 
 The slice has one supply, ``VDD`` and ``VSS``, at 0.63 V at the slow corner.
 It is fed only from above. An M8 and M9 mesh covers the whole die, with
-1.6 um straps at a 12 um pitch on both layers (M9 runs north to south), and
+2.0 um straps at a 12 um pitch on both layers (M9 runs north to south), and
 its M9 straps are the slice's supply pins. M7 straps take the supply down to
 the top's own rows, to the banks' M6 supply pins and to the victim store.
 

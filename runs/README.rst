@@ -242,6 +242,72 @@ view at the top, are estimates.
      - 0
      - 3,532 bank, 4,428 top
      - `release_1_0.rst`_
+   * - b22
+     - ``sf_bank``
+     - 8
+     - global route at 1.0 ns, commit dc76b55
+     - +0.018 (flow)
+     - 0
+     - +0.015 (FF, flow)
+     - 483 over adjusted capacity, none short
+     - \-
+     - 24,918 cells
+     - `sf_bank_1ghz.rst`_
+   * - b23
+     - ``sf_bank``
+     - 8
+     - global route at 1.0 ns, commit d4b0b4b (setup margin for hold repair, density limit on the channel tops, hook net kept)
+     - +0.036
+     - 0
+     - +0.002 (FF)
+     - 119 over adjusted capacity (88 after repair), none short
+     - \-
+     - 26,101 cells
+     - `sf_bank_1ghz.rst`_
+   * - sg0
+     - ``sf_slice``
+     - 8
+     - global route at 1.0 ns, commit f5c1b77, release 1.0's bank
+     - not read
+     - \-
+     - \-
+     - 66 over adjusted capacity (52 after repair)
+     - \-
+     - \-
+     - `slice_grid_overflow.rst`_
+   * - sg3
+     - ``sf_slice``
+     - 8
+     - global route at 1.0 ns, commit 3086324 (spine straps feed every third rail, none at the east end)
+     - +0.031
+     - 0
+     - +0.010 (FF)
+     - 22 over adjusted capacity (11 after repair)
+     - \-
+     - \-
+     - `slice_grid_overflow.rst`_
+   * - t1
+     - both levels
+     - 8
+     - bench at 1.0 ns on the RTL of dc76b55: random seed 2 and reset_mid fail (a fault of the bench's model, a clock edge lost by the simulator)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_1ghz.rst`_
+   * - st1
+     - ``sf_bank`` B0
+     - 8
+     - spare-stub trial on release 1.0's bank: frozen M1 item from 83 changes to 2
+     - +0.017 (ECO's extraction)
+     - \-
+     - -0.003 (ECO's extraction)
+     - \-
+     - 0
+     - \-
+     - `b0_frozen_stubs.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -258,3 +324,7 @@ give the cause and fix of each run that decided something.
 .. _sf_slice_signoff_hooks.rst: sf_slice_signoff_hooks.rst
 .. _b0_eco.rst: b0_eco.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _sf_bank_1ghz.rst: sf_bank_1ghz.rst
+.. _slice_grid_overflow.rst: slice_grid_overflow.rst
+.. _bench_1ghz.rst: bench_1ghz.rst
+.. _b0_frozen_stubs.rst: b0_frozen_stubs.rst
