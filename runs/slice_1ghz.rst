@@ -2,8 +2,9 @@ The top at 1.0 ns (runs s18 to s20)
 ===================================
 
 These runs take the top from the grid of run sg3 to the layout of release
-1.1, at eight threads in the working build (``make THREADS=8 slice-place
-slice-final``), each on the bank of its day. Each fix below came from a
+1.1 in the working build, s18 at four threads to global route and s19 and
+s20 at eight to the GDS (``make THREADS=8 slice-place slice-final``), each on
+the bank of its day. Each fix below came from a
 report of the run before it.
 
 The notice head's OR
