@@ -29,7 +29,8 @@ model:
 	$(MAKE) -C model model
 
 # Design files of the 1 GHz grade: each level's design file with the core
-# clock at 1.0 ns, rewritten only when its content changes
+# clock at 1.0 ns, rewritten only when its content changes (from a temporary
+# file of each make run, since runs side by side may write it at once)
 GRADE_DESIGNS = build/designs/sf_slice_1ghz.json build/designs/sf_bank_1ghz.json
 
 .PHONY: grade-designs
@@ -37,13 +38,13 @@ grade-designs: $(GRADE_DESIGNS)
 
 build/designs/sf_slice_1ghz.json: FORCE
 	mkdir -p $(@D)
-	python3 designs/grade.py design.json 1.0 $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	python3 designs/grade.py design.json 1.0 $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 build/designs/sf_bank_1ghz.json: FORCE
 	mkdir -p $(@D)
-	python3 designs/grade.py designs/sf_bank.json 1.0 $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	python3 designs/grade.py designs/sf_bank.json 1.0 $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 # sign-off of function on both levels
 signoff-function: grade-designs | $(BUILD)

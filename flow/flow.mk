@@ -30,7 +30,8 @@ orfs_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Content stamps
 # A stamp holds the checksums of its inputs and is rewritten only when one of
 # them changes, so a stage that depends on it is redone for a change of
-# content, never for a new date alone.
+# content, never for a new date alone. Make runs side by side may check one
+# stamp at once, so each writes its own temporary file.
 .PHONY: FORCE
 FORCE:
 
@@ -38,8 +39,8 @@ FORCE:
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$.new && \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv -f $$@.$$$$$$$$.new $$@; fi
 endef
 
 # $(1) level, $(2) short name

@@ -79,8 +79,8 @@ $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum: FORCE
 	@mkdir -p $$(@D)
 	@$$(call handoff_require,$(call handoff_stem,$(1),$(2)).odb $(call handoff_stem,$(1),$(2)).gds)
 	@sha256sum $(call handoff_stem,$(1),$(2)).odb $(call handoff_stem,$(1),$(2)).gds $(HANDOFF_SCRIPTS) \
-	  constraints/$(2).sdc > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	  constraints/$(2).sdc > $$@.$$$$$$$$.new && \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv -f $$@.$$$$$$$$.new $$@; fi
 
 # merged GDS
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(HANDOFF_WORK)/$(1)/$(2)/inputs.sum \
