@@ -4,8 +4,8 @@
 region that maps to it, it tracks which of the 64 dual-core clusters may hold
 lines of the region, answers each request with the clusters to snoop, counts
 lines through eviction notices, and back-invalidates the regions it has to
-evict. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V,
-100 C): a top level around four copies of one hardened bank partition,
+evict. It is built in ASAP7 for 900 MHz and 1 GHz at the slow corner (SS, 0.63 V,
+100 C), one layout serving both grades: a top level around four copies of one hardened bank partition,
 `sf_bank`, each with `WAYS` = 8 tag SRAMs (256x128), and a victim store of two
 128x64 register files, 34 SRAMs in all and 8,192 tracked regions.
 
@@ -16,7 +16,36 @@ banks in two rows about the west-east spine, the ingress, table and dispatch
 in the west region, and the sequencer with the victim store in the east
 region. `doc/images` also holds the placed top and the placed and routed bank.
 
-## Release 1.0
+## Release 1.1
+
+Release 1.1 adds a 1 GHz speed grade: one layout per level, built for
+1.000 ns and signed off at 1.111 ns (900 MHz) and at 1.000 ns (1 GHz), both
+at SS, 0.63 V, 100 C. Its figures come from run r3, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 369d163 with the locked
+limits beside it (10:04 to 14:30, exit 0); the sign-off rows that run
+recorded are committed after it in `runs/signoff.csv`, and no design source,
+constraint or layout script changed after 369d163. Releases are named by
+their commit; no tag is claimed. Release 1.0 is commit 874b89c (runs r1, r2).
+
+| level | revision | 900 MHz (run r3) | 1 GHz (run r3) |
+|---|---|---|---|
+| `sf_bank` | A0 | **SIGNOFF PASS** (setup +138.5 ps, hold +14.5 ps) | SIGNOFF OPEN: bench rows (setup +74.6 ps, hold +14.5 ps) |
+| `sf_slice` | A0 | **SIGNOFF PASS** (setup +214.6 ps, hold +9.9 ps) | SIGNOFF OPEN: bench rows, levels (setup +103.6 ps, hold +9.9 ps) |
+| `sf_bank` | B0 | SIGNOFF OPEN: frozen M1 (tool row) | SIGNOFF OPEN: frozen M1, bench rows |
+| `sf_slice` | B0 | SIGNOFF OPEN: frozen M1, levels | SIGNOFF OPEN: frozen M1, bench rows, levels (setup +50.6 ps) |
+
+Every check of timing, power, drop, DRC, LVS and the rest passes at both
+grades. At 1 GHz the open items are the locked testbench's: its model fails
+random seed 2 (a notice may overtake an earlier miss to another region of
+its set, which the interface allows) and the sign-off's simulator drops a
+ring clock edge in reset_mid (the four-state simulator passes it, `make
+check-bench-1ghz`), so coverage and mutants are not taken at 1 GHz
+(`runs/bench_1ghz.rst`, `signoff/pending`). Flat timing across both levels
+(run r3): SS setup +199.4 ps at 1.111 ns and +88.4 ps at 1.000 ns, hold
++26.3 ps; FF hold +9.9 ps at both. Power on the workload: slice 242.5 mW at
+900 MHz and 254.2 mW at 1 GHz; top drop 2.22% and 2.38% against 2.5%.
+
+## Release 1.0 (previous)
 
 Release 1.0 is commit 874b89c. Its figures come from one
 `make signoff` run (run r1) on a clean checkout of that commit, at eight
@@ -46,7 +75,8 @@ Open below.
 
 ## Targets
 
-Each figure is from run r1 (commit 874b89c) unless it names another run.
+The table below is release 1.0's (run r1); release 1.1's figures at each
+grade are in the section above and in `runs/signoff.csv`. Each figure below is from run r1 (commit 874b89c) unless it names another run.
 Sign-off figures are at the slow corner unless stated. Figures that rest on
 the SRAMs' typical-only timing view are estimates.
 
