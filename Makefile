@@ -91,12 +91,15 @@ $(BUILD)/sf_slice/synth.v: $(BUILD)/sf_slice/synth/sf_slice.v
 # One layout of each level serves both grades. The top's power, drop and
 # level checks read the bank's sign-off report of the same revision and
 # grade, so each bank run ends before the top's of its revision starts. Once
-# the bank is laid out, its two runs go side by side with the top's layout
-# and B0's bank (rewiring, then its two runs). Then A0's two top runs go side
-# by side with B0's top (rewiring, then its two runs). Each make run of its
-# own is logged under build/signoff/. Then flat timing at both grades, the
-# own checks of the A0 layouts, the respin's checks and the hand-off views
-# of both revisions. The layouts repeat exactly at a fixed thread count: the
+# the bank is laid out, its two runs go side by side with the top's layout.
+# Then A0's two top runs go side by side with B0's bank (rewiring, then its
+# two runs) and B0's top rewiring. B0's two top runs come after A0's: four
+# top runs at once (each near 5 GB, with routing-check processes of up to
+# 6.5 GB beside it) ran out of the machine's 47 GB in run r4, where the
+# kernel killed one routing-check process. Each make run of its own is
+# logged under build/signoff/. Then flat timing at both grades, the own
+# checks of the A0 layouts, the respin's checks and the hand-off views of
+# both revisions. The layouts repeat exactly at a fixed thread count: the
 # signed-off ones were made at eight.
 SIGNOFF_FLOW_THREADS = 8
 SIGNOFF_SIDE_JOBS = 4
@@ -109,20 +112,20 @@ side_by_side = mkdir -p build/signoff && \
     tail -n 40 build/signoff/$(firstword $(1)).make.log build/signoff/$(firstword $(2)).make.log; \
     test $$first_status -eq 0 -a $$second_status -eq 0; }
 
-.PHONY: signoff signoff-banks signoff-top-layout signoff-a0-top signoff-b0-bank signoff-b0-top
+.PHONY: signoff signoff-banks signoff-top-layout signoff-a0-top signoff-b0-bank signoff-b0-rewiring signoff-b0-top
 signoff:
 	$(MAKE) THREADS=$(SIGNOFF_FLOW_THREADS) bank-place bank-final bank-views grade-designs
 	$(call side_by_side,signoff-banks,signoff-top-layout)
-	$(call side_by_side,signoff-a0-top,signoff-b0-top)
+	$(call side_by_side,signoff-a0-top,signoff-b0-rewiring)
+	$(MAKE) signoff-b0-top
 	$(MAKE) slice-flat-timing
 	$(MAKE) own-checks
 	$(MAKE) THREADS=8 b0-checks
 	$(MAKE) THREADS=8 handoff HANDOFF_REVISIONS="a0 b0"
 
-# A0's bank at both grades, then B0's bank
+# A0's bank at both grades
 signoff-banks:
 	$(call side_by_side,bank-signoff SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS),bank-signoff-1ghz SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS))
-	$(MAKE) signoff-b0-bank
 
 signoff-top-layout:
 	$(MAKE) THREADS=$(SIGNOFF_FLOW_THREADS) slice-place slice-final
@@ -130,13 +133,17 @@ signoff-top-layout:
 signoff-a0-top:
 	$(call side_by_side,slice-signoff SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS),slice-signoff-1ghz SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS))
 
-# B0's rewiring runs at four threads, as its recorded runs did.
+# B0's bank and the top's rewiring; the rewiring runs at four threads, as
+# its recorded runs did.
+signoff-b0-rewiring:
+	$(MAKE) signoff-b0-bank
+	$(MAKE) THREADS=4 b0-slice b0-slice-synth
+
 signoff-b0-bank:
 	$(MAKE) THREADS=4 b0-sources b0-bank b0-bank-synth
 	$(call side_by_side,b0-bank-signoff B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS),b0-bank-signoff-1ghz B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS))
 
 signoff-b0-top:
-	$(MAKE) THREADS=4 b0-slice b0-slice-synth
 	$(call side_by_side,b0-slice-signoff B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS),b0-slice-signoff-1ghz B0_SIGNOFF_RUN_THREADS=$(SIGNOFF_SIDE_JOBS))
 
 # hand-off views of each revision
