@@ -873,11 +873,16 @@ the bank, so at 1 GHz A0 must leave that much on those paths.
 The power of the workload scales with the clock in the logic and the SRAM
 internal power that Liberty states, while leakage and the SRAM loads that
 the specification states (4 mW and 2 mW) stay. On the bank of release 1.0
-the sign-off's power check gives 55.49 mW at 900 MHz and 57.98 mW at 1 GHz,
-so the slice comes to about 253 mW at 1 GHz against 241.9 mW, about 402 mA
-on each rail. The top's drop grows with the current, from 2.39% (VSS) at
-900 MHz to about 2.5%, at the top's share of the limit, which makes the
-victim store's feed the item to watch at 1 GHz.
+the sign-off's power check gave 55.49 mW at 900 MHz and 57.98 mW at 1 GHz,
+so the slice was expected at about 253 mW at 1 GHz against 241.9 mW, about
+402 mA on each rail, and the top's drop to grow from 2.39% (VSS) at 900 MHz
+to about 2.5%, the top's share of the limit. The M8 and M9 straps were
+therefore widened from 1.6 to 2.0 um. On the layouts of release 1.1 (run r4)
+the sign-off gives the bank 55.58 mW at 900 MHz and 58.07 mW at 1 GHz, and
+the slice 242.5 mW and 254.2 mW (about 385 mA and 403 mA a rail); the top's
+worst drop is 2.22% at 900 MHz and 2.38% at 1 GHz, on ``VDD`` at the victim
+store's presence SRAM, and the bank's 0.39% and 0.43% on ``VSS``, against
+2.5% and 0.5%. The victim store's feed stays the item to watch.
 
 Sizing
 ------
