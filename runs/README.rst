@@ -308,6 +308,28 @@ view at the top, are estimates.
      - 0
      - \-
      - `b0_frozen_stubs.rst`_
+   * - r3
+     - both levels, A0 and B0, both grades
+     - 8
+     - release 1.1, ``make signoff`` on a clean clone of 369d163: A0 SIGNOFF PASS at 900 MHz at both levels; at 1 GHz OPEN on the locked bench's rows (and the top's levels item); B0 OPEN (frozen M1 tool rows)
+     - +0.139 bank, +0.215 top (1.111 ns); +0.075 bank, +0.104 top (1.000 ns)
+     - 0
+     - +0.014 bank, +0.010 top (FF)
+     - 68 bank, 28 top, over adjusted capacity, none short
+     - 0
+     - 3,828 bank, 4,593 top
+     - `release_1_1.rst`_
+   * - r4
+     - both levels, A0 and B0, both grades
+     - 8
+     - ``make signoff`` on a clean clone of c15444d on a replaced machine, sign-off 1.6d: the same sign-off figures as r3 (signoff.csv rewritten byte for byte); make stopped (exit 2) when B0's 1 GHz top run lost a routing-check process to the kernel's out-of-memory kill, with four top runs at once; that run and the rest of the sequence were completed by hand in the same clone
+     - +0.139 bank, +0.215 top (1.111 ns); +0.075 bank, +0.104 top (1.000 ns)
+     - 0
+     - +0.014 bank, +0.010 top (FF)
+     - 68 bank, 28 top, over adjusted capacity, none short
+     - 0
+     - 3,828 bank, 4,593 top
+     - `release_1_1.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -328,3 +350,4 @@ give the cause and fix of each run that decided something.
 .. _slice_grid_overflow.rst: slice_grid_overflow.rst
 .. _bench_1ghz.rst: bench_1ghz.rst
 .. _b0_frozen_stubs.rst: b0_frozen_stubs.rst
+.. _release_1_1.rst: release_1_1.rst

@@ -20,157 +20,137 @@ region. `doc/images` also holds the placed top and the placed and routed bank.
 
 Release 1.1 adds a 1 GHz speed grade: one layout per level, built for
 1.000 ns and signed off at 1.111 ns (900 MHz) and at 1.000 ns (1 GHz), both
-at SS, 0.63 V, 100 C. Its figures come from run r3, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit 369d163 with the locked
-limits beside it (10:04 to 14:30, exit 0); the sign-off rows that run
-recorded are committed after it in `runs/signoff.csv`, and no design source,
-constraint or layout script changed after 369d163. Releases are named by
-their commit; no tag is claimed. Release 1.0 is commit 874b89c (runs r1, r2).
+at SS, 0.63 V, 100 C. Its figures come from run r4, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit c15444d with the locked
+limits beside it, on a replaced machine with sign-off 1.6d. Every figure
+that the sign-off records came out equal to run r3's (commit 369d163, exit
+0): r4 rewrote `runs/signoff.csv` byte for byte.
+In r4 four top sign-offs ran at once and the kernel killed a routing-check
+process of B0's 1 GHz top run for want of memory, so that run failed and
+`make signoff` stopped (exit 2) after A0's top runs; B0's 1 GHz top run
+ran again alone in the same clone, and the rest of the sequence (flat timing, own checks, the
+respin's checks, the hand-off) were then run by hand in the same clone, as
+the make rule orders them. Commit 18c1297 starts B0's top runs only after
+A0's; that order has not yet been run whole. Later commits change
+documents, records and the pending list's wording only
+(`runs/release_1_1.rst`). Releases are named by their commit, and no tag is
+claimed. Release 1.0 is commit 874b89c (runs r1, r2).
 
-| level | revision | 900 MHz (run r3) | 1 GHz (run r3) |
+| level | revision | 900 MHz, 1.111 ns (run r4) | 1 GHz, 1.000 ns (run r4) |
 |---|---|---|---|
 | `sf_bank` | A0 | **SIGNOFF PASS** (setup +138.5 ps, hold +14.5 ps) | SIGNOFF OPEN: bench rows (setup +74.6 ps, hold +14.5 ps) |
 | `sf_slice` | A0 | **SIGNOFF PASS** (setup +214.6 ps, hold +9.9 ps) | SIGNOFF OPEN: bench rows, levels (setup +103.6 ps, hold +9.9 ps) |
-| `sf_bank` | B0 | SIGNOFF OPEN: frozen M1 (tool row) | SIGNOFF OPEN: frozen M1, bench rows |
-| `sf_slice` | B0 | SIGNOFF OPEN: frozen M1, levels | SIGNOFF OPEN: frozen M1, bench rows, levels (setup +50.6 ps) |
+| `sf_bank` | B0 | SIGNOFF OPEN: frozen M1 (tool row) (setup +139.8 ps, hold +14.3 ps) | SIGNOFF OPEN: frozen M1, bench rows (setup +74.6 ps, hold +14.3 ps) |
+| `sf_slice` | B0 | SIGNOFF OPEN: frozen M1, levels (setup +161.6 ps, hold +9.9 ps) | SIGNOFF OPEN: frozen M1, bench rows, levels (setup +50.6 ps, hold +9.9 ps) |
 
-Every check of timing, power, drop, DRC, LVS and the rest passes at both
-grades. At 1 GHz the open items are the locked testbench's: its model fails
+At 900 MHz A0 is signed off at both levels. At 1 GHz every check of
+timing, power, drop, DRC, LVS, equivalence and the rest passes at both
+levels, and the open items are the locked testbench's: its model fails
 random seed 2 (a notice may overtake an earlier miss to another region of
-its set, which the interface allows) and the sign-off's simulator drops a
-ring clock edge in reset_mid (the four-state simulator passes it, `make
-check-bench-1ghz`), so coverage and mutants are not taken at 1 GHz
-(`runs/bench_1ghz.rst`, `signoff/pending`). Flat timing across both levels
-(run r3): SS setup +199.4 ps at 1.111 ns and +88.4 ps at 1.000 ns, hold
-+26.3 ps; FF hold +9.9 ps at both. Power on the workload: slice 242.5 mW at
-900 MHz and 254.2 mW at 1 GHz; top drop 2.22% and 2.38% against 2.5%.
-
-## Release 1.0 (previous)
-
-Release 1.0 is commit 874b89c. Its figures come from one
-`make signoff` run (run r1) on a clean checkout of that commit, at eight
-threads for the layouts: both levels from RTL to GDS, the whole sign-off of
-each level of A0 and of B0, flat timing, the own checks, the respin's checks
-and the hand-off views of both revisions. The run is recorded in
-`runs/release_1_0.rst`. Later commits change documents, records, pictures
-and the text that the spare map's generator writes, and the make rules, so
-that every stage is redone on a change of content of its inputs rather than
-of their dates, and the line numbers of the respin bench patch's hunks; no
-design source, constraint or layout script changed. `make signoff` on a
-clean clone of 3b2046e (run r2) gave the same routed DEFs, verdicts and
-figures as r1. In the release
-clone the sign-off's lock item was not applicable, since the locked limits
-to compare with were not beside that clone; `signoff lock` in the working
-checkout passes.
-
-| level | revision | sign-off verdict (run r1) |
-|---|---|---|
-| `sf_bank` | A0 | **SIGNOFF PASS** (28 checks passed) |
-| `sf_slice` | A0 | **SIGNOFF PASS** (29 checks passed) |
-| `sf_bank` | B0 | SIGNOFF OPEN: frozen check, M1 item (a tool row) |
-| `sf_slice` | B0 | SIGNOFF OPEN: frozen check, M1 item (a tool row), and levels (the B0 bank is OPEN) |
-
-Revision A0 is signed off at both levels. Revision B0 is not signed off: see
-Open below.
+its set, which the interface allows), and the sign-off's simulator drops a
+ring clock edge in reset_mid (the four-state simulator passes that run,
+`make check-bench-1ghz`), so coverage and mutants are not taken at 1 GHz
+(`runs/bench_1ghz.rst`). The top's levels item at 1 GHz is open because the
+bank's 1 GHz run is OPEN. B0 is open at both grades on the frozen check's M1
+item, a tool row of `signoff/pending`.
 
 ## Targets
 
-The table below is release 1.0's (run r1); release 1.1's figures at each
-grade are in the section above and in `runs/signoff.csv`. Each figure below is from run r1 (commit 874b89c) unless it names another run.
-Sign-off figures are at the slow corner unless stated. Figures that rest on
-the SRAMs' typical-only timing view are estimates.
+Figures of release 1.1, from run r4 unless another run is named. Sign-off
+figures are at the slow corner unless stated. Figures that rest on the
+SRAMs' typical-only timing view are estimates. One layout serves both
+grades, so only timing, power and drop differ between the columns.
 
-| target | specification | measured (A0) | from |
-|---|---|---|---|
-| clock | 1.111 ns at SS, 0.63 V, 100 C | bank setup +98.4 ps, hold +2.1 ps; top setup +127.6 ps, hold +8.7 ps; flat across both levels setup +114.2 ps (SS), hold +24.7 ps (SS) and +6.6 ps (FF) | sign-off `slack` of each level; `slice-flat-timing` |
-| throughput | 1,000 transfers per 1,000 cycles | 1,000 | sign-off `bench` and goals |
-| latency | at most 10 cycles west to east | 9 | sign-off `bench` and goals |
-| placed cells | about 105,000 | 100,845 (4 x 19,319 + 23,569), -4.0% | `check-cells` |
-| routed cells | | 114,979 (4 x 22,119 + 26,503) | `check-cells` |
-| SRAMs | 4 x `WAYS` + 2 | 34 | `check-cells` |
-| bank utilization | 52% | 51.1% at placement | `bank-check` on the layout of r1 |
-| bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | sign-off goals |
-| slice die area | at most 135,000 um² | 127,460 um² (504.90 x 252.45 um) | sign-off goals |
-| plain channels | at most 12 um | 10.8 um | `slice-check` on the layout of r1 |
-| IR drop | 0.5% bank, 2.5% top | bank 0.40% (VDD), 0.38% (VSS); top 2.23% (VDD), 2.39% (VSS) | sign-off `ir` |
-| power on the workload | | bank 55.49 mW, slice 241.93 mW with the SRAMs' stated loads | sign-off `power` |
-| SLVT share | at most 32% | worst bank 13.4%, slice 11.7% | `check-slvt` |
-| spares | one of each type within 20 um | bank worst 19.5 um, top worst 17.4 um; ties cut above M1 | `check-spares` |
-| layers | bank to M6, top to M7, M8 and M9 power | as limited | sign-off `routing` |
-| B0 gates per change | at most 30 | notice hold 17, bank flag 30 | `b0-gates` |
-| B0 cells added, removed, moved, resized | 0 | 0 at both levels | B0 sign-off goals |
-| B0 timing | 1.111 ns | bank setup +29.3 ps, hold +1.7 ps; top setup +37.3 ps, hold +8.7 ps | B0 sign-off `slack` |
-
-RTL freeze is declared at commit fd1abe4, the last change to `rtl/` (the
-notice head's search results kept as nets for the respin; function
-unchanged). Outlines at the freeze (utilization is the project's own figure:
-standard-cell area at placement over core area less SRAM and bank area):
-
-| level | die (um) | die area (um²) | core area (um²) | utilization |
+| target | specification | 900 MHz (1.111 ns) | 1 GHz (1.000 ns) | from |
 |---|---|---|---|---|
-| `sf_bank` | 171.92 x 106.16 | 18,251 | 17,643 | 51.1% at placement |
-| `sf_slice` | 504.90 x 252.45 | 127,460 | 125,830 | top's own cells only |
+| clock | 1.111 ns or 1.000 ns at SS, 0.63 V, 100 C | bank setup +138.5 ps, hold +14.5 ps; top setup +214.6 ps, hold +9.9 ps; flat across both levels setup +199.4 ps (SS), hold +26.3 ps (SS) and +9.9 ps (FF) | bank setup +74.6 ps, hold +14.5 ps; top setup +103.6 ps, hold +9.9 ps; flat setup +88.4 ps (SS), hold +26.3 ps (SS) and +9.9 ps (FF) | sign-off `slack` of each level; `slice-flat-timing` |
+| throughput | 1,000 transfers per 1,000 cycles | 1,000 | 1,000 | sign-off `bench` and goals |
+| latency | at most 10 cycles west to east | 9 | 9 | sign-off `bench` and goals |
+| placed cells | about 105,000 | 102,163 (4 x 19,528 + 24,051), -2.7% | same layout | `check-cells` |
+| routed cells | | 134,441 (4 x 26,640 + 27,881) | same layout | `check-cells` |
+| SRAMs | 4 x `WAYS` + 2 | 34 | 34 | `check-cells` |
+| bank utilization | 52% | 51.8% at placement | same layout | `bank-check` on the placed layout of r4 |
+| plain channels | at most 12 um | 10.82 um, no rows or cells | same layout | `slice-check` on the placed layout of r4 |
+| bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | same | sign-off goals |
+| slice die area | at most 135,000 um² | 127,462 um² (504.90 x 252.45 um) | same | sign-off goals |
+| IR drop | 0.5% bank, 2.5% top | bank 0.35% (VDD), 0.39% (VSS); top 2.22% (VDD), 2.06% (VSS) | bank 0.38% (VDD), 0.43% (VSS); top 2.38% (VDD), 2.21% (VSS) | sign-off `ir` |
+| power on the workload | | bank 55.58 mW, slice 242.5 mW | bank 58.07 mW, slice 254.2 mW | sign-off `power` (typical corner, SRAM loads as stated) |
+| SLVT share | at most 32% | worst bank 22.4%, top 9.2%, slice 19.6% | same layout | `check-slvt` |
+| spares | one of each type within 20 um | every type within 20 um (bank worst 19.48 um, top worst 17.70 um); ties cut above M1 | same layout | `check-spares` |
+| layers | bank to M6, top to M7, M8 and M9 power | as limited | as limited | sign-off `routing` |
+| global-route overflow | zero, or three attempts | bank 68, top 28 tracks over adjusted capacity, none short of raw tracks (open) | same layout | the router's global route |
+| B0 gates per change | at most 30 | notice hold 17, bank flag 4 (the bank keeps `count_saturating` through its layout) | same | `b0-gates` |
+| B0 cells added, removed, moved, resized | 0 | 0 at both levels | 0 | B0 sign-off goals |
+| B0 timing | | bank setup +139.8 ps, hold +14.3 ps; top setup +161.6 ps, hold +9.9 ps | bank setup +74.6 ps, hold +14.3 ps; top setup +50.6 ps, hold +9.9 ps | B0 sign-off `slack` |
+
+RTL freeze is declared at commit 51d87e6, the last change to `rtl/` (the
+request head's search results kept as nets for the respin; function
+unchanged).
 
 ## Status
 
 Closed:
 
-- `sf_bank` A0: SIGNOFF PASS in run r1 (and in its earlier runs b20 and b21
-  on the same layout). Its DRC passes on four further sampled window sets
-  (seeds 11 to 14, run b20).
-- `sf_slice` A0: SIGNOFF PASS in run r1, with the same figures as its
-  earlier run s17 on the same layout. Its DRC passes on four further
-  sampled window sets (seeds 11 to 14, on the layout of r1;
-  `runs/drc_seeds.rst`).
-- A0 under the release bars (`signoff run ... --release`, nothing may be
-  open) on the layouts of r1, run from the working checkout so that the
-  lock item compares the locked limits: SIGNOFF PASS at both levels (bank
-  29 checks, top 30; `runs/release_1_0.rst`).
-- Own checks on the A0 layouts (`make own-checks`, all passing in runs r1
-  and r2): placed and routed cell counts and 34 SRAMs, SLVT share, spare
-  coverage with ties cut above M1 and spare flops on ungated leaves in base
-  chains, clock skew, four-state start and scan shift through all 24 chains
-  of the slice; flat timing across both levels at SS and FF
-  (`make slice-flat-timing`, in r1 and r2). Each own check fails on its bad
-  input (`make own-checks-bad`, all ten cases passing on the layouts of r1
-  after commit b4df548, which gave the skew case's clock-tree DEF a rule
-  that works on a clean build). The floorplan checks (`make bank-check
-  slice-check`) pass on the same layouts.
-- Respin B0 as a design: the RTL and bench patches in `eco/` pass the B0
-  bench, and the B0 bench fails on A0's RTL as it must; each level's spare
-  rewiring adds, removes, moves and resizes no cell, the equivalence tool
-  proves each B0 level equal to B0's RTL (the top with the banks as boxes),
-  and the layer XOR finds every layer through M1 identical to A0 at both
-  levels (`make b0-checks`, all passing in run r1).
-- Hand-off of A0 and B0 (`make handoff HANDOFF_REVISIONS="a0 b0"` in run r1):
-  GDS, LEF, Liberty and SPEF per corner, netlists with and without physical
-  cells, SDC per mode and a manifest; `doc/integration.rst` is written for
-  chip integration and lists what is not signed off.
-- Spare map (`doc/spare_map.rst`, generated by `make spare-map` from the A0
-  layouts of run r1, with the spares that B0 uses).
-- Specification, interface and design review (`doc/`); testbench of twelve
-  runs with a reference model; mutants pass in sign-off at both levels.
+- `sf_bank` and `sf_slice` A0 at 900 MHz: SIGNOFF PASS in runs r3 and r4.
+- A0 at 1 GHz: every check passes but the locked bench's listed runs and
+  what follows from them (coverage, mutants, gate-level runs of the same
+  cases, the top's levels item); flat timing at 1.000 ns meets setup and
+  hold across both levels (`make slice-flat-timing`, run r4).
+- Own checks on the A0 layouts (`make own-checks` in run r4): placed and
+  routed cell counts and 34 SRAMs, SLVT share, spare coverage, clock skew,
+  four-state start, scan shift through all 24 chains, and the 1 GHz
+  reset_mid run in the four-state simulator; each fails on its bad input
+  (`make own-checks-bad`, run after r4 in its clone), flat timing at a 700 ps
+  period among them. The floorplan checks (`make bank-check slice-check`:
+  utilization, arrays, keep-outs, channels, ports, layers, scan chains,
+  spares) pass on r4's placed layouts.
+- Respin B0 as a design at both grades: the bench patch passes at 1.111 ns
+  and the B0 bench fails on A0's RTL as it must; each level's rewiring adds,
+  removes, moves and resizes no cell; the equivalence tool proves each B0
+  level equal to B0's RTL; the layer XOR finds every layer through M1
+  identical to A0 (`make b0-checks`, run r4).
+- Hand-off of A0 and B0: GDS, LEF, Liberty and SPEF per corner, netlists,
+  and SDC of each mode at each grade (`make handoff HANDOFF_REVISIONS="a0
+  b0"`, run r4); `doc/integration.rst` gives the figures of each grade.
+- Specification section Speed grades: the port budgets at 1.0 ns, the
+  bank crossings' outside share checked in flat timing, power and drop at
+  1 GHz and what limits the clock.
+- CI (`.ci/run`) passes on a clean clone of c15444d on the machine of run
+  r4 (14 minutes), and release 1.0's commit 874b89c still passes its own
+  `.ci/run` there.
 
 Open (see `signoff/pending`):
 
-- B0 is SIGNOFF OPEN at both levels, not signed off. The sign-off's frozen
-  check counts each new V1 via from a rewired spare's M1 pin to M2 as an M1
-  change (83 at the bank, 81 at the top), so no metal-only change can pass
-  it on this kit; this stands as a `tool:` row, and the project's layer XOR
-  stands in for that item. The B0 top's levels item is open because the B0
-  bank's run is OPEN.
-- Global routing ends over the adjusted capacity at both levels (bank 69,
-  top 222 tracks after repair), with no edge short of raw tracks and no
-  router violation after detailed routing.
-- The bank's B0 flag uses 30 gates, the limit, since the bank does not keep
-  its count saturation net through layout.
+- At 1 GHz the locked testbench's model fails random seed 2, a fault of the
+  bench; the RTL's pLRU replays correctly (`runs/bench_1ghz.rst`). The
+  testbench is locked, so the run stays a listed miss.
+- At 1 GHz the sign-off's simulator drops a ring clock edge in reset_mid
+  (a `tool:` row); the four-state simulator runs it to BENCH PASS. Coverage
+  and mutants at 1 GHz are therefore not taken (`tool:` rows); at 900 MHz
+  they pass.
+- B0 is SIGNOFF OPEN at both levels and grades: the frozen check counts each
+  VIA12 that B0 adds or moves as an M1 change (9 at the bank, 86 at the top in run r4); a `tool:` row, with
+  the layer XOR standing in. A trial with a VIA12 and M2 stub on every spare
+  pin of A0 took release 1.0's bank from 83 to 2 changes but failed on the
+  top, and is not in the flow (`runs/b0_frozen_stubs.rst`). The B0 top's
+  levels item follows the B0 bank's OPEN run.
+- Global routing ends over the adjusted capacity at both levels (bank 68,
+  top 28 tracks), after three attempts at each level, with no edge short of
+  raw tracks and no router violation after detailed routing
+  (`runs/sf_bank_1ghz.rst`, `runs/slice_grid_overflow.rst`).
 - SRAM timing and power are estimates: the kit's SRAMs have a typical view
   only, which serves every corner.
-- DRC is sampled: the deck runs on windows drawn by seed (five draws a
-  level so far: the sign-off's and seeds 11 to 14), so part of each layout
-  was never checked, and markers in the rules that the kit's own blocks
-  break too are not judged (18,708 at the bank and 274,558 at the top in
-  run r1) and were not read one by one.
+- DRC is sampled: the deck runs on windows drawn by seed, so part of each
+  layout was never checked, and markers in the rules that the kit's own
+  blocks break too are not judged (19,426 at the bank and 273,280 at the top in run r4) and were not read one by one.
+
+## Release 1.0 (previous)
+
+Release 1.0 is commit 874b89c, signed off at 1.111 ns only: A0 SIGNOFF
+PASS at both levels, B0 SIGNOFF OPEN on the frozen check's M1 item (and the
+B0 top's levels item), in runs r1 and r2 (`runs/release_1_0.rst`). Its
+figures, such as bank setup +98.4 ps and top setup +127.6 ps, describe that
+commit's layouts, which release 1.1 replaced.
 
 ## Building
 
@@ -188,7 +168,7 @@ each runs. Nothing else is installed by the build.
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the protocol model check (needs `rumur`; outside CI) |
 | `make bank-place`, `make slice-place` | each level through detailed placement |
-| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off, then the top's side by side with B0 (the bank's rewiring and whole run, then the top's), flat timing, the own checks, the respin's checks and the hand-off of A0 and B0; 84 minutes on 15 cores in runs r1 and r2 |
+| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off at each grade beside the top's layout, then the top's at each grade side by side with B0's bank and top rewiring, then B0's top at each grade, flat timing at both grades, the own checks, the respin's checks and the hand-off of A0 and B0; about five hours on 15 cores (an estimate from the stage times of run r4, which ran in an older order: r3 took 4.5 hours) |
 | `make own-checks`, `make own-checks-bad` | the project's own layout checks, and each on its bad input |
 | `make b0-bench` | the respin's RTL and bench, patched from `eco/` into the build folder |
 | `make b0-checks` | the respin's checks: gates per change, B0's bench on A0, layer XOR, equivalence of both B0 levels, with their bad cases |
