@@ -20,19 +20,19 @@ region. `doc/images` also holds the placed top and the placed and routed bank.
 
 Release 1.1 adds a 1 GHz speed grade: one layout per level, built for
 1.000 ns and signed off at 1.111 ns (900 MHz) and at 1.000 ns (1 GHz), both
-at SS, 0.63 V, 100 C. Its figures come from run r4, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit c15444d with the locked
-limits beside it, on a replaced machine with sign-off 1.6d. Every figure
-that the sign-off records came out equal to run r3's (commit 369d163, exit
-0): r4 rewrote `runs/signoff.csv` byte for byte.
-In r4 four top sign-offs ran at once and the kernel killed a routing-check
-process of B0's 1 GHz top run for want of memory, so that run failed and
-`make signoff` stopped (exit 2) after A0's top runs; B0's 1 GHz top run
-ran again alone in the same clone, and the rest of the sequence (flat timing, own checks, the
-respin's checks, the hand-off) were then run by hand in the same clone, as
-the make rule orders them. Commit 18c1297 starts B0's top runs only after
-A0's; that order has not yet been run whole. Later commits change
-documents, records and the pending list's wording only
+at SS, 0.63 V, 100 C. Release 1.1 is commit c15444d. Its figures come from
+run r4, `make signoff SIGNOFF_ARGS=--record` on a clean clone of c15444d
+with the locked limits beside it, on a replaced machine with sign-off 1.6d.
+Every figure that the sign-off records came out equal to run r3's (commit
+369d163, exit 0): r4 rewrote `runs/signoff.csv` byte for byte. In r4 four
+top sign-offs ran at once, and the kernel killed a routing-check process of
+B0's 1 GHz top run for want of memory, so that run failed and `make
+signoff` stopped (exit 2) after A0's top runs. B0's 1 GHz top run then ran
+again alone in the same clone, and the rest of the sequence (flat timing,
+own checks, the respin's checks, the hand-off) ran by hand there, in the
+order of the make rule. Commit 18c1297 starts B0's top runs only after
+A0's; that order has not yet been run whole. The other commits after
+c15444d change documents, records and the pending list's wording only
 (`runs/release_1_1.rst`). Releases are named by their commit, and no tag is
 claimed. Release 1.0 is commit 874b89c (runs r1, r2).
 
