@@ -71,8 +71,8 @@ check-slvt-bad:
 	@$(call check_bad,slvt,$(CHECKS_OUT)/bad/slvt.log,\
 	  $(CHECKS_PYTHON) checks/slvt.py tests/cases/check_slvt_bank.def tests/cases/check_slvt_top.def,bank at 40.0%)
 
-# spare coverage, spare flop clocks and chains, and the tie routing of the
-# final databases
+# spare coverage, spare flop clocks and chains, and the tie routing and pin
+# access of the final databases
 # $(1) LEFs, $(2) bank DEF, $(3) top DEF, $(4) --routed or nothing
 spares_run = $(CHECKS_PYTHON) checks/spares.py $(addprefix --lef ,$(1)) $(4) $(2) $(3)
 CHECKS_SPARES_CASE_LEFS = $(CHECKS_CELL_LEFS) tests/cases/check_spares_bank.lef
@@ -83,8 +83,8 @@ check-spares:
 	    $(CHECKS_BUILD)/sf_bank/$(CHECKS_STAGE).def,$(CHECKS_BUILD)/sf_slice/$(CHECKS_STAGE).def,\
 	    $(if $(filter final,$(CHECKS_STAGE)),--routed)))
 
-# one broken input for each rule: coverage, a tie on M1, a gated spare flop
-# and a spare flop outside the chains
+# one broken input for each rule: coverage, a tie on M1, a gated spare flop,
+# a spare flop outside the chains and an open output without its stub
 check-spares-bad:
 	@$(call check_bad,spares,$(CHECKS_OUT)/bad/spares.log,\
 	  $(call spares_run,$(CHECKS_SPARES_CASE_LEFS),tests/cases/check_spares_bank.def,tests/cases/check_spares_top.def,),bank nand2 50)
@@ -97,6 +97,9 @@ check-spares-bad:
 	@$(call check_bad,spares,$(CHECKS_OUT)/bad/spares_chain.log,\
 	  $(call spares_run,$(CHECKS_SPARES_CASE_LEFS),tests/cases/check_spares_routed_bank_chain.def,\
 	    tests/cases/check_spares_routed_top.def,--routed),1 spare flops outside a base chain)
+	@$(call check_bad,spares,$(CHECKS_OUT)/bad/spares_stub.log,\
+	  $(call spares_run,$(CHECKS_SPARES_CASE_LEFS),tests/cases/check_spares_routed_bank_stub.def,\
+	    tests/cases/check_spares_routed_top.def,--routed),1 spare pins without their own via and stub)
 
 # the routed pair that every rule passes on
 check-spares-cases:

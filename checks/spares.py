@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare coverage of the slice by type, spare flop clocks and chains, and spare tie routing."""
+"""Spare coverage of the slice by type, spare flop clocks and chains, spare tie routing and spare pin access."""
 
 import argparse
 import re
@@ -19,6 +19,9 @@ FLOP_FREE_PINS = ("CLK", "SE", "SI")
 TIE_RULE = ("every spare input on a tie net meets the net's wiring through a V1 via on its pin (or through the "
             "pin's own M2 shape), and no M1 shape of the net joins it to another pin, so a change on V1 and above "
             "can cut it")
+ACCESS_RULE = ("every tied or open spare pin on M1 has exactly one V1 via of its net on the pin, with an M2 wire of "
+               "the net on the via's landing or a V2 of the net on it, and every open output is on a routed net of "
+               "its own, so a metal-only respin reaches the pin through that via")
 
 
 def spare_type(master):
@@ -389,6 +392,24 @@ def touching(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
+def net_wiring(level, geometry, wanted):
+    """Every via's shapes, and the routed shapes and vias of the wanted nets."""
+    via_shapes = dict(geometry["vias"])
+    via_shapes.update(def_vias(level.path, level.dbu))
+    found = {}
+    for _, text in statements(level.path, ["NETS"]):
+        net = text[2:].split(" ", 1)[0]
+        if net not in wanted:
+            continue
+        try:
+            found[net] = wiring(text, level.dbu, via_shapes, geometry["routing"])
+        except (IndexError, ValueError, TypeError) as error:
+            raise CheckError(f"{level.path}: unparsed wiring of net {net} ({type(error).__name__})")
+        except CheckError as error:
+            raise CheckError(f"{level.path}: net {net}: {error}")
+    return via_shapes, found
+
+
 def tie_faults(level, geometry, routed):
     """Spare gate inputs that are not tied, or tied to their tie cell on M1 alone."""
     ties = {name for name, part in level.parts.items() if part[0].startswith(TIES)}
@@ -417,19 +438,9 @@ def tie_faults(level, geometry, routed):
 
     dbu = level.dbu
     bottom = geometry["routing"][0]
-    via_shapes = dict(geometry["vias"])
-    via_shapes.update(def_vias(level.path, dbu))
+    via_shapes, routed_nets = net_wiring(level, geometry, tie_nets)
 
-    for _, text in statements(level.path, ["NETS"]):
-        net = text[2:].split(" ", 1)[0]
-        if net not in tie_nets:
-            continue
-        try:
-            shapes, vias = wiring(text, dbu, via_shapes, geometry["routing"])
-        except (IndexError, ValueError, TypeError) as error:
-            raise CheckError(f"{level.path}: unparsed wiring of net {net} ({type(error).__name__})")
-        except CheckError as error:
-            raise CheckError(f"{level.path}: net {net}: {error}")
+    for net, (shapes, vias) in routed_nets.items():
         if not shapes and not vias:
             faults.append(f"tie net {net} has no routed wiring")
             continue
@@ -490,6 +501,82 @@ def tie_faults(level, geometry, routed):
             elif not any(item[0] in ("via", "pin up") for item in members):
                 faults.append(f"{spares[0][0]}/{spares[0][1]} has no via to M2 on its pin")
     return faults, checked, len(tie_nets)
+
+
+# pin access
+
+def access_faults(level, geometry):
+    """Tied and open spare pins that do not leave through exactly one V1 via on their M1 shape, and
+    open outputs without a routed net of their own."""
+    ties = {name for name, part in level.parts.items() if part[0].startswith(TIES)}
+    bottom, second, third = geometry["routing"][:3]
+    dbu = level.dbu
+    faults = []
+    pins = []
+    counts = {"pins": 0, "outputs": 0, "up": 0, "on M2": 0}
+    for name, part in level.parts.items():
+        if not name.startswith("spare_") or part[0].startswith(TIES) or spare_type(part[0]) is None:
+            continue
+        master, _, x, y, orient = part
+        width, height = level.macros[master]["size"]
+        for pin, direction in level.macros[master]["pins"].items():
+            if direction not in ("INPUT", "OUTPUT") or (spare_type(master) == "flop" and pin in FLOP_FREE_PINS):
+                continue
+            net = level.net_of.get((name, pin))
+            others = [] if net is None else [member for member in level.nets[net] if member != (name, pin)]
+            if direction == "INPUT" and not any(instance in ties for instance, _ in others):
+                continue
+            # An output that drives anything is in use.
+            if direction == "OUTPUT" and any(instance == "PIN" or level.direction(instance, other) != "OUTPUT"
+                                             for instance, other in others):
+                continue
+            # The scan flop's D is drawn on M2 in the cell and has no via of its own.
+            shapes = geometry["pins"].get(master, {}).get(pin, [])
+            if any(layer != bottom for layer, _ in shapes):
+                counts["on M2"] += 1
+                continue
+            counts["pins"] += 1
+            if direction == "OUTPUT":
+                counts["outputs"] += 1
+                if net is None or others:
+                    faults.append(f"{name}/{pin} open but not on a net of its own")
+                    continue
+            rects = [transform(rect, orient, x / dbu, y / dbu, width, height)
+                     for layer, rect in shapes if layer == bottom]
+            pins.append((name, pin, net, rects))
+
+    via_shapes, routed_nets = net_wiring(level, geometry, {net for _, _, net, _ in pins})
+    half = geometry["widths"].get(second, 0.0) / 2
+    for name, pin, net, rects in pins:
+        shapes, vias = routed_nets[net]
+        if not shapes and not vias:
+            faults.append(f"{name}/{pin} on net {net} with no routed wiring")
+            continue
+        on_pin = [(via, point) for via, point in vias
+                  if bottom in via_shapes[via] and second in via_shapes[via]
+                  and any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1 for x0, y0, x1, y1 in rects)]
+        if len(on_pin) != 1:
+            faults.append(f"{name}/{pin} has {len(on_pin)} V1 vias of net {net} on its M1, not one")
+            continue
+
+        # M2 of the net leaving the via: a wire, or a V2 that the router stacked on the landing
+        via, (px, py) = on_pin[0]
+        landing = [(px + x0, py + y0, px + x1, py + y1) for x0, y0, x1, y1 in via_shapes[via][second]]
+        wires = []
+        for shape in shapes:
+            if shape[0] == second and shape[1] == "wire":
+                (x0, y0), (x1, y1) = shape[2], shape[3]
+                wires.append((min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+        ups = [(point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1)
+               for other, point in vias if second in via_shapes[other] and third in via_shapes[other]
+               for x0, y0, x1, y1 in via_shapes[other][second]]
+        if any(touching(wire, rect) for wire in wires for rect in landing):
+            continue
+        if any(touching(up, rect) for up in ups for rect in landing):
+            counts["up"] += 1
+            continue
+        faults.append(f"{name}/{pin} via at ({px:.3f}, {py:.3f}) has no M2 wire or V2 of net {net} on its landing")
+    return faults, counts
 
 
 # coverage
@@ -632,6 +719,19 @@ def main():
     for fault in tie_list[:8]:
         print(f"  {fault}")
 
+    # tied and open spare pins on their own via and stub
+    access_list = []
+    if arguments.routed:
+        print(f"access rule: {ACCESS_RULE}")
+        for name, level in (("bank", bank), ("top", top)):
+            level_faults, counts = access_faults(level, geometry)
+            access_list += level_faults
+            print(f"{name:5s} {counts['pins']} tied or open spare pins on M1 ({counts['outputs']} open outputs, "
+                  f"{counts['up']} left by a V2 on the via), {counts['on M2']} on M2 in the cell, "
+                  f"{len(level_faults)} faults")
+        for fault in access_list[:8]:
+            print(f"  {fault}")
+
     reasons = misses[:4]
     gated = sum("on a gated clock" in fault for fault in flop_list)
     outside = sum("outside a base chain" in fault for fault in flop_list)
@@ -650,10 +750,12 @@ def main():
         reasons.append(f"{untied} spare inputs not tied")
     if len(tie_list) > on_m1 + untied:
         reasons.append(f"{len(tie_list) - on_m1 - untied} tie nets not routed")
+    if access_list:
+        reasons.append(f"{len(access_list)} spare pins without their own via and stub")
     if reasons:
         print(f"check spares: FAIL ({', '.join(reasons)})")
         raise SystemExit(1)
-    routing = ", ties cut above M1" if arguments.routed else ""
+    routing = ", ties cut above M1, every tied or open pin on its own via" if arguments.routed else ""
     print(f"check spares: pass (every type within {RADIUS_UM:.0f} um, spare flops on ungated clocks and in "
           f"base chains, every input tied{routing})")
 

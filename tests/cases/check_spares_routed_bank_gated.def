@@ -113,7 +113,7 @@ PINS 4 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
-NETS 15 ;
+NETS 36 ;
     - clk_core ( PIN clk_core ) ( clkbuf_0_clk_core A ) + USE SIGNAL ;
     - clknet_0_clk_core ( clkbuf_0_clk_core Y ) ( u_gate.u_icg CLK ) ( spare_0_flop CLK ) ( spare_2_flop CLK ) + USE SIGNAL ;
     - gated_clk ( u_gate.u_icg GCLK ) ( u_state_reg CLK ) ( spare_1_flop CLK ) + USE SIGNAL ;
@@ -126,113 +126,249 @@ NETS 15 ;
     - scan_link2 ( spare_1_flop QN ) ( spare_2_flop SI ) + USE SIGNAL ;
     - scan_link3 ( spare_2_flop QN ) ( output3 A ) + USE SIGNAL ;
     - scan_out[0] ( output3 Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
-    - spare_0_low ( spare_0_tie L ) ( spare_0_nand2 A ) ( spare_0_nand2 B ) ( spare_0_nor2 A ) ( spare_0_nor2 B ) ( spare_0_inv0 A ) ( spare_0_inv1 A ) ( spare_0_aoi22 A1 ) ( spare_0_aoi22 A2 ) ( spare_0_aoi22 B1 ) ( spare_0_aoi22 B2 ) ( spare_0_mux A1 ) ( spare_0_mux A2 ) ( spare_0_mux B1 ) ( spare_0_mux B2 ) ( spare_0_buf A ) ( spare_0_flop D ) + USE SIGNAL
-      + ROUTED M3 ( 9540 7751 ) ( * 9837 )
-      NEW M2 ( 9540 7751 ) ( 10150 * ) VIA12
-      NEW M3 ( 9540 7751 ) VIA23
-      NEW M2 ( 9540 7965 ) ( 10095 * ) VIA12
-      NEW M3 ( 9540 7965 ) VIA23
-      NEW M2 ( 9540 7947 ) ( 10287 * ) VIA12
-      NEW M3 ( 9540 7947 ) VIA23
-      NEW M2 ( 9540 8235 ) ( 10095 * ) VIA12
-      NEW M3 ( 9540 8235 ) VIA23
-      NEW M2 ( 9540 8235 ) ( 10222 * ) VIA12
-      NEW M3 ( 9540 8235 ) VIA23
-      NEW M2 ( 9540 8505 ) ( 10092 * ) VIA12
-      NEW M3 ( 9540 8505 ) VIA23
-      NEW M2 ( 9540 8775 ) ( 10092 * ) VIA12
-      NEW M3 ( 9540 8775 ) VIA23
-      NEW M2 ( 9540 9018 ) ( 10404 * ) VIA12
-      NEW M3 ( 9540 9018 ) VIA23
-      NEW M2 ( 9540 9018 ) ( 10494 * ) VIA12
-      NEW M3 ( 9540 9018 ) VIA23
-      NEW M2 ( 9540 8982 ) ( 10224 * ) VIA12
-      NEW M3 ( 9540 8982 ) VIA23
-      NEW M2 ( 9540 9072 ) ( 10287 * ) VIA12
-      NEW M3 ( 9540 9072 ) VIA23
-      NEW M2 ( 9540 9315 ) ( 10100 * ) VIA12
-      NEW M3 ( 9540 9315 ) VIA23
-      NEW M2 ( 9540 9378 ) ( 10170 * ) VIA12
-      NEW M3 ( 9540 9378 ) VIA23
-      NEW M2 ( 9540 9252 ) ( 10304 * ) VIA12
-      NEW M3 ( 9540 9252 ) VIA23
-      NEW M2 ( 9540 9297 ) ( 10233 * ) VIA12
-      NEW M3 ( 9540 9297 ) VIA23
-      NEW M2 ( 9540 9585 ) ( 10090 * ) VIA12
-      NEW M3 ( 9540 9585 ) VIA23
-      NEW M2 ( 9540 9837 ) ( 10404 * ) VIA12
-      NEW M3 ( 9540 9837 ) VIA23 ;
-    - spare_1_low ( spare_1_tie L ) ( spare_1_nand2 A ) ( spare_1_nand2 B ) ( spare_1_nor2 A ) ( spare_1_nor2 B ) ( spare_1_inv0 A ) ( spare_1_inv1 A ) ( spare_1_aoi22 A1 ) ( spare_1_aoi22 A2 ) ( spare_1_aoi22 B1 ) ( spare_1_aoi22 B2 ) ( spare_1_mux A1 ) ( spare_1_mux A2 ) ( spare_1_mux B1 ) ( spare_1_mux B2 ) ( spare_1_buf A ) ( spare_1_flop D ) + USE SIGNAL
-      + ROUTED M3 ( 29520 7751 ) ( * 9837 )
-      NEW M2 ( 29520 7751 ) ( 30130 * ) VIA12
-      NEW M3 ( 29520 7751 ) VIA23
-      NEW M2 ( 29520 7965 ) ( 30075 * ) VIA12
-      NEW M3 ( 29520 7965 ) VIA23
-      NEW M2 ( 29520 7947 ) ( 30267 * ) VIA12
-      NEW M3 ( 29520 7947 ) VIA23
-      NEW M2 ( 29520 8235 ) ( 30075 * ) VIA12
-      NEW M3 ( 29520 8235 ) VIA23
-      NEW M2 ( 29520 8235 ) ( 30202 * ) VIA12
-      NEW M3 ( 29520 8235 ) VIA23
-      NEW M2 ( 29520 8505 ) ( 30072 * ) VIA12
-      NEW M3 ( 29520 8505 ) VIA23
-      NEW M2 ( 29520 8775 ) ( 30072 * ) VIA12
-      NEW M3 ( 29520 8775 ) VIA23
-      NEW M2 ( 29520 9018 ) ( 30384 * ) VIA12
-      NEW M3 ( 29520 9018 ) VIA23
-      NEW M2 ( 29520 9018 ) ( 30474 * ) VIA12
-      NEW M3 ( 29520 9018 ) VIA23
-      NEW M2 ( 29520 8982 ) ( 30204 * ) VIA12
-      NEW M3 ( 29520 8982 ) VIA23
-      NEW M2 ( 29520 9072 ) ( 30267 * ) VIA12
-      NEW M3 ( 29520 9072 ) VIA23
-      NEW M2 ( 29520 9315 ) ( 30080 * ) VIA12
-      NEW M3 ( 29520 9315 ) VIA23
-      NEW M2 ( 29520 9378 ) ( 30150 * ) VIA12
-      NEW M3 ( 29520 9378 ) VIA23
-      NEW M2 ( 29520 9252 ) ( 30284 * ) VIA12
-      NEW M3 ( 29520 9252 ) VIA23
-      NEW M2 ( 29520 9297 ) ( 30213 * ) VIA12
-      NEW M3 ( 29520 9297 ) VIA23
-      NEW M2 ( 29520 9585 ) ( 30070 * ) VIA12
-      NEW M3 ( 29520 9585 ) VIA23
-      NEW M2 ( 29520 9837 ) ( 30384 * ) VIA12
-      NEW M3 ( 29520 9837 ) VIA23 ;
-    - spare_2_low ( spare_2_tie L ) ( spare_2_nand2 A ) ( spare_2_nand2 B ) ( spare_2_nor2 A ) ( spare_2_nor2 B ) ( spare_2_inv0 A ) ( spare_2_inv1 A ) ( spare_2_aoi22 A1 ) ( spare_2_aoi22 A2 ) ( spare_2_aoi22 B1 ) ( spare_2_aoi22 B2 ) ( spare_2_mux A1 ) ( spare_2_mux A2 ) ( spare_2_mux B1 ) ( spare_2_mux B2 ) ( spare_2_buf A ) ( spare_2_flop D ) + USE SIGNAL
-      + ROUTED M3 ( 49500 7751 ) ( * 9837 )
-      NEW M2 ( 49500 7751 ) ( 50110 * ) VIA12
-      NEW M3 ( 49500 7751 ) VIA23
-      NEW M2 ( 49500 7965 ) ( 50055 * ) VIA12
-      NEW M3 ( 49500 7965 ) VIA23
-      NEW M2 ( 49500 7947 ) ( 50247 * ) VIA12
-      NEW M3 ( 49500 7947 ) VIA23
-      NEW M2 ( 49500 8235 ) ( 50055 * ) VIA12
-      NEW M3 ( 49500 8235 ) VIA23
-      NEW M2 ( 49500 8235 ) ( 50182 * ) VIA12
-      NEW M3 ( 49500 8235 ) VIA23
-      NEW M2 ( 49500 8505 ) ( 50052 * ) VIA12
-      NEW M3 ( 49500 8505 ) VIA23
-      NEW M2 ( 49500 8775 ) ( 50052 * ) VIA12
-      NEW M3 ( 49500 8775 ) VIA23
-      NEW M2 ( 49500 9018 ) ( 50364 * ) VIA12
-      NEW M3 ( 49500 9018 ) VIA23
-      NEW M2 ( 49500 9018 ) ( 50454 * ) VIA12
-      NEW M3 ( 49500 9018 ) VIA23
-      NEW M2 ( 49500 8982 ) ( 50184 * ) VIA12
-      NEW M3 ( 49500 8982 ) VIA23
-      NEW M2 ( 49500 9072 ) ( 50247 * ) VIA12
-      NEW M3 ( 49500 9072 ) VIA23
-      NEW M2 ( 49500 9315 ) ( 50060 * ) VIA12
-      NEW M3 ( 49500 9315 ) VIA23
-      NEW M2 ( 49500 9378 ) ( 50130 * ) VIA12
-      NEW M3 ( 49500 9378 ) VIA23
-      NEW M2 ( 49500 9252 ) ( 50264 * ) VIA12
-      NEW M3 ( 49500 9252 ) VIA23
-      NEW M2 ( 49500 9297 ) ( 50193 * ) VIA12
-      NEW M3 ( 49500 9297 ) VIA23
-      NEW M2 ( 49500 9585 ) ( 50050 * ) VIA12
-      NEW M3 ( 49500 9585 ) VIA23
-      NEW M2 ( 49500 9837 ) ( 50364 * ) VIA12
-      NEW M3 ( 49500 9837 ) VIA23 ;
+    - spare_0_aoi22_Y ( spare_0_aoi22 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10557 8991 ) VIA12 ( 10593 * ) ;
+    - spare_0_buf_Y ( spare_0_buf Y ) + USE SIGNAL
+      + ROUTED M1 ( 10287 9495 ) VIA12 ( 10323 * ) ;
+    - spare_0_inv0_Y ( spare_0_inv0 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10179 8415 ) VIA12 ( 10215 * ) ;
+    - spare_0_inv1_Y ( spare_0_inv1 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10179 8685 ) VIA12 ( 10215 * ) ;
+    - spare_0_low ( spare_0_tie L ) ( spare_0_nand2 A ) ( spare_0_nand2 B ) ( spare_0_nor2 A ) ( spare_0_nor2 B ) ( spare_0_inv0 A ) ( spare_0_inv1 A )
+      ( spare_0_aoi22 A1 ) ( spare_0_aoi22 A2 ) ( spare_0_aoi22 B1 ) ( spare_0_aoi22 B2 ) ( spare_0_mux A1 ) ( spare_0_mux A2 ) ( spare_0_mux B1 ) ( spare_0_mux B2 )
+      ( spare_0_buf A ) ( spare_0_flop D ) + USE SIGNAL
+      + ROUTED M2 ( 10071 8685 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 10071 8415 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 10071 8145 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 10071 7875 ) RECT ( 5 -9 23 9 ) 
+      NEW M3 ( 10359 9531 ) ( * 9837 )
+      NEW M3 ( 10107 9297 ) ( * 9531 )
+      NEW M3 ( 10107 9261 ) ( * 9297 )
+      NEW M3 ( 10107 9225 ) ( * 9261 )
+      NEW M3 ( 10107 9063 ) ( * 9225 )
+      NEW M3 ( 10071 9027 ) ( * 9063 )
+      NEW M3 ( 10071 8991 ) ( * 9027 )
+      NEW M3 ( 10071 8685 ) ( * 8991 )
+      NEW M3 ( 10071 8415 ) ( * 8685 )
+      NEW M3 ( 10071 8181 ) ( * 8415 )
+      NEW M3 ( 10071 8145 ) ( * 8181 )
+      NEW M3 ( 10071 7911 ) ( * 8145 )
+      NEW M3 ( 10071 7875 ) ( * 7911 )
+      NEW M3 ( 10071 7749 ) ( * 7875 )
+      NEW M2 ( 10107 9531 ) ( 10359 * )
+      NEW M2 ( 10071 9531 ) ( 10107 * )
+      NEW M2 ( 10107 9297 ) ( 10233 * )
+      NEW M2 ( 10179 9261 ) ( 10287 * )
+      NEW M2 ( 10107 9261 ) ( 10179 * )
+      NEW M2 ( 10071 9225 ) ( 10107 * )
+      NEW M2 ( 10107 9063 ) ( 10287 * )
+      NEW M2 ( 10071 9063 ) ( 10107 * )
+      NEW M2 ( 10395 9027 ) ( 10503 * )
+      NEW M2 ( 10071 9027 ) ( 10395 * )
+      NEW M2 ( 10071 8991 ) ( 10233 * )
+      NEW M2 ( 10071 8181 ) ( 10179 * )
+      NEW M2 ( 10071 7911 ) ( 10287 * )
+      NEW M2 ( 10071 7749 ) ( 10179 * )
+      NEW M2 ( 10359 9837 ) VIA23
+      NEW M2 ( 10359 9531 ) VIA23
+      NEW M2 ( 10107 9531 ) VIA23
+      NEW M2 ( 10107 9297 ) VIA23
+      NEW M2 ( 10107 9261 ) VIA23
+      NEW M2 ( 10107 9225 ) VIA23
+      NEW M2 ( 10107 9063 ) VIA23
+      NEW M2 ( 10071 9063 ) VIA23
+      NEW M2 ( 10071 9027 ) VIA23
+      NEW M2 ( 10071 8991 ) VIA23
+      NEW M2 ( 10071 8685 ) VIA23
+      NEW M2 ( 10071 8415 ) VIA23
+      NEW M2 ( 10071 8181 ) VIA23
+      NEW M2 ( 10071 8145 ) VIA23
+      NEW M2 ( 10071 7911 ) VIA23
+      NEW M2 ( 10071 7875 ) VIA23
+      NEW M2 ( 10071 7749 ) VIA23
+      NEW M1 ( 10071 9531 ) VIA12
+      NEW M1 ( 10233 9297 ) VIA12
+      NEW M1 ( 10287 9261 ) VIA12
+      NEW M1 ( 10179 9261 ) VIA12
+      NEW M1 ( 10071 9225 ) VIA12
+      NEW M1 ( 10287 9063 ) VIA12
+      NEW M1 ( 10503 9027 ) VIA12
+      NEW M1 ( 10395 9027 ) VIA12
+      NEW M1 ( 10233 8991 ) VIA12
+      NEW M1 ( 10071 8685 ) VIA12
+      NEW M1 ( 10071 8415 ) VIA12
+      NEW M1 ( 10179 8181 ) VIA12
+      NEW M1 ( 10071 8145 ) VIA12
+      NEW M1 ( 10287 7911 ) VIA12
+      NEW M1 ( 10071 7875 ) VIA12
+      NEW M1 ( 10179 7749 ) VIA12 ;
+    - spare_0_mux_Y ( spare_0_mux Y ) + USE SIGNAL
+      + ROUTED M1 ( 10503 9225 ) VIA12 ( 10539 * ) ;
+    - spare_0_nand2_Y ( spare_0_nand2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10341 7875 ) VIA12 ( 10377 * ) ;
+    - spare_0_nor2_Y ( spare_0_nor2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10341 8145 ) VIA12 ( 10377 * ) ;
+    - spare_1_aoi22_Y ( spare_1_aoi22 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30537 8991 ) VIA12 ( 30573 * ) ;
+    - spare_1_buf_Y ( spare_1_buf Y ) + USE SIGNAL
+      + ROUTED M1 ( 30267 9495 ) VIA12 ( 30303 * ) ;
+    - spare_1_inv0_Y ( spare_1_inv0 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30159 8415 ) VIA12 ( 30195 * ) ;
+    - spare_1_inv1_Y ( spare_1_inv1 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30159 8685 ) VIA12 ( 30195 * ) ;
+    - spare_1_low ( spare_1_tie L ) ( spare_1_nand2 A ) ( spare_1_nand2 B ) ( spare_1_nor2 A ) ( spare_1_nor2 B ) ( spare_1_inv0 A ) ( spare_1_inv1 A )
+      ( spare_1_aoi22 A1 ) ( spare_1_aoi22 A2 ) ( spare_1_aoi22 B1 ) ( spare_1_aoi22 B2 ) ( spare_1_mux A1 ) ( spare_1_mux A2 ) ( spare_1_mux B1 ) ( spare_1_mux B2 )
+      ( spare_1_buf A ) ( spare_1_flop D ) + USE SIGNAL
+      + ROUTED M2 ( 30159 8181 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 30159 7749 ) RECT ( 5 -9 23 9 ) 
+      NEW M3 ( 30159 8145 ) ( * 8181 )
+      NEW M3 ( 30159 7911 ) ( * 8145 )
+      NEW M3 ( 30159 7875 ) ( * 7911 )
+      NEW M3 ( 30159 7749 ) ( * 7875 )
+      NEW M3 ( 30015 9531 ) ( * 9837 )
+      NEW M3 ( 30015 9297 ) ( * 9531 )
+      NEW M3 ( 30015 9261 ) ( * 9297 )
+      NEW M3 ( 30015 9225 ) ( * 9261 )
+      NEW M3 ( 30015 9063 ) ( * 9225 )
+      NEW M3 ( 30015 9027 ) ( * 9063 )
+      NEW M3 ( 30015 8991 ) ( * 9027 )
+      NEW M3 ( 30015 8685 ) ( * 8991 )
+      NEW M3 ( 30015 8415 ) ( * 8685 )
+      NEW M3 ( 30015 8145 ) ( * 8415 )
+      NEW M2 ( 30015 9837 ) ( 30339 * )
+      NEW M2 ( 30015 9531 ) ( 30051 * )
+      NEW M2 ( 30015 9297 ) ( 30213 * )
+      NEW M2 ( 30159 9261 ) ( 30267 * )
+      NEW M2 ( 30015 9261 ) ( 30159 * )
+      NEW M2 ( 30015 9225 ) ( 30051 * )
+      NEW M2 ( 30015 9063 ) ( 30267 * )
+      NEW M2 ( 30375 9027 ) ( 30483 * )
+      NEW M2 ( 30015 9027 ) ( 30375 * )
+      NEW M2 ( 30015 8991 ) ( 30213 * )
+      NEW M2 ( 30015 8685 ) ( 30051 * )
+      NEW M2 ( 30015 8415 ) ( 30051 * )
+      NEW M2 ( 30051 8145 ) ( 30159 * )
+      NEW M2 ( 30015 8145 ) ( 30051 * )
+      NEW M2 ( 30159 7911 ) ( 30267 * )
+      NEW M2 ( 30051 7875 ) ( 30159 * )
+      NEW M2 ( 30015 9837 ) VIA23
+      NEW M2 ( 30015 9531 ) VIA23
+      NEW M2 ( 30015 9297 ) VIA23
+      NEW M2 ( 30015 9261 ) VIA23
+      NEW M2 ( 30015 9225 ) VIA23
+      NEW M2 ( 30015 9063 ) VIA23
+      NEW M2 ( 30015 9027 ) VIA23
+      NEW M2 ( 30015 8991 ) VIA23
+      NEW M2 ( 30015 8685 ) VIA23
+      NEW M2 ( 30015 8415 ) VIA23
+      NEW M2 ( 30159 8181 ) VIA23
+      NEW M2 ( 30159 8145 ) VIA23
+      NEW M2 ( 30015 8145 ) VIA23
+      NEW M2 ( 30159 7911 ) VIA23
+      NEW M2 ( 30159 7875 ) VIA23
+      NEW M2 ( 30159 7749 ) VIA23
+      NEW M1 ( 30051 9531 ) VIA12
+      NEW M1 ( 30213 9297 ) VIA12
+      NEW M1 ( 30267 9261 ) VIA12
+      NEW M1 ( 30159 9261 ) VIA12
+      NEW M1 ( 30051 9225 ) VIA12
+      NEW M1 ( 30267 9063 ) VIA12
+      NEW M1 ( 30483 9027 ) VIA12
+      NEW M1 ( 30375 9027 ) VIA12
+      NEW M1 ( 30213 8991 ) VIA12
+      NEW M1 ( 30051 8685 ) VIA12
+      NEW M1 ( 30051 8415 ) VIA12
+      NEW M1 ( 30159 8181 ) VIA12
+      NEW M1 ( 30051 8145 ) VIA12
+      NEW M1 ( 30267 7911 ) VIA12
+      NEW M1 ( 30051 7875 ) VIA12
+      NEW M1 ( 30159 7749 ) VIA12 ;
+    - spare_1_mux_Y ( spare_1_mux Y ) + USE SIGNAL
+      + ROUTED M1 ( 30483 9225 ) VIA12 ( 30519 * ) ;
+    - spare_1_nand2_Y ( spare_1_nand2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30321 7875 ) VIA12 ( 30357 * ) ;
+    - spare_1_nor2_Y ( spare_1_nor2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30321 8145 ) VIA12 ( 30357 * ) ;
+    - spare_2_aoi22_Y ( spare_2_aoi22 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50517 8991 ) VIA12 ( 50553 * ) ;
+    - spare_2_buf_Y ( spare_2_buf Y ) + USE SIGNAL
+      + ROUTED M1 ( 50247 9495 ) VIA12 ( 50283 * ) ;
+    - spare_2_inv0_Y ( spare_2_inv0 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50139 8415 ) VIA12 ( 50175 * ) ;
+    - spare_2_inv1_Y ( spare_2_inv1 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50139 8685 ) VIA12 ( 50175 * ) ;
+    - spare_2_low ( spare_2_tie L ) ( spare_2_nand2 A ) ( spare_2_nand2 B ) ( spare_2_nor2 A ) ( spare_2_nor2 B ) ( spare_2_inv0 A ) ( spare_2_inv1 A )
+      ( spare_2_aoi22 A1 ) ( spare_2_aoi22 A2 ) ( spare_2_aoi22 B1 ) ( spare_2_aoi22 B2 ) ( spare_2_mux A1 ) ( spare_2_mux A2 ) ( spare_2_mux B1 ) ( spare_2_mux B2 )
+      ( spare_2_buf A ) ( spare_2_flop D ) + USE SIGNAL
+      + ROUTED M2 ( 50463 9027 ) RECT ( 5 -9 41 9 ) 
+      NEW M2 ( 50247 7911 ) RECT ( 5 -9 41 9 ) 
+      NEW M3 ( 50049 9531 ) ( * 9837 )
+      NEW M3 ( 50049 9297 ) ( * 9531 )
+      NEW M3 ( 50049 9261 ) ( * 9297 )
+      NEW M3 ( 50049 9225 ) ( * 9261 )
+      NEW M3 ( 50049 9063 ) ( * 9225 )
+      NEW M3 ( 50049 9027 ) ( * 9063 )
+      NEW M3 ( 50049 8991 ) ( * 9027 )
+      NEW M3 ( 50049 8685 ) ( * 8991 )
+      NEW M3 ( 50049 8415 ) ( * 8685 )
+      NEW M3 ( 50049 8181 ) ( * 8415 )
+      NEW M3 ( 50049 8145 ) ( * 8181 )
+      NEW M3 ( 50049 7911 ) ( * 8145 )
+      NEW M3 ( 50049 7875 ) ( * 7911 )
+      NEW M3 ( 50049 7749 ) ( * 7875 )
+      NEW M2 ( 50049 9837 ) ( 50301 * )
+      NEW M2 ( 50031 9531 ) ( 50049 * )
+      NEW M2 ( 50049 9297 ) ( 50193 * )
+      NEW M2 ( 50139 9261 ) ( 50247 * )
+      NEW M2 ( 50049 9261 ) ( 50139 * )
+      NEW M2 ( 50031 9225 ) ( 50049 * )
+      NEW M2 ( 50049 9063 ) ( 50247 * )
+      NEW M2 ( 50355 9027 ) ( 50463 * )
+      NEW M2 ( 50049 9027 ) ( 50355 * )
+      NEW M2 ( 50049 8991 ) ( 50193 * )
+      NEW M2 ( 50031 8685 ) ( 50049 * )
+      NEW M2 ( 50031 8415 ) ( 50049 * )
+      NEW M2 ( 50049 8181 ) ( 50139 * )
+      NEW M2 ( 50031 8145 ) ( 50049 * )
+      NEW M2 ( 50049 7911 ) ( 50247 * )
+      NEW M2 ( 50031 7875 ) ( 50049 * )
+      NEW M2 ( 50049 7749 ) ( 50139 * )
+      NEW M2 ( 50049 9837 ) VIA23
+      NEW M2 ( 50049 9531 ) VIA23
+      NEW M2 ( 50049 9297 ) VIA23
+      NEW M2 ( 50049 9261 ) VIA23
+      NEW M2 ( 50049 9225 ) VIA23
+      NEW M2 ( 50049 9063 ) VIA23
+      NEW M2 ( 50049 9027 ) VIA23
+      NEW M2 ( 50049 8991 ) VIA23
+      NEW M2 ( 50049 8685 ) VIA23
+      NEW M2 ( 50049 8415 ) VIA23
+      NEW M2 ( 50049 8181 ) VIA23
+      NEW M2 ( 50049 8145 ) VIA23
+      NEW M2 ( 50049 7911 ) VIA23
+      NEW M2 ( 50049 7875 ) VIA23
+      NEW M2 ( 50049 7749 ) VIA23
+      NEW M1 ( 50031 9531 ) VIA12
+      NEW M1 ( 50193 9297 ) VIA12
+      NEW M1 ( 50247 9261 ) VIA12
+      NEW M1 ( 50139 9261 ) VIA12
+      NEW M1 ( 50031 9225 ) VIA12
+      NEW M1 ( 50247 9063 ) VIA12
+      NEW M1 ( 50463 9027 ) VIA12
+      NEW M1 ( 50355 9027 ) VIA12
+      NEW M1 ( 50193 8991 ) VIA12
+      NEW M1 ( 50031 8685 ) VIA12
+      NEW M1 ( 50031 8415 ) VIA12
+      NEW M1 ( 50139 8181 ) VIA12
+      NEW M1 ( 50031 8145 ) VIA12
+      NEW M1 ( 50247 7911 ) VIA12
+      NEW M1 ( 50031 7875 ) VIA12
+      NEW M1 ( 50139 7749 ) VIA12 ;
+    - spare_2_mux_Y ( spare_2_mux Y ) + USE SIGNAL
+      + ROUTED M1 ( 50463 9225 ) VIA12 ( 50499 * ) ;
+    - spare_2_nand2_Y ( spare_2_nand2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50301 7875 ) VIA12 ( 50337 * ) ;
+    - spare_2_nor2_Y ( spare_2_nor2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50301 8145 ) VIA12 ( 50337 * ) ;
 END NETS
 END DESIGN

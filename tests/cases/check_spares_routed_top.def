@@ -195,7 +195,7 @@ PINS 6 ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL ;
     - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
-NETS 12 ;
+NETS 33 ;
     - clk_core ( PIN clk_core ) ( clkbuf_0_clk_core A ) ( u_bank0 clk_core ) + USE SIGNAL ;
     - clknet_0_clk_core ( clkbuf_0_clk_core Y ) ( spare_0_flop CLK ) ( spare_1_flop CLK ) ( spare_2_flop CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( spare_0_flop SE ) ( spare_1_flop SE ) ( spare_2_flop SE ) ( u_bank0 scan_en ) + USE SIGNAL ;
@@ -205,113 +205,249 @@ NETS 12 ;
     - scan_out[0] ( spare_2_flop QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[8] ( PIN scan_in[8] ) ( u_bank0 scan_in[0] ) + USE SIGNAL ;
     - scan_out[8] ( u_bank0 scan_out[0] ) ( PIN scan_out[8] ) + USE SIGNAL ;
-    - spare_0_low ( spare_0_tie L ) ( spare_0_nand2 A ) ( spare_0_nand2 B ) ( spare_0_nor2 A ) ( spare_0_nor2 B ) ( spare_0_inv0 A ) ( spare_0_inv1 A ) ( spare_0_aoi22 A1 ) ( spare_0_aoi22 A2 ) ( spare_0_aoi22 B1 ) ( spare_0_aoi22 B2 ) ( spare_0_mux A1 ) ( spare_0_mux A2 ) ( spare_0_mux B1 ) ( spare_0_mux B2 ) ( spare_0_buf A ) ( spare_0_flop D ) + USE SIGNAL
-      + ROUTED M3 ( 9540 29891 ) ( * 31977 )
-      NEW M2 ( 9540 29891 ) ( 10150 * ) VIA12
-      NEW M3 ( 9540 29891 ) VIA23
-      NEW M2 ( 9540 30105 ) ( 10095 * ) VIA12
-      NEW M3 ( 9540 30105 ) VIA23
-      NEW M2 ( 9540 30087 ) ( 10287 * ) VIA12
-      NEW M3 ( 9540 30087 ) VIA23
-      NEW M2 ( 9540 30375 ) ( 10095 * ) VIA12
-      NEW M3 ( 9540 30375 ) VIA23
-      NEW M2 ( 9540 30375 ) ( 10222 * ) VIA12
-      NEW M3 ( 9540 30375 ) VIA23
-      NEW M2 ( 9540 30645 ) ( 10092 * ) VIA12
-      NEW M3 ( 9540 30645 ) VIA23
-      NEW M2 ( 9540 30915 ) ( 10092 * ) VIA12
-      NEW M3 ( 9540 30915 ) VIA23
-      NEW M2 ( 9540 31158 ) ( 10404 * ) VIA12
-      NEW M3 ( 9540 31158 ) VIA23
-      NEW M2 ( 9540 31158 ) ( 10494 * ) VIA12
-      NEW M3 ( 9540 31158 ) VIA23
-      NEW M2 ( 9540 31122 ) ( 10224 * ) VIA12
-      NEW M3 ( 9540 31122 ) VIA23
-      NEW M2 ( 9540 31212 ) ( 10287 * ) VIA12
-      NEW M3 ( 9540 31212 ) VIA23
-      NEW M2 ( 9540 31455 ) ( 10100 * ) VIA12
-      NEW M3 ( 9540 31455 ) VIA23
-      NEW M2 ( 9540 31518 ) ( 10170 * ) VIA12
-      NEW M3 ( 9540 31518 ) VIA23
-      NEW M2 ( 9540 31392 ) ( 10304 * ) VIA12
-      NEW M3 ( 9540 31392 ) VIA23
-      NEW M2 ( 9540 31437 ) ( 10233 * ) VIA12
-      NEW M3 ( 9540 31437 ) VIA23
-      NEW M2 ( 9540 31725 ) ( 10090 * ) VIA12
-      NEW M3 ( 9540 31725 ) VIA23
-      NEW M2 ( 9540 31977 ) ( 10404 * ) VIA12
-      NEW M3 ( 9540 31977 ) VIA23 ;
-    - spare_1_low ( spare_1_tie L ) ( spare_1_nand2 A ) ( spare_1_nand2 B ) ( spare_1_nor2 A ) ( spare_1_nor2 B ) ( spare_1_inv0 A ) ( spare_1_inv1 A ) ( spare_1_aoi22 A1 ) ( spare_1_aoi22 A2 ) ( spare_1_aoi22 B1 ) ( spare_1_aoi22 B2 ) ( spare_1_mux A1 ) ( spare_1_mux A2 ) ( spare_1_mux B1 ) ( spare_1_mux B2 ) ( spare_1_buf A ) ( spare_1_flop D ) + USE SIGNAL
-      + ROUTED M3 ( 29520 29891 ) ( * 31977 )
-      NEW M2 ( 29520 29891 ) ( 30130 * ) VIA12
-      NEW M3 ( 29520 29891 ) VIA23
-      NEW M2 ( 29520 30105 ) ( 30075 * ) VIA12
-      NEW M3 ( 29520 30105 ) VIA23
-      NEW M2 ( 29520 30087 ) ( 30267 * ) VIA12
-      NEW M3 ( 29520 30087 ) VIA23
-      NEW M2 ( 29520 30375 ) ( 30075 * ) VIA12
-      NEW M3 ( 29520 30375 ) VIA23
-      NEW M2 ( 29520 30375 ) ( 30202 * ) VIA12
-      NEW M3 ( 29520 30375 ) VIA23
-      NEW M2 ( 29520 30645 ) ( 30072 * ) VIA12
-      NEW M3 ( 29520 30645 ) VIA23
-      NEW M2 ( 29520 30915 ) ( 30072 * ) VIA12
-      NEW M3 ( 29520 30915 ) VIA23
-      NEW M2 ( 29520 31158 ) ( 30384 * ) VIA12
-      NEW M3 ( 29520 31158 ) VIA23
-      NEW M2 ( 29520 31158 ) ( 30474 * ) VIA12
-      NEW M3 ( 29520 31158 ) VIA23
-      NEW M2 ( 29520 31122 ) ( 30204 * ) VIA12
-      NEW M3 ( 29520 31122 ) VIA23
-      NEW M2 ( 29520 31212 ) ( 30267 * ) VIA12
-      NEW M3 ( 29520 31212 ) VIA23
-      NEW M2 ( 29520 31455 ) ( 30080 * ) VIA12
-      NEW M3 ( 29520 31455 ) VIA23
-      NEW M2 ( 29520 31518 ) ( 30150 * ) VIA12
-      NEW M3 ( 29520 31518 ) VIA23
-      NEW M2 ( 29520 31392 ) ( 30284 * ) VIA12
-      NEW M3 ( 29520 31392 ) VIA23
-      NEW M2 ( 29520 31437 ) ( 30213 * ) VIA12
-      NEW M3 ( 29520 31437 ) VIA23
-      NEW M2 ( 29520 31725 ) ( 30070 * ) VIA12
-      NEW M3 ( 29520 31725 ) VIA23
-      NEW M2 ( 29520 31977 ) ( 30384 * ) VIA12
-      NEW M3 ( 29520 31977 ) VIA23 ;
-    - spare_2_low ( spare_2_tie L ) ( spare_2_nand2 A ) ( spare_2_nand2 B ) ( spare_2_nor2 A ) ( spare_2_nor2 B ) ( spare_2_inv0 A ) ( spare_2_inv1 A ) ( spare_2_aoi22 A1 ) ( spare_2_aoi22 A2 ) ( spare_2_aoi22 B1 ) ( spare_2_aoi22 B2 ) ( spare_2_mux A1 ) ( spare_2_mux A2 ) ( spare_2_mux B1 ) ( spare_2_mux B2 ) ( spare_2_buf A ) ( spare_2_flop D ) + USE SIGNAL
-      + ROUTED M3 ( 49500 29891 ) ( * 31977 )
-      NEW M2 ( 49500 29891 ) ( 50110 * ) VIA12
-      NEW M3 ( 49500 29891 ) VIA23
-      NEW M2 ( 49500 30105 ) ( 50055 * ) VIA12
-      NEW M3 ( 49500 30105 ) VIA23
-      NEW M2 ( 49500 30087 ) ( 50247 * ) VIA12
-      NEW M3 ( 49500 30087 ) VIA23
-      NEW M2 ( 49500 30375 ) ( 50055 * ) VIA12
-      NEW M3 ( 49500 30375 ) VIA23
-      NEW M2 ( 49500 30375 ) ( 50182 * ) VIA12
-      NEW M3 ( 49500 30375 ) VIA23
-      NEW M2 ( 49500 30645 ) ( 50052 * ) VIA12
-      NEW M3 ( 49500 30645 ) VIA23
-      NEW M2 ( 49500 30915 ) ( 50052 * ) VIA12
-      NEW M3 ( 49500 30915 ) VIA23
-      NEW M2 ( 49500 31158 ) ( 50364 * ) VIA12
-      NEW M3 ( 49500 31158 ) VIA23
-      NEW M2 ( 49500 31158 ) ( 50454 * ) VIA12
-      NEW M3 ( 49500 31158 ) VIA23
-      NEW M2 ( 49500 31122 ) ( 50184 * ) VIA12
-      NEW M3 ( 49500 31122 ) VIA23
-      NEW M2 ( 49500 31212 ) ( 50247 * ) VIA12
-      NEW M3 ( 49500 31212 ) VIA23
-      NEW M2 ( 49500 31455 ) ( 50060 * ) VIA12
-      NEW M3 ( 49500 31455 ) VIA23
-      NEW M2 ( 49500 31518 ) ( 50130 * ) VIA12
-      NEW M3 ( 49500 31518 ) VIA23
-      NEW M2 ( 49500 31392 ) ( 50264 * ) VIA12
-      NEW M3 ( 49500 31392 ) VIA23
-      NEW M2 ( 49500 31437 ) ( 50193 * ) VIA12
-      NEW M3 ( 49500 31437 ) VIA23
-      NEW M2 ( 49500 31725 ) ( 50050 * ) VIA12
-      NEW M3 ( 49500 31725 ) VIA23
-      NEW M2 ( 49500 31977 ) ( 50364 * ) VIA12
-      NEW M3 ( 49500 31977 ) VIA23 ;
+    - spare_0_aoi22_Y ( spare_0_aoi22 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10557 31131 ) VIA12 ( 10593 * ) ;
+    - spare_0_buf_Y ( spare_0_buf Y ) + USE SIGNAL
+      + ROUTED M1 ( 10287 31635 ) VIA12 ( 10323 * ) ;
+    - spare_0_inv0_Y ( spare_0_inv0 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10179 30555 ) VIA12 ( 10215 * ) ;
+    - spare_0_inv1_Y ( spare_0_inv1 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10179 30825 ) VIA12 ( 10215 * ) ;
+    - spare_0_low ( spare_0_tie L ) ( spare_0_nand2 A ) ( spare_0_nand2 B ) ( spare_0_nor2 A ) ( spare_0_nor2 B ) ( spare_0_inv0 A ) ( spare_0_inv1 A )
+      ( spare_0_aoi22 A1 ) ( spare_0_aoi22 A2 ) ( spare_0_aoi22 B1 ) ( spare_0_aoi22 B2 ) ( spare_0_mux A1 ) ( spare_0_mux A2 ) ( spare_0_mux B1 ) ( spare_0_mux B2 )
+      ( spare_0_buf A ) ( spare_0_flop D ) + USE SIGNAL
+      + ROUTED M2 ( 10071 30825 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 10071 30555 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 10071 30285 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 10071 30015 ) RECT ( 5 -9 23 9 ) 
+      NEW M3 ( 10359 31671 ) ( * 31977 )
+      NEW M3 ( 10107 31437 ) ( * 31671 )
+      NEW M3 ( 10107 31401 ) ( * 31437 )
+      NEW M3 ( 10107 31365 ) ( * 31401 )
+      NEW M3 ( 10107 31203 ) ( * 31365 )
+      NEW M3 ( 10071 31167 ) ( * 31203 )
+      NEW M3 ( 10071 31131 ) ( * 31167 )
+      NEW M3 ( 10071 30825 ) ( * 31131 )
+      NEW M3 ( 10071 30555 ) ( * 30825 )
+      NEW M3 ( 10071 30321 ) ( * 30555 )
+      NEW M3 ( 10071 30285 ) ( * 30321 )
+      NEW M3 ( 10071 30051 ) ( * 30285 )
+      NEW M3 ( 10071 30015 ) ( * 30051 )
+      NEW M3 ( 10071 29889 ) ( * 30015 )
+      NEW M2 ( 10107 31671 ) ( 10359 * )
+      NEW M2 ( 10071 31671 ) ( 10107 * )
+      NEW M2 ( 10107 31437 ) ( 10233 * )
+      NEW M2 ( 10179 31401 ) ( 10287 * )
+      NEW M2 ( 10107 31401 ) ( 10179 * )
+      NEW M2 ( 10071 31365 ) ( 10107 * )
+      NEW M2 ( 10107 31203 ) ( 10287 * )
+      NEW M2 ( 10071 31203 ) ( 10107 * )
+      NEW M2 ( 10395 31167 ) ( 10503 * )
+      NEW M2 ( 10071 31167 ) ( 10395 * )
+      NEW M2 ( 10071 31131 ) ( 10233 * )
+      NEW M2 ( 10071 30321 ) ( 10179 * )
+      NEW M2 ( 10071 30051 ) ( 10287 * )
+      NEW M2 ( 10071 29889 ) ( 10179 * )
+      NEW M2 ( 10359 31977 ) VIA23
+      NEW M2 ( 10359 31671 ) VIA23
+      NEW M2 ( 10107 31671 ) VIA23
+      NEW M2 ( 10107 31437 ) VIA23
+      NEW M2 ( 10107 31401 ) VIA23
+      NEW M2 ( 10107 31365 ) VIA23
+      NEW M2 ( 10107 31203 ) VIA23
+      NEW M2 ( 10071 31203 ) VIA23
+      NEW M2 ( 10071 31167 ) VIA23
+      NEW M2 ( 10071 31131 ) VIA23
+      NEW M2 ( 10071 30825 ) VIA23
+      NEW M2 ( 10071 30555 ) VIA23
+      NEW M2 ( 10071 30321 ) VIA23
+      NEW M2 ( 10071 30285 ) VIA23
+      NEW M2 ( 10071 30051 ) VIA23
+      NEW M2 ( 10071 30015 ) VIA23
+      NEW M2 ( 10071 29889 ) VIA23
+      NEW M1 ( 10071 31671 ) VIA12
+      NEW M1 ( 10233 31437 ) VIA12
+      NEW M1 ( 10287 31401 ) VIA12
+      NEW M1 ( 10179 31401 ) VIA12
+      NEW M1 ( 10071 31365 ) VIA12
+      NEW M1 ( 10287 31203 ) VIA12
+      NEW M1 ( 10503 31167 ) VIA12
+      NEW M1 ( 10395 31167 ) VIA12
+      NEW M1 ( 10233 31131 ) VIA12
+      NEW M1 ( 10071 30825 ) VIA12
+      NEW M1 ( 10071 30555 ) VIA12
+      NEW M1 ( 10179 30321 ) VIA12
+      NEW M1 ( 10071 30285 ) VIA12
+      NEW M1 ( 10287 30051 ) VIA12
+      NEW M1 ( 10071 30015 ) VIA12
+      NEW M1 ( 10179 29889 ) VIA12 ;
+    - spare_0_mux_Y ( spare_0_mux Y ) + USE SIGNAL
+      + ROUTED M1 ( 10503 31365 ) VIA12 ( 10539 * ) ;
+    - spare_0_nand2_Y ( spare_0_nand2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10341 30015 ) VIA12 ( 10377 * ) ;
+    - spare_0_nor2_Y ( spare_0_nor2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 10341 30285 ) VIA12 ( 10377 * ) ;
+    - spare_1_aoi22_Y ( spare_1_aoi22 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30537 31131 ) VIA12 ( 30573 * ) ;
+    - spare_1_buf_Y ( spare_1_buf Y ) + USE SIGNAL
+      + ROUTED M1 ( 30267 31635 ) VIA12 ( 30303 * ) ;
+    - spare_1_inv0_Y ( spare_1_inv0 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30159 30555 ) VIA12 ( 30195 * ) ;
+    - spare_1_inv1_Y ( spare_1_inv1 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30159 30825 ) VIA12 ( 30195 * ) ;
+    - spare_1_low ( spare_1_tie L ) ( spare_1_nand2 A ) ( spare_1_nand2 B ) ( spare_1_nor2 A ) ( spare_1_nor2 B ) ( spare_1_inv0 A ) ( spare_1_inv1 A )
+      ( spare_1_aoi22 A1 ) ( spare_1_aoi22 A2 ) ( spare_1_aoi22 B1 ) ( spare_1_aoi22 B2 ) ( spare_1_mux A1 ) ( spare_1_mux A2 ) ( spare_1_mux B1 ) ( spare_1_mux B2 )
+      ( spare_1_buf A ) ( spare_1_flop D ) + USE SIGNAL
+      + ROUTED M2 ( 30159 30321 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 30159 29889 ) RECT ( 5 -9 23 9 ) 
+      NEW M3 ( 30159 30285 ) ( * 30321 )
+      NEW M3 ( 30159 30051 ) ( * 30285 )
+      NEW M3 ( 30159 30015 ) ( * 30051 )
+      NEW M3 ( 30159 29889 ) ( * 30015 )
+      NEW M3 ( 30015 31671 ) ( * 31977 )
+      NEW M3 ( 30015 31437 ) ( * 31671 )
+      NEW M3 ( 30015 31401 ) ( * 31437 )
+      NEW M3 ( 30015 31365 ) ( * 31401 )
+      NEW M3 ( 30015 31203 ) ( * 31365 )
+      NEW M3 ( 30015 31167 ) ( * 31203 )
+      NEW M3 ( 30015 31131 ) ( * 31167 )
+      NEW M3 ( 30015 30825 ) ( * 31131 )
+      NEW M3 ( 30015 30555 ) ( * 30825 )
+      NEW M3 ( 30015 30285 ) ( * 30555 )
+      NEW M2 ( 30015 31977 ) ( 30339 * )
+      NEW M2 ( 30015 31671 ) ( 30051 * )
+      NEW M2 ( 30015 31437 ) ( 30213 * )
+      NEW M2 ( 30159 31401 ) ( 30267 * )
+      NEW M2 ( 30015 31401 ) ( 30159 * )
+      NEW M2 ( 30015 31365 ) ( 30051 * )
+      NEW M2 ( 30015 31203 ) ( 30267 * )
+      NEW M2 ( 30375 31167 ) ( 30483 * )
+      NEW M2 ( 30015 31167 ) ( 30375 * )
+      NEW M2 ( 30015 31131 ) ( 30213 * )
+      NEW M2 ( 30015 30825 ) ( 30051 * )
+      NEW M2 ( 30015 30555 ) ( 30051 * )
+      NEW M2 ( 30051 30285 ) ( 30159 * )
+      NEW M2 ( 30015 30285 ) ( 30051 * )
+      NEW M2 ( 30159 30051 ) ( 30267 * )
+      NEW M2 ( 30051 30015 ) ( 30159 * )
+      NEW M2 ( 30015 31977 ) VIA23
+      NEW M2 ( 30015 31671 ) VIA23
+      NEW M2 ( 30015 31437 ) VIA23
+      NEW M2 ( 30015 31401 ) VIA23
+      NEW M2 ( 30015 31365 ) VIA23
+      NEW M2 ( 30015 31203 ) VIA23
+      NEW M2 ( 30015 31167 ) VIA23
+      NEW M2 ( 30015 31131 ) VIA23
+      NEW M2 ( 30015 30825 ) VIA23
+      NEW M2 ( 30015 30555 ) VIA23
+      NEW M2 ( 30159 30321 ) VIA23
+      NEW M2 ( 30159 30285 ) VIA23
+      NEW M2 ( 30015 30285 ) VIA23
+      NEW M2 ( 30159 30051 ) VIA23
+      NEW M2 ( 30159 30015 ) VIA23
+      NEW M2 ( 30159 29889 ) VIA23
+      NEW M1 ( 30051 31671 ) VIA12
+      NEW M1 ( 30213 31437 ) VIA12
+      NEW M1 ( 30267 31401 ) VIA12
+      NEW M1 ( 30159 31401 ) VIA12
+      NEW M1 ( 30051 31365 ) VIA12
+      NEW M1 ( 30267 31203 ) VIA12
+      NEW M1 ( 30483 31167 ) VIA12
+      NEW M1 ( 30375 31167 ) VIA12
+      NEW M1 ( 30213 31131 ) VIA12
+      NEW M1 ( 30051 30825 ) VIA12
+      NEW M1 ( 30051 30555 ) VIA12
+      NEW M1 ( 30159 30321 ) VIA12
+      NEW M1 ( 30051 30285 ) VIA12
+      NEW M1 ( 30267 30051 ) VIA12
+      NEW M1 ( 30051 30015 ) VIA12
+      NEW M1 ( 30159 29889 ) VIA12 ;
+    - spare_1_mux_Y ( spare_1_mux Y ) + USE SIGNAL
+      + ROUTED M1 ( 30483 31365 ) VIA12 ( 30519 * ) ;
+    - spare_1_nand2_Y ( spare_1_nand2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30321 30015 ) VIA12 ( 30357 * ) ;
+    - spare_1_nor2_Y ( spare_1_nor2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 30321 30285 ) VIA12 ( 30357 * ) ;
+    - spare_2_aoi22_Y ( spare_2_aoi22 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50517 31131 ) VIA12 ( 50553 * ) ;
+    - spare_2_buf_Y ( spare_2_buf Y ) + USE SIGNAL
+      + ROUTED M1 ( 50247 31635 ) VIA12 ( 50283 * ) ;
+    - spare_2_inv0_Y ( spare_2_inv0 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50139 30555 ) VIA12 ( 50175 * ) ;
+    - spare_2_inv1_Y ( spare_2_inv1 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50139 30825 ) VIA12 ( 50175 * ) ;
+    - spare_2_low ( spare_2_tie L ) ( spare_2_nand2 A ) ( spare_2_nand2 B ) ( spare_2_nor2 A ) ( spare_2_nor2 B ) ( spare_2_inv0 A ) ( spare_2_inv1 A )
+      ( spare_2_aoi22 A1 ) ( spare_2_aoi22 A2 ) ( spare_2_aoi22 B1 ) ( spare_2_aoi22 B2 ) ( spare_2_mux A1 ) ( spare_2_mux A2 ) ( spare_2_mux B1 ) ( spare_2_mux B2 )
+      ( spare_2_buf A ) ( spare_2_flop D ) + USE SIGNAL
+      + ROUTED M2 ( 50463 31167 ) RECT ( 5 -9 41 9 ) 
+      NEW M2 ( 50247 30051 ) RECT ( 5 -9 41 9 ) 
+      NEW M3 ( 50049 31671 ) ( * 31977 )
+      NEW M3 ( 50049 31437 ) ( * 31671 )
+      NEW M3 ( 50049 31401 ) ( * 31437 )
+      NEW M3 ( 50049 31365 ) ( * 31401 )
+      NEW M3 ( 50049 31203 ) ( * 31365 )
+      NEW M3 ( 50049 31167 ) ( * 31203 )
+      NEW M3 ( 50049 31131 ) ( * 31167 )
+      NEW M3 ( 50049 30825 ) ( * 31131 )
+      NEW M3 ( 50049 30555 ) ( * 30825 )
+      NEW M3 ( 50049 30321 ) ( * 30555 )
+      NEW M3 ( 50049 30285 ) ( * 30321 )
+      NEW M3 ( 50049 30051 ) ( * 30285 )
+      NEW M3 ( 50049 30015 ) ( * 30051 )
+      NEW M3 ( 50049 29889 ) ( * 30015 )
+      NEW M2 ( 50049 31977 ) ( 50301 * )
+      NEW M2 ( 50031 31671 ) ( 50049 * )
+      NEW M2 ( 50049 31437 ) ( 50193 * )
+      NEW M2 ( 50139 31401 ) ( 50247 * )
+      NEW M2 ( 50049 31401 ) ( 50139 * )
+      NEW M2 ( 50031 31365 ) ( 50049 * )
+      NEW M2 ( 50049 31203 ) ( 50247 * )
+      NEW M2 ( 50355 31167 ) ( 50463 * )
+      NEW M2 ( 50049 31167 ) ( 50355 * )
+      NEW M2 ( 50049 31131 ) ( 50193 * )
+      NEW M2 ( 50031 30825 ) ( 50049 * )
+      NEW M2 ( 50031 30555 ) ( 50049 * )
+      NEW M2 ( 50049 30321 ) ( 50139 * )
+      NEW M2 ( 50031 30285 ) ( 50049 * )
+      NEW M2 ( 50049 30051 ) ( 50247 * )
+      NEW M2 ( 50031 30015 ) ( 50049 * )
+      NEW M2 ( 50049 29889 ) ( 50139 * )
+      NEW M2 ( 50049 31977 ) VIA23
+      NEW M2 ( 50049 31671 ) VIA23
+      NEW M2 ( 50049 31437 ) VIA23
+      NEW M2 ( 50049 31401 ) VIA23
+      NEW M2 ( 50049 31365 ) VIA23
+      NEW M2 ( 50049 31203 ) VIA23
+      NEW M2 ( 50049 31167 ) VIA23
+      NEW M2 ( 50049 31131 ) VIA23
+      NEW M2 ( 50049 30825 ) VIA23
+      NEW M2 ( 50049 30555 ) VIA23
+      NEW M2 ( 50049 30321 ) VIA23
+      NEW M2 ( 50049 30285 ) VIA23
+      NEW M2 ( 50049 30051 ) VIA23
+      NEW M2 ( 50049 30015 ) VIA23
+      NEW M2 ( 50049 29889 ) VIA23
+      NEW M1 ( 50031 31671 ) VIA12
+      NEW M1 ( 50193 31437 ) VIA12
+      NEW M1 ( 50247 31401 ) VIA12
+      NEW M1 ( 50139 31401 ) VIA12
+      NEW M1 ( 50031 31365 ) VIA12
+      NEW M1 ( 50247 31203 ) VIA12
+      NEW M1 ( 50463 31167 ) VIA12
+      NEW M1 ( 50355 31167 ) VIA12
+      NEW M1 ( 50193 31131 ) VIA12
+      NEW M1 ( 50031 30825 ) VIA12
+      NEW M1 ( 50031 30555 ) VIA12
+      NEW M1 ( 50139 30321 ) VIA12
+      NEW M1 ( 50031 30285 ) VIA12
+      NEW M1 ( 50247 30051 ) VIA12
+      NEW M1 ( 50031 30015 ) VIA12
+      NEW M1 ( 50139 29889 ) VIA12 ;
+    - spare_2_mux_Y ( spare_2_mux Y ) + USE SIGNAL
+      + ROUTED M1 ( 50463 31365 ) VIA12 ( 50499 * ) ;
+    - spare_2_nand2_Y ( spare_2_nand2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50301 30015 ) VIA12 ( 50337 * ) ;
+    - spare_2_nor2_Y ( spare_2_nor2 Y ) + USE SIGNAL
+      + ROUTED M1 ( 50301 30285 ) VIA12 ( 50337 * ) ;
 END NETS
 END DESIGN
