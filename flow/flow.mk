@@ -149,6 +149,11 @@ floorplan_check = CHECK_DEF=$(2) CHECK_LEFS="$(FLOW_LEFS) $($(1)_LEFS)" CHECK_BR
 
 $(eval $(call flow_level,sf_bank,bank))
 
+# Every spare pin gets its via and stub before detailed routing.
+SPARE_ACCESS_SCRIPTS = flow/scripts/spare_access.tcl flow/scripts/spare_access_post.tcl
+SPARE_ACCESS_VARS = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/spare_access.tcl \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/spare_access_post.tcl
+
 # Clock tree, routing, finish and the views for the top
 # $(1) level, $(2) short name, $(3) longest setup miss at global route that
 # still goes on to detailed routing, in ps
@@ -164,6 +169,7 @@ $$(eval $$(call content_stamp,$$($(1)_STAMPS)/cts.sum,flow/$(1)/config.mk flow/$
   flow/scripts/post_cts.tcl))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/route.sum,flow/$(1)/config.mk flow/$(1)/clock_route.mk tools/layout.mk))
 $$(eval $$(call content_stamp,$$($(1)_STAMPS)/views.sum,constraints/$(1).sdc flow/scripts/write_views.tcl))
+$$(eval $$(call content_stamp,$$($(1)_STAMPS)/detail_route.sum,$$(SPARE_ACCESS_SCRIPTS)))
 
 # clock tree, then setup and hold repair at both corners
 $(2)-cts: $$($(1)_RESULTS)/4_cts.odb
@@ -186,8 +192,9 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/route.s
 # detailed route and fill cells
 $(2)-route: $$($(1)_RESULTS)/5_route.odb
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
-	$$(call orfs_run,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/$(1)/route.log 2>&1
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAMPS)/detail_route.sum
+	$$(call orfs_run,$(1),$$(SPARE_ACCESS_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/$(1)/route.log 2>&1
+	grep '^spare access' build/$(1)/route.log
 	echo "router violations: $$$$(grep -c violation $$($(1)_ORFS_REPORTS)/5_route_drc.rpt)" | tee $$($(1)_REPORTS)/5_route.txt
 
 # finish: extraction and the final database, GDS with the arrays as black

@@ -88,7 +88,7 @@ $(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_cts.sum,constraints/sf_slic
   flow/sf_slice/wire_rc.tcl flow/sf_slice/sram_clock_detach.tcl flow/sf_slice/sram_clock_attach.tcl \
   flow/sf_slice/post_cts.tcl flow/sf_slice/respin_timing.tcl flow/scripts/scan_reorder.tcl flow/sf_slice/stage_report.tcl))
 $(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_grt.sum,tools/slice_signoff_parts.tcl))
-$(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_route.sum,tools/slice_post_route.tcl))
+$(eval $(call content_stamp,$(sf_slice_STAMPS)/slice_route.sum,tools/slice_post_route.tcl $(SPARE_ACCESS_SCRIPTS)))
 $(eval $(call content_stamp,$(sf_slice_STAMPS)/bank_gds.sum,flow/sf_slice/bank_gds.py))
 $(eval $(call content_stamp,$(sf_slice_STAMPS)/power_sources.sum,flow/sf_slice/power_sources.tcl))
 $(eval $(call content_stamp,$(sf_slice_STAMPS)/flat.sum,flow/sf_slice/flat_timing.tcl constraints/sf_slice.sdc))
@@ -155,7 +155,8 @@ $(sf_slice_RESULTS)/5_1_grt.odb: $(sf_slice_RESULTS)/4_cts.odb $(sf_slice_STAMPS
 slice-route: $(sf_slice_RESULTS)/5_route.odb
 
 $(sf_slice_RESULTS)/5_route.odb: $(sf_slice_RESULTS)/5_1_grt.odb $(sf_slice_STAMPS)/slice_route.sum
-	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/sf_slice/route.log 2>&1
+	$(call orfs_run,sf_slice,$(SLICE_PNR_VARS) $(SPARE_ACCESS_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > build/sf_slice/route.log 2>&1
+	grep '^spare access' build/sf_slice/route.log
 
 slice-final: build/sf_slice/final.gds
 
