@@ -90,8 +90,8 @@ b0-slice-patch: $(B0_SLICE)/sf_slice_inflight_patch.v
 B0_TOOL_STAMPS = $(B0_BUILD)/stamps
 $(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_patch.sum,eco/b0/sf_bank_patch.sv))
 $(eval $(call content_stamp,$(B0_TOOL_STAMPS)/slice_patch.sum,eco/b0/sf_slice_inflight_patch.sv))
-$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_eco.sum,eco/sf_bank_b0.tcl eco/spare_patch.tcl))
-$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/slice_eco.sum,eco/sf_slice_b0.tcl eco/spare_patch.tcl eco/net_signatures.tcl))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_eco.sum,eco/sf_bank_b0.tcl eco/spare_patch.tcl tools/held_route.tcl))
+$(eval $(call content_stamp,$(B0_TOOL_STAMPS)/slice_eco.sum,eco/sf_slice_b0.tcl eco/spare_patch.tcl tools/held_route.tcl eco/net_signatures.tcl))
 $(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_gds.sum,flow/sf_slice/bank_gds.py))
 $(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_views.sum,flow/scripts/write_views.tcl constraints/sf_bank.sdc))
 $(eval $(call content_stamp,$(B0_TOOL_STAMPS)/bank_synth.sum,constraints/sf_bank.sdc tools/synth.tcl))
@@ -130,7 +130,7 @@ b0-bank-eco: $(B0_BANK)/final.odb
 
 $(B0_BANK)/final.odb: $(B0_BANK)/patch.v $(B0_BANK_A0_DB) $(B0_TOOL_STAMPS)/bank_eco.sum
 	$(call b0_gate_check,$(B0_BANK)/patch.v,bank saturation flag)
-	ECO_START_DB=$(abspath $(B0_BANK_A0_DB)) ECO_PATCH=$(abspath $(B0_BANK)/patch.v) \
+	HELD_ROUTE_TCL=$(CURDIR)/tools/held_route.tcl ECO_START_DB=$(abspath $(B0_BANK_A0_DB)) ECO_PATCH=$(abspath $(B0_BANK)/patch.v) \
 	  $(call b0_orfs,sf_bank,run RUN_SCRIPT=$(CURDIR)/eco/sf_bank_b0.tcl) > $(B0_BANK)/eco.log 2>&1
 	grep $(B0_ECO_LINES) $(B0_BANK)/eco.log | tee $(B0_BANK)/eco.txt
 	grep -q '^wiring faults: 0$$' $(B0_BANK)/eco.txt
@@ -144,7 +144,7 @@ b0-slice-eco: $(B0_SLICE)/final.odb
 $(B0_SLICE)/final.odb: $(B0_SLICE)/sf_slice_inflight_patch.v $(B0_SLICE)/reference.sig $(B0_SLICE_A0_DB) \
   $(B0_BANK)/views/sf_bank.lef $(B0_TOOL_STAMPS)/slice_eco.sum
 	$(call b0_gate_check,$(B0_SLICE)/sf_slice_inflight_patch.v,notice hold)
-	ECO_START_DB=$(abspath $(B0_SLICE_A0_DB)) ECO_PATCH_DIR=$(abspath $(B0_SLICE)) \
+	HELD_ROUTE_TCL=$(CURDIR)/tools/held_route.tcl ECO_START_DB=$(abspath $(B0_SLICE_A0_DB)) ECO_PATCH_DIR=$(abspath $(B0_SLICE)) \
 	  ECO_SIGNATURES=$(abspath $(B0_SLICE))/reference.sig \
 	  ECO_A0_BANK_LEF=$(abspath $(B0_A0_BUILD)/sf_bank/views/sf_bank.lef) \
 	  $(call b0_orfs,sf_slice,run RUN_SCRIPT=$(CURDIR)/eco/sf_slice_b0.tcl $(B0_SLICE_BANK)) > $(B0_SLICE)/eco.log 2>&1

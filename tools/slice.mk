@@ -6,7 +6,9 @@ port_list = $(SYNTH_EXE) ports --top $(1) -o $(2) $(3) > $(2).log 2>&1
 # The tree builder trades skew for data-path slack unless it is bounded (ps).
 SLICE_CTS_ARGS = -max_skew 30
 
-# After detailed routing, hold is repaired once more on extracted wires (ps).
+# After detailed routing, hold is repaired once more on extracted wires (ps),
+# while the spares' stubs are still held (the layout's hook after detailed
+# routing sources the repair first).
 SLICE_ROUTED_HOLD_MARGIN = 5
 
 # Repair after global routing buffers no net against crosstalk. Without the
@@ -18,7 +20,7 @@ SLICE_AIM_PARTS = -noise_cures 0
 
 SLICE_PNR_VARS = SLICE_CTS_ARGS="$(SLICE_CTS_ARGS)" \
   PNR_AIM_PARTS="$(SLICE_AIM_PARTS)" PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/slice_signoff_parts.tcl \
-  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/slice_post_route.tcl ROUTED_HOLD_SLACK_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN)
+  ROUTED_REPAIR_TCL=$(CURDIR)/tools/slice_post_route.tcl ROUTED_HOLD_SLACK_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN)
 
 # Equivalence of a top netlist with the RTL
 # Both clocks are listed, and with two of them the checker's rule on clock

@@ -65,7 +65,9 @@ proc held_pin_vias {nets {lost_var {}}} {
 
 # The cut of each pad's via is barred over every M1 shape of its pin, but for
 # a gap around each pad as tall as the cut and its spacing on either side, in
-# which the pad's is the only via place on the track grid. The router may
+# which the pad's is the only via place on the track grid. The gap is cut
+# out of every shape of the pin within a spacing of the pad, since a bar on
+# an overlapping shape would otherwise crowd the pad's own cut. The router may
 # still break a bar where it finds no other way (a cut short on the trial's
 # report). Returns the bars.
 proc held_bar_pins {block pads} {
@@ -89,7 +91,7 @@ proc held_bar_pins {block pads} {
       set inside {}
       foreach pad $list {
         lassign $pad x y
-        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+        if {$x >= [$rect xMin] - $gap && $x <= [$rect xMax] + $gap && $y >= [$rect yMin] - $gap && $y <= [$rect yMax] + $gap} {
           lappend inside $y
         }
       }
@@ -107,19 +109,10 @@ proc held_bar_pins {block pads} {
   return $bars
 }
 
-# One routing pass on the real wires, which mends what the router's check
-# finds, with the pins of the pads barred but at their pads
-proc held_mend {block route_args pads} {
-  set bars [held_bar_pins $block $pads]
-  detailed_route {*}$route_args
-  foreach bar $bars {
-    odb::dbObstruction_destroy $bar
-  }
-}
-
 # A route of the named nets alone, in a trial that is taken back: every other
-# signal wire becomes an obstruction and its net a special net, which the
-# router leaves alone. The result is written to the scratch DEF.
+# signal net becomes a special net with its wire as special wiring, which the
+# router leaves alone and keeps every spacing rule to, end of line and corner
+# included. The result is written to the scratch DEF.
 proc held_trial_route {block names scratch_def route_args pads} {
   begin_trial
   set keep [dict create]
@@ -136,27 +129,24 @@ proc held_trial_route {block names scratch_def route_args pads} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
       $iterator begin $wire
       while {[$iterator next $shape]} {
         if {[$shape isVia]} {
           lassign [$shape getViaXY] x y
           set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-          foreach box [$via getBoxes] {
-            odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-            incr shapes
-          }
+          odb::dbSBox_create $swire $via $x $y NONE
         } else {
-          odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-          incr shapes
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
+        incr shapes
       }
       odb::dbWire_destroy $wire
     }
     $net setSpecial
     incr held
   }
-  puts "held: $held nets as $shapes obstructions"
+  puts "held: $held nets with $shapes shapes as special wiring"
 
   set bars [held_bar_pins $block $pads]
   puts "held: [dict size $pads] pins reached only through their pads, [llength $bars] cut bars"
@@ -166,12 +156,31 @@ proc held_trial_route {block names scratch_def route_args pads} {
   end_trial -undo
 }
 
-# The router's markers in a report of detailed_route -check_only
-proc held_marker_count {path} {
+# The router's markers, counted by its check into a report
+proc held_markers {path} {
+  detailed_route -check_only -output_drc $path
   set file [open $path]
   set count [regexp -all {violation type:} [read $file]]
   close $file
   return $count
+}
+
+# Wiring faults off the stubs, the wires of nets with one pin (A0's spare
+# outputs, and a tie cell whose port a change took), which end open by
+# design: the check runs in a trial that takes those wires out.
+proc held_wiring_faults {block} {
+  begin_trial
+  set stubs 0
+  foreach net [$block getNets] {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stubs
+    }
+  }
+  set faults [check_wiring]
+  end_trial -undo
+  puts "wiring: $stubs stubs left out of the check"
+  return $faults
 }
 
 # Wires of the named nets, from the NETS section of a DEF of this design,
