@@ -26,8 +26,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 patch_timing A0 $::env(REPORTS_DIR)/eco_a0.spef
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_a0_drc.rpt
-set a0_markers [patch_marker_count $::env(REPORTS_DIR)/eco_a0_drc.rpt]
+set a0_markers [held_markers $::env(REPORTS_DIR)/eco_a0_drc.rpt]
 
 # Nets by their values against the reference synthesis of the A0 RTL. The
 # hooks keep these nets through synthesis, but layout repair may rename one
@@ -121,9 +120,8 @@ puts "touched nets: [llength $touched]"
 patch_route $block $touched $::env(RESULTS_DIR)/eco_trial.def \
   [list -bottom_routing_layer M2 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
     -output_drc $::env(REPORTS_DIR)/eco_trial_drc.rpt -verbose 1] $a0_markers
-puts "wiring faults: [check_wiring]"
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
-set markers [patch_marker_count $::env(REPORTS_DIR)/eco_route_drc.rpt]
+puts "wiring faults: [held_wiring_faults $block]"
+set markers [held_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]
 puts "router markers: $a0_markers in A0, $markers in B0"
 if {$markers > $a0_markers} {
   error "the change leaves router markers that A0 doesn't have"

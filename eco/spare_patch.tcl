@@ -4,6 +4,8 @@
 # of the same master, and only connections change: no cell is added, removed
 # or moved, and the spares' clocks stay on their leaves.
 
+source $::env(HELD_ROUTE_TCL)
+
 # Cells and ports of a gate-level patch: a dict with "ports" (name to
 # direction, one entry per bit) and "cells" (list of {name master {pin net ..}})
 proc patch_read {path} {
@@ -130,7 +132,7 @@ proc patch_free_spares {block} {
         if {$net eq {} || ![patch_tied_low $net]} {
           set usable 0
         }
-      } elseif {$net ne {} && ![[$inst getMaster] isSequential]} {
+      } elseif {$net ne {} && ![[$inst getMaster] isSequential] && ![patch_stub $net]} {
         set usable 0
       }
     }
@@ -139,6 +141,11 @@ proc patch_free_spares {block} {
     }
   }
   return $free
+}
+
+# A0's stub net of a spare output: the pin alone, with a via and a short wire
+proc patch_stub {net} {
+  return [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
 }
 
 proc patch_tied_low {net} {
@@ -368,13 +375,36 @@ proc patch_apply {block patch cuts flops prefix} {
     foreach {pin net} $pins {
       set iterm [$spare findITerm $pin]
       set old [patch_net_of $iterm]
-      if {[$iterm isOutputSignal] && $old ne {}} {
+      if {[$iterm isOutputSignal] && $old ne {} && ![patch_stub $old]} {
         if {[dict exists $patch_net $net]} {
           error "patch net $net would join a cut point to the scan chain of [$spare getName]"
         }
         dict set patch_net $net $old
         lappend touched $old
       }
+    }
+  }
+
+  # A gate's output keeps A0's stub net, which becomes the patch net under the
+  # patch net's name, so that the route starts from A0's via and stub. Where
+  # the patch net is a cut point, the stub net gives up its pin instead.
+  set stubs [dict create]
+  foreach cell $order {
+    lassign $cell name master pins
+    set spare [dict get $choice $name]
+    foreach {pin net} $pins {
+      set iterm [$spare findITerm $pin]
+      set old [patch_net_of $iterm]
+      if {![$iterm isOutputSignal] || $old eq {} || ![patch_stub $old]} {
+        continue
+      }
+      if {[dict exists $patch_net $net]} {
+        dict set stubs $old 1
+        continue
+      }
+      $old rename "${prefix}[string map {[ _ ] _ $ _} [string trim $net \\]]"
+      dict set patch_net $net $old
+      lappend touched $old
     }
   }
 
@@ -390,7 +420,7 @@ proc patch_apply {block patch cuts flops prefix} {
         continue
       }
       set old [patch_net_of $iterm]
-      if {[$iterm isOutputSignal] && $old ne {}} {
+      if {[$iterm isOutputSignal] && $old ne {} && ![dict exists $stubs $old]} {
         continue
       }
       if {$old ne {}} {
@@ -490,13 +520,13 @@ proc patch_tie_loads {block from} {
 
 # Routing of the touched nets alone. Every other signal wire is held where it
 # is: the router moves neighbours and clock wires to make way even when they
-# are dont_touch, so in a trial each held wire becomes a routing obstruction
-# and its net a special net, which the router leaves alone. The trial is then
+# are dont_touch, so in a trial each held net becomes a special net with its
+# wire as special wiring, which the router leaves alone. The trial is then
 # taken back, and the wires of the touched nets are copied in from the DEF
-# that the trial wrote. An obstruction carries no end-of-line or corner
-# rule, so the copied wires can still break those beside a held wire: where
-# the router's check then finds more markers than A0 had, one more routing
-# pass on the real wires mends them, and moves what it must nearby.
+# that the trial wrote. No pass over the real wires follows, so no held via
+# moves; markers beyond A0's stop the change. The route reaches each pin of
+# a touched net only through the vias that A0 has on it (A0's spare pins
+# each have one of their own), so the M1 mask stays as A0 has it.
 proc patch_route {block touched scratch_def route_args a0_markers} {
   set names [lmap net $touched {$net getName}]
   set routable 0
@@ -507,200 +537,132 @@ proc patch_route {block touched scratch_def route_args a0_markers} {
   }
   set drc_report [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
 
+  # A net whose A0 wire reaches only pins that it still has keeps that wire,
+  # and the route only adds to it. Every other touched net is routed anew.
+  set pads [held_pin_vias $touched]
+  set runs [patch_pad_runs $touched $pads]
+  set grown 0
   foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] eq "NULL"} {
+      continue
     }
+    held_pin_vias [list $net] lost
+    if {$lost == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr grown
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
   }
-  patch_trial_route $block $names $scratch_def $route_args
-  set copied [patch_wires_from_def $block $scratch_def $names]
+  puts "routed: $grown touched nets keep A0's wire and gain pins"
+  held_trial_route $block $names $scratch_def $route_args $pads
+  set copied [held_wires_from_def $block $scratch_def $names]
   if {$copied != $routable} {
     error "the trial routed $copied of $routable touched nets"
   }
-  detailed_route -check_only -output_drc $drc_report
-  set markers [patch_marker_count $drc_report]
-  puts "routed: $copied touched nets, $markers router markers, $a0_markers in A0"
-  if {$markers <= $a0_markers} {
-    return
-  }
-  file copy -force $drc_report $drc_report.trial
 
-  set before [patch_wire_digests $block]
-  detailed_route {*}$route_args
-  set moved {}
-  dict for {name digest} [patch_wire_digests $block] {
-    if {[lsearch -exact $names $name] < 0 && (![dict exists $before $name] || [dict get $before $name] ne $digest)} {
-      lappend moved $name
+  # stub nets whose output the patch took
+  set single [lmap net $touched {expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 ? $net : [continue]}}]
+  set emptied 0
+  foreach net $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr emptied
     }
   }
-  puts "routed: the mending pass moved [llength $moved] held nets: [lrange $moved 0 9]"
-}
+  puts "routed: $emptied stub nets left without a pin, removed"
 
-# A digest of every signal net's wire, to tell which ones a pass changed
-proc patch_wire_digests {block} {
-  set digests [dict create]
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+  # A net left with one pin, such as a tie cell's whose port the patch took,
+  # keeps A0's vias on it, each with a stub along A0's wire.
+  set kept 0
+  foreach net $single {
+    set iterm [lindex [$net getITerms] 0]
+    if {![dict exists $pads $iterm]} {
       continue
     }
-    set text {}
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      append text [$shape xMin] , [$shape yMin] , [$shape xMax] , [$shape yMax] ";"
-    }
-    dict set digests [$net getName] [zlib crc32 $text]
-  }
-  return $digests
-}
-
-proc patch_trial_route {block names scratch_def route_args} {
-  begin_trial
-  set keep [dict create]
-  foreach name $names {
-    dict set keep $name 1
-  }
-  set shapes 0
-  set held 0
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $keep [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      $iterator begin $wire
-      while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-          foreach box [$via getBoxes] {
-            odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-            incr shapes
-          }
-        } else {
-          odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-          incr shapes
-        }
-      }
-      odb::dbWire_destroy $wire
-    }
-    $net setSpecial
-    incr held
-  }
-  puts "held: $held nets as $shapes obstructions"
-  global_route -allow_congestion
-  detailed_route {*}$route_args
-  write_def $scratch_def
-  end_trial -undo
-}
-
-# The router's markers in a report of detailed_route -check_only
-proc patch_marker_count {path} {
-  set file [open $path]
-  set count [regexp -all {violation type:} [read $file]]
-  close $file
-  return $count
-}
-
-# Wires of the named nets, from the NETS section of a DEF of this design,
-# written into the database by the wire encoder
-proc patch_wires_from_def {block path names} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set tech [ord::get_db_tech]
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted [string map {\\ ""} $name] $name
-  }
-  if {![regexp {\nUNITS DISTANCE MICRONS (\d+)} $text - units] || $units != [$block getDbUnitsPerMicron]} {
-    error "$path is not in the database units of the design"
-  }
-  set start [string first "\nNETS " $text]
-  set end [string first "\nEND NETS" $text]
-  if {$start < 0 || $end < 0} {
-    error "$path has no NETS section"
-  }
-  set copied 0
-  foreach entry [regexp -all -inline {\n\s*- [^;]*;} [string range $text $start $end]] {
-    regexp {^\s*- (\S+)} $entry - name
-    set name [string map {\\ ""} $name]
-    if {![dict exists $wanted $name] || [set at [string first "+ ROUTED" $entry]] < 0} {
-      continue
-    }
-    set net [$block findNet [dict get $wanted $name]]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set rule [$net getNonDefaultRule]
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
-    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} [string range $entry [expr {$at + 8}] end]]]
-    set x {}
-    set y {}
-    set path_start 1
-    set count [llength $tokens]
-    for {set i 0} {$i < $count} {incr i} {
-      set token [lindex $tokens $i]
-      if {$path_start} {
-        set layer [$tech findLayer $token]
-        if {$layer eq "NULL"} {
-          error "net $name: $token is no layer ($path)"
-        }
-        if {$rule ne "NULL" && [lindex $tokens [expr {$i + 1}]] ne "TAPER"} {
-          $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
-        } else {
-          $encoder newPath $layer ROUTED
-        }
-        set path_start 0
+    foreach pad [dict get $pads $iterm] {
+      lassign $pad x y via
+      $encoder newPath [$via getBottomLayer] ROUTED
+      $encoder addPoint $x $y
+      $encoder addTechVia $via
+      $encoder addPoint [expr {$x + [dict get $runs $iterm,$x,$y]}] $y
+    }
+    $encoder end
+    incr kept
+  }
+  puts "routed: $kept nets left with one pin keep their vias and a stub"
+  set markers [held_markers $drc_report]
+  puts "routed: $copied touched nets, $markers router markers, $a0_markers in A0"
+  if {$markers <= $a0_markers} {
+    set lost [patch_lost_pads $pads]
+    puts "routed: [llength $lost] vias of A0 on the touched pins left out: [lrange $lost 0 9]"
+    return
+  }
+  set lost [patch_lost_pads $pads]
+  error "the change leaves $markers router markers beside held wires, against $a0_markers in A0; [llength $lost] vias of A0 on the touched pins left out"
+}
+
+# The side along which A0's wire leaves each pad on the layer above, as a
+# stub's run: 36 nm towards the longer side, by the wire's rectangles
+proc patch_pad_runs {nets pads} {
+  set runs [dict create]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set alone [dict create]
+  dict for {iterm list} $pads {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    dict set alone $iterm $list
+    foreach pad $list {
+      lassign $pad x y via
+      dict set runs $iterm,$x,$y 36
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
         continue
       }
-      switch -- $token {
-        NEW {
-          set path_start 1
-        }
-        TAPER - ; {
-        }
-        + {
-          break
-        }
-        ( {
-          set close [lsearch -start $i $tokens )]
-          lassign [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]] px py extension
-          set i $close
-          if {$px ne "*"} { set x $px }
-          if {$py ne "*"} { set y $py }
-          if {$extension eq ""} {
-            $encoder addPoint $x $y
-          } else {
-            $encoder addPoint $x $y $extension
-          }
-        }
-        RECT {
-          lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] dx1 dy1 dx2 dy2
-          $encoder addRect $dx1 $dy1 $dx2 $dy2
-          incr i 6
-        }
-        default {
-          if {[set via [$tech findVia $token]] ne "NULL"} {
-            $encoder addTechVia $via
-          } elseif {[set via [$block findVia $token]] ne "NULL"} {
-            $encoder addVia $via
-          } else {
-            error "net $name: unparsed routing word $token ($path)"
+      dict for {iterm list} $alone {
+        foreach pad $list {
+          lassign $pad x y via
+          if {[$shape getTechLayer] eq [$via getTopLayer] && [$shape yMin] <= $y && [$shape yMax] >= $y
+              && [$shape xMin] <= $x && [$shape xMax] >= $x} {
+            dict set runs $iterm,$x,$y [expr {[$shape xMax] - $x >= $x - [$shape xMin] ? 36 : -36}]
           }
         }
       }
     }
-    $encoder end
-    incr copied
   }
-  return $copied
+  return $runs
+}
+
+# Vias of A0 on the pins of the touched nets that the route left out
+proc patch_lost_pads {pads} {
+  set nets [lsort -unique [lmap iterm [dict keys $pads] {$iterm getNet}]]
+  set found [dict create]
+  dict for {iterm list} [held_pin_vias $nets] {
+    foreach pad $list {
+      dict set found [lrange $pad 0 1] 1
+    }
+  }
+  set lost {}
+  dict for {iterm list} $pads {
+    foreach pad $list {
+      if {![dict exists $found [lrange $pad 0 1]]} {
+        lappend lost "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $lost
 }
 
 # Extraction, then the worst setup and hold slack over both corners
