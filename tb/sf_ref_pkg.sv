@@ -37,6 +37,42 @@ package sf_ref_pkg;
     longint      order;
   } way_free_t;
 
+  // One filling of a set's ways that the responses so far allow. A notice
+  // that empties a region can be served before an earlier miss to another
+  // region of its set (the order is free), so a set may hold several fillings
+  // until an eviction tells them apart.
+  class sf_set_ways;
+    region_key_t way_region[int];
+    bit [15:0]   plru_bits;
+    way_free_t   frees[$];
+    region_key_t victim_expected[$];
+
+    function sf_set_ways copy();
+      copy = new();
+      copy.way_region = way_region;
+      copy.plru_bits = plru_bits;
+      copy.frees = frees;
+      copy.victim_expected = victim_expected;
+    endfunction
+
+    function bit same(sf_set_ways other);
+      if (plru_bits != other.plru_bits || frees.size() != other.frees.size() ||
+          victim_expected.size() != other.victim_expected.size())
+        return 1'b0;
+      for (int w = 0; w < 16; w++)
+        if (way_region.exists(w) != other.way_region.exists(w) ||
+            (way_region.exists(w) && way_region[w] != other.way_region[w]))
+          return 1'b0;
+      foreach (frees[i])
+        if (frees[i].region != other.frees[i].region || frees[i].order != other.frees[i].order)
+          return 1'b0;
+      foreach (victim_expected[i])
+        if (victim_expected[i] != other.victim_expected[i])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+  endclass
+
   // Tree over the next power of two of WAYS leaves, nodes numbered from 1 at
   // the root. A node holds a bit only when used leaves lie on both sides.
   localparam int PLRU_LEAVES = (WAYS <= 2) ? 2 : (WAYS <= 4) ? 4 : (WAYS <= 8) ? 8 : 16;
@@ -87,11 +123,9 @@ package sf_ref_pkg;
 
     // ways and pLRU bits in bank order, which is the order of each set's
     // responses at the east pins
-    region_key_t way_region[int];
-    bit [15:0]   plru_bits[int];
-    way_free_t   way_frees[int][$];
-    region_key_t victim_expected[int][$];
+    sf_set_ways  set_ways[int][$];
     region_key_t victim_seen[int][$];
+    int          most_fillings;
     longint      apply_order;
     longint      victims_checked;
     int          bank_allocated[4];
@@ -134,10 +168,7 @@ package sf_ref_pkg;
       set_busy.delete();
       set_last_notice.delete();
       region_last_notice.delete();
-      way_region.delete();
-      plru_bits.delete();
-      way_frees.delete();
-      victim_expected.delete();
+      set_ways.delete();
       victim_seen.delete();
       foreach (bank_allocated[b]) begin
         bank_allocated[b] = 0;
@@ -231,6 +262,7 @@ package sf_ref_pkg;
 
     function void apply(op_t op);
       region_t entry;
+      sf_set_ways fillings[$];
       bit [5:0] cluster;
       int set_key;
       cluster = op.hdr[5:0];
@@ -246,7 +278,10 @@ package sf_ref_pkg;
           regions[op.region] = entry;
           if (entry.counts == 0) begin
             untrack(op.region);
-            way_frees[set_key].push_back('{region: op.region, order: apply_order});
+            init_set_ways(set_key);
+            fillings = set_ways[set_key];
+            foreach (fillings[i])
+              fillings[i].frees.push_back('{region: op.region, order: apply_order});
           end
         end
         apply_order++;
@@ -378,85 +413,187 @@ package sf_ref_pkg;
     endfunction
 
     // pLRU tree
-    function int plru_victim(int set_key);
-      bit [15:0] bits;
+    function int plru_victim(sf_set_ways ways);
       int node;
-      bits = plru_bits.exists(set_key) ? plru_bits[set_key] : '0;
       node = 1;
       while (node < PLRU_LEAVES)
-        node = 2 * node + ((plru_has_bit(node) && bits[node]) ? 1 : 0);
+        node = 2 * node + ((plru_has_bit(node) && ways.plru_bits[node]) ? 1 : 0);
       return node - PLRU_LEAVES;
     endfunction
 
-    function void plru_touch(int set_key, int way);
-      bit [15:0] bits;
-      bits = plru_bits.exists(set_key) ? plru_bits[set_key] : '0;
+    function void plru_touch(sf_set_ways ways, int way);
       for (int node = way + PLRU_LEAVES; node > 1; node = node / 2)
         if (plru_has_bit(node / 2))
-          bits[node / 2] = !node[0];
-      plru_bits[set_key] = bits;
+          ways.plru_bits[node / 2] = !node[0];
     endfunction
 
-    function int way_of(int set_key, region_key_t region);
+    function int way_of(sf_set_ways ways, region_key_t region);
       for (int w = 0; w < WAYS; w++)
-        if (way_region.exists(set_key * 16 + w) && way_region[set_key * 16 + w] == region)
+        if (ways.way_region.exists(w) && ways.way_region[w] == region)
           return w;
       return -1;
     endfunction
 
-    function void match_victims(int set_key);
-      while (victim_expected.exists(set_key) && victim_seen.exists(set_key) &&
-             victim_expected[set_key].size() != 0 && victim_seen[set_key].size() != 0) begin
-        region_key_t expected;
-        region_key_t seen;
-        expected = victim_expected[set_key].pop_front();
-        seen = victim_seen[set_key].pop_front();
-        victims_checked++;
-        if (expected != seen)
-          fail($sformatf("set %0d of bank %0d evicted region %h, the pLRU victim is %h",
-                         set_key / 4, set_key % 4, seen, expected));
+    function int first_free_way(sf_set_ways ways);
+      for (int w = 0; w < WAYS; w++)
+        if (!ways.way_region.exists(w))
+          return w;
+      return -1;
+    endfunction
+
+    function void init_set_ways(int set_key);
+      sf_set_ways ways;
+      if (!set_ways.exists(set_key) || set_ways[set_key].size() == 0) begin
+        ways = new();
+        set_ways[set_key].push_back(ways);
       end
     endfunction
 
-    // A hit or an allocation, taken in the order the bank served its set
-    function void track_ways(request_t request);
+    // Each seen victim keeps the fillings that chose it
+    function void match_victims(int set_key);
+      sf_set_ways fillings[$];
+      sf_set_ways kept[$];
+      region_key_t seen;
+      init_set_ways(set_key);
+      fillings = set_ways[set_key];
+      while (victim_seen.exists(set_key) && victim_seen[set_key].size() != 0 &&
+             fillings[0].victim_expected.size() != 0) begin
+        seen = victim_seen[set_key].pop_front();
+        victims_checked++;
+        kept.delete();
+        foreach (fillings[i])
+          if (fillings[i].victim_expected[0] == seen)
+            kept.push_back(fillings[i]);
+        if (kept.size() == 0) begin
+          fail($sformatf("set %0d of bank %0d evicted region %h, the pLRU victim is %h",
+                         set_key / 4, set_key % 4, seen, fillings[0].victim_expected[0]));
+          kept = fillings;
+        end
+        foreach (kept[i])
+          void'(kept[i].victim_expected.pop_front());
+        fillings = kept;
+      end
+      set_ways[set_key] = fillings;
+    endfunction
+
+    // The request's hit or allocation in one filling; what disagrees with
+    // the pins goes to faults
+    function void take_way(sf_set_ways ways, request_t request, ref string faults[$]);
       int set_key;
       int way;
       set_key = set_of(request.region);
-      while (way_frees.exists(set_key) && way_frees[set_key].size() != 0 &&
-             way_frees[set_key][0].order < request.order) begin
-        way = way_of(set_key, way_frees[set_key][0].region);
-        if (way < 0)
-          fail($sformatf("emptied region %h holds no way of set %0d", way_frees[set_key][0].region, set_key / 4));
-        else
-          way_region.delete(set_key * 16 + way);
-        void'(way_frees[set_key].pop_front());
-      end
       if (!request.allocated) begin
-        way = way_of(set_key, request.region);
+        way = way_of(ways, request.region);
         if (way < 0) begin
-          fail($sformatf("hit on region %h, which holds no way of set %0d", request.region, set_key / 4));
+          faults.push_back($sformatf("hit on region %h, which holds no way of set %0d", request.region, set_key / 4));
           return;
         end
       end else begin
-        way = -1;
-        for (int w = 0; w < WAYS && way < 0; w++)
-          if (!way_region.exists(set_key * 16 + w))
-            way = w;
+        way = first_free_way(ways);
         if ((way < 0) != request.evicts)
-          fail($sformatf("allocation of %h in set %0d: a free way %0s, an eviction %0s", request.region,
-                         set_key / 4, way < 0 ? "none" : "left", request.evicts ? "expected" : "not expected"));
+          faults.push_back($sformatf("allocation of %h in set %0d: a free way %0s, an eviction %0s", request.region,
+                                     set_key / 4, way < 0 ? "none" : "left", request.evicts ? "expected" : "not expected"));
         if (way < 0) begin
-          way = plru_victim(set_key);
-          victim_expected[set_key].push_back(way_region[set_key * 16 + way]);
-          match_victims(set_key);
-          bank_allocated[bank_of(request.region)]++;
-          if (bank_allocated[bank_of(request.region)] - bank_drained[bank_of(request.region)] > STORE_CREDITS)
-            fail($sformatf("bank %0d holds more than %0d victims", bank_of(request.region), STORE_CREDITS));
+          way = plru_victim(ways);
+          ways.victim_expected.push_back(ways.way_region[way]);
         end
-        way_region[set_key * 16 + way] = request.region;
+        ways.way_region[way] = request.region;
       end
-      plru_touch(set_key, way);
+      plru_touch(ways, way);
+    endfunction
+
+    // An unanswered miss of the set that arrived before the given order
+    function bit miss_before(int set_key, longint order);
+      foreach (outstanding[h])
+        if (outstanding[h].resolved && outstanding[h].allocated && outstanding[h].order < order &&
+            set_of(outstanding[h].region) == set_key)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A hit or an allocation, taken in the order the bank served its set.
+    // Regions emptied by notices that arrived before the request are freed
+    // first, but a hit leaves a free for an earlier miss still unanswered,
+    // which the notice may follow. A region emptied by a later notice may be
+    // freed before the request too, so an allocation also tries each such
+    // way below the first free one.
+    function void track_ways(request_t request);
+      int set_key;
+      int way;
+      int expected_before;
+      sf_set_ways fillings[$];
+      sf_set_ways kept[$];
+      sf_set_ways refused[$];
+      string first_faults[$];
+      set_key = set_of(request.region);
+      init_set_ways(set_key);
+      fillings = set_ways[set_key];
+      expected_before = fillings[0].victim_expected.size();
+      foreach (fillings[i]) begin
+        sf_set_ways ways;
+        sf_set_ways choices[$];
+        string faults[$];
+        choices.delete();
+        faults.delete();
+        ways = fillings[i];
+        while (ways.frees.size() != 0 && ways.frees[0].order < request.order &&
+               (request.allocated || !miss_before(set_key, ways.frees[0].order))) begin
+          way = way_of(ways, ways.frees[0].region);
+          if (way < 0)
+            faults.push_back($sformatf("emptied region %h holds no way of set %0d", ways.frees[0].region, set_key / 4));
+          else
+            ways.way_region.delete(way);
+          void'(ways.frees.pop_front());
+        end
+        choices.push_back(ways);
+        if (request.allocated)
+          foreach (ways.frees[f]) begin
+            sf_set_ways early;
+            way = way_of(ways, ways.frees[f].region);
+            if (way >= 0 && (first_free_way(ways) < 0 || way < first_free_way(ways))) begin
+              early = ways.copy();
+              early.way_region.delete(way);
+              early.frees.delete(f);
+              choices.push_back(early);
+            end
+          end
+        foreach (choices[c]) begin
+          string choice_faults[$];
+          choice_faults = faults;
+          take_way(choices[c], request, choice_faults);
+          if (choice_faults.size() == 0)
+            kept.push_back(choices[c]);
+          else begin
+            refused.push_back(choices[c]);
+            if (first_faults.size() == 0)
+              first_faults = choice_faults;
+          end
+        end
+      end
+      if (kept.size() == 0) begin
+        foreach (first_faults[f])
+          fail(first_faults[f]);
+        kept = refused;
+      end
+      fillings.delete();
+      foreach (kept[k]) begin
+        bit repeated;
+        repeated = 1'b0;
+        foreach (fillings[j])
+          if (fillings[j].same(kept[k]))
+            repeated = 1'b1;
+        if (!repeated)
+          fillings.push_back(kept[k]);
+      end
+      set_ways[set_key] = fillings;
+      if (fillings.size() > most_fillings)
+        most_fillings = fillings.size();
+      if (fillings[0].victim_expected.size() > expected_before) begin
+        bank_allocated[bank_of(request.region)]++;
+        if (bank_allocated[bank_of(request.region)] - bank_drained[bank_of(request.region)] > STORE_CREDITS)
+          fail($sformatf("bank %0d holds more than %0d victims", bank_of(request.region), STORE_CREDITS));
+      end
+      match_victims(set_key);
     endfunction
 
     // A miss that arrived after an eviction in its set waits on the set's

@@ -296,6 +296,10 @@ module sf_slice_tb;
         pa = address(bank, set, tag, rnd_range(8));
         pa[5:0] = 6'(rnd());
         region = pa[47:15];
+        // A miss goes only to a quiet set, 48 cycles after the set's last
+        // notice, since the pins never show when the bank served a notice. A
+        // notice sent after the miss may still go ahead of it, and the model
+        // accepts the way that either order gives.
         if (!model.tracked(region) && !model.set_quiet(set_of(region), 48))
           continue;
         if (model.tracked(region) && model.set_debt(set_of(region)) != 0 && rnd_range(4) != 0)
@@ -2046,8 +2050,8 @@ module sf_slice_tb;
         clear_counters();
     end
     ring_forward_on = 1'b0;
-    $display("random: %0d requests, %0d notices, %0d evictions, %0d invalidates",
-             sent_requests, sent_notices, model.evictions, binv_seen);
+    $display("random: %0d requests, %0d notices, %0d evictions, %0d invalidates, at most %0d fillings of a set",
+             sent_requests, sent_notices, model.evictions, binv_seen, model.most_fillings);
     if (model.evictions < 10)
       fail($sformatf("random traffic made only %0d evictions", model.evictions));
   endtask
