@@ -1,6 +1,6 @@
 --- a/sf_ref_pkg.sv
 +++ b/sf_ref_pkg.sv
-@@ -108,6 +108,7 @@
+@@ -142,6 +142,7 @@
      longint      now;
      int unsigned stale_count;
      int unsigned zero_count;
@@ -8,7 +8,7 @@
      longint      requests_done;
      int unsigned binv_count;
      int unsigned evictions;
-@@ -146,6 +147,7 @@
+@@ -177,6 +178,7 @@
        draining = 1'b0;
        stale_count = 0;
        zero_count = 0;
@@ -16,7 +16,7 @@
      endfunction
  
      function void fail(string text);
-@@ -260,6 +262,8 @@
+@@ -295,6 +297,8 @@
          entry.presence[cluster] = 1'b1;
          if (count_of(entry.counts, op.line) != 15)
            entry.counts[4*op.line +: 4] = count_of(entry.counts, op.line) + 1;
@@ -25,7 +25,7 @@
          regions[op.region] = entry;
        end else begin
          outstanding[op.hdr].vector = '0;
-@@ -353,10 +357,10 @@
+@@ -388,10 +392,10 @@
          dispatch(ops[i]);
      endfunction
  
@@ -38,7 +38,7 @@
        draining = 1'b0;
        bank_victims[bank_of(drain_region)]--;
        bank_drained[bank_of(drain_region)]++;
-@@ -365,14 +369,7 @@
+@@ -400,14 +404,7 @@
          deferred[drain_region].delete();
        end
        foreach (ops[i])
@@ -93,7 +93,7 @@
      ntc_queue.push_back(f);
    endfunction
  
-@@ -305,6 +309,7 @@
+@@ -309,6 +313,7 @@
        f.address = pa;
        f.ordered = order_ok;
        f.gate = 1'b0;
@@ -101,7 +101,7 @@
        return 1'b1;
      end
      return 1'b0;
-@@ -340,10 +345,15 @@
+@@ -344,10 +349,15 @@
        if (model.region_busy(region) || model.set_debt(set_key) != 0 ||
            (model.draining && set_of(model.drain_region) == set_key))
          continue;
@@ -117,7 +117,7 @@
        return 1'b1;
      end
      return 1'b0;
-@@ -373,6 +383,7 @@
+@@ -377,6 +387,7 @@
    longint last_binv_cycle = -1;
    longint binv_seen = 0;
    longint rsp_seen = 0;
@@ -125,7 +125,7 @@
  
    function automatic void receive(ref receiver_t rx, input string name);
      if (rx.given <= 0)
-@@ -530,6 +541,7 @@
+@@ -534,6 +545,7 @@
            send_cycle.delete(east_rsp_hdr);
          end
          model.response(east_rsp_hdr, east_rsp_flit);
@@ -133,7 +133,7 @@
          rsp_seen++;
          last_rsp_cycle = cycle;
        end
-@@ -561,8 +573,10 @@
+@@ -565,8 +577,10 @@
      if (west_link && ntc_credits > 0) begin
        have = 1'b0;
        if (ntc_queue.size() != 0) begin
@@ -146,7 +146,7 @@
        end else if (generate_on && rnd_range(100) < gen_ntc_percent)
          have = gen_notice(f);
        if (!have && generate_on && cycle >= window_start && cycle < window_end)
-@@ -584,8 +598,10 @@
+@@ -588,8 +602,10 @@
          !(req_gate_armed && (gate_cycle < 0 || cycle < gate_cycle + req_gate_offset))) begin
        have = 1'b0;
        if (req_queue.size() != 0) begin
@@ -159,7 +159,7 @@
        end else if (generate_on && rnd_range(100) < gen_req_percent)
          have = gen_request(f);
        if (!have && generate_on && cycle >= window_start && cycle < window_end)
-@@ -620,6 +636,7 @@
+@@ -624,6 +640,7 @@
      req_queue.delete();
      ntc_queue.delete();
      send_cycle.delete();
@@ -167,7 +167,7 @@
      req_credits = 0;
      ntc_credits = 0;
      rsp_rx.given = 0;
-@@ -873,6 +890,7 @@
+@@ -877,6 +894,7 @@
      value = '0;
      value[0] = 1'b1;
      value[1] = model.victims_in_store() != 0 || model.draining;
@@ -175,7 +175,7 @@
      value[3] = hard_seen;
      return value;
    endfunction
-@@ -1343,8 +1361,11 @@
+@@ -1347,8 +1365,11 @@
        push_ntc(6'(holder), address(0, 20, victim, 3));
        h = push_req(6'd47, address(0, 20, victim, 3));
        wait_quiet();
@@ -188,7 +188,7 @@
          fail($sformatf("re-allocated victim state %h %h", entry.presence, entry.counts));
      end
      binv_rx.policy = POLICY_NEED;
-@@ -1391,6 +1412,110 @@
+@@ -1395,6 +1416,110 @@
      wait_quiet();
      rsp_rx.policy = POLICY_AT_ONCE;
      check_registers();
@@ -299,7 +299,7 @@
    endtask
  
    // Spend the invalidate credits that the slice holds on one-line victims
-@@ -1883,6 +2008,65 @@
+@@ -1887,6 +2012,65 @@
      reg_expect(8'h10, 32'h0);
      check_registers();
      ring_forward_on = 1'b0;
