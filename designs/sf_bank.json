@@ -56,7 +56,7 @@
       "+test=ecc",
       "+test=reset_mid",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random +seed=1",
+      "+test=random +seed=17",
       "+test=random +seed=2",
       "+test=workload",
       "+test=latency",
