@@ -158,32 +158,32 @@ ROW ROW_150 asap7sc7p5t 1080 41580 N DO 1110 BY 1 STEP 54 0 ;
 ROW ROW_151 asap7sc7p5t 1080 41850 FS DO 1110 BY 1 STEP 54 0 ;
 COMPONENTS 29 ;
     - u_bank0 sf_bank + FIXED ( 1080 1080 ) N ;
-    - spare_0_tie TIELOx1_ASAP7_75t_L + FIXED ( 10044 29700 ) N ;
-    - spare_0_nand2 NAND2x1_ASAP7_75t_L + FIXED ( 10044 29970 ) FS ;
-    - spare_0_nor2 NOR2x1_ASAP7_75t_L + FIXED ( 10044 30240 ) N ;
-    - spare_0_inv0 INVx1_ASAP7_75t_L + FIXED ( 10044 30510 ) FS ;
-    - spare_0_inv1 INVx1_ASAP7_75t_L + FIXED ( 10044 30780 ) N ;
-    - spare_0_aoi22 AOI22x1_ASAP7_75t_L + FIXED ( 10044 31050 ) FS ;
-    - spare_0_mux AO22x1_ASAP7_75t_L + FIXED ( 10044 31320 ) N ;
-    - spare_0_buf BUFx2_ASAP7_75t_L + FIXED ( 10044 31590 ) FS ;
-    - spare_0_flop SDFHx1_ASAP7_75t_L + FIXED ( 10044 31860 ) N ;
-    - spare_1_tie TIELOx1_ASAP7_75t_L + FIXED ( 30024 29700 ) N ;
-    - spare_1_nand2 NAND2x1_ASAP7_75t_L + FIXED ( 30024 29970 ) FS ;
-    - spare_1_nor2 NOR2x1_ASAP7_75t_L + FIXED ( 30024 30240 ) N ;
-    - spare_1_inv0 INVx1_ASAP7_75t_L + FIXED ( 30024 30510 ) FS ;
-    - spare_1_inv1 INVx1_ASAP7_75t_L + FIXED ( 30024 30780 ) N ;
-    - spare_1_aoi22 AOI22x1_ASAP7_75t_L + FIXED ( 30024 31050 ) FS ;
-    - spare_1_mux AO22x1_ASAP7_75t_L + FIXED ( 30024 31320 ) N ;
-    - spare_1_buf BUFx2_ASAP7_75t_L + FIXED ( 30024 31590 ) FS ;
-    - spare_1_flop SDFHx1_ASAP7_75t_L + FIXED ( 30024 31860 ) N ;
-    - spare_2_tie TIELOx1_ASAP7_75t_L + FIXED ( 50004 29700 ) N ;
-    - spare_2_nand2 NAND2x1_ASAP7_75t_L + FIXED ( 50004 29970 ) FS ;
-    - spare_2_nor2 NOR2x1_ASAP7_75t_L + FIXED ( 50004 30240 ) N ;
-    - spare_2_inv0 INVx1_ASAP7_75t_L + FIXED ( 50004 30510 ) FS ;
-    - spare_2_inv1 INVx1_ASAP7_75t_L + FIXED ( 50004 30780 ) N ;
-    - spare_2_aoi22 AOI22x1_ASAP7_75t_L + FIXED ( 50004 31050 ) FS ;
-    - spare_2_mux AO22x1_ASAP7_75t_L + FIXED ( 50004 31320 ) N ;
-    - spare_2_buf BUFx2_ASAP7_75t_L + FIXED ( 50004 31590 ) FS ;
+    - spare_0_tie TIELOx1_ASAP7_75t_L + FIXED ( 10692 29700 ) FN ;
+    - spare_0_nand2 NAND2x1_ASAP7_75t_L + FIXED ( 10476 29970 ) S ;
+    - spare_0_nor2 NOR2x1_ASAP7_75t_L + FIXED ( 10152 29970 ) S ;
+    - spare_0_inv0 INVx1_ASAP7_75t_L + FIXED ( 10530 30240 ) N ;
+    - spare_0_inv1 INVx1_ASAP7_75t_L + FIXED ( 10260 30510 ) S ;
+    - spare_0_aoi22 AOI22x1_ASAP7_75t_L + FIXED ( 10098 31050 ) S ;
+    - spare_0_mux AO22x1_ASAP7_75t_L + FIXED ( 10044 31320 ) FN ;
+    - spare_0_buf BUFx2_ASAP7_75t_L + FIXED ( 10584 31320 ) FN ;
+    - spare_0_flop SDFHx1_ASAP7_75t_L + FIXED ( 10638 31860 ) N ;
+    - spare_1_tie TIELOx1_ASAP7_75t_L + FIXED ( 30672 29700 ) N ;
+    - spare_1_nand2 NAND2x1_ASAP7_75t_L + FIXED ( 30834 29700 ) FN ;
+    - spare_1_nor2 NOR2x1_ASAP7_75t_L + FIXED ( 30942 29970 ) FS ;
+    - spare_1_inv0 INVx1_ASAP7_75t_L + FIXED ( 30834 30510 ) S ;
+    - spare_1_inv1 INVx1_ASAP7_75t_L + FIXED ( 30996 30510 ) S ;
+    - spare_1_aoi22 AOI22x1_ASAP7_75t_L + FIXED ( 30726 30780 ) FN ;
+    - spare_1_mux AO22x1_ASAP7_75t_L + FIXED ( 30942 31050 ) FS ;
+    - spare_1_buf BUFx2_ASAP7_75t_L + FIXED ( 30672 31050 ) S ;
+    - spare_1_flop SDFHx1_ASAP7_75t_L + FIXED ( 30024 31860 ) FN ;
+    - spare_2_tie TIELOx1_ASAP7_75t_L + FIXED ( 50436 29700 ) FN ;
+    - spare_2_nand2 NAND2x1_ASAP7_75t_L + FIXED ( 50112 29700 ) FN ;
+    - spare_2_nor2 NOR2x1_ASAP7_75t_L + FIXED ( 50166 29970 ) FS ;
+    - spare_2_inv0 INVx1_ASAP7_75t_L + FIXED ( 50166 30240 ) FN ;
+    - spare_2_inv1 INVx1_ASAP7_75t_L + FIXED ( 50220 30510 ) FS ;
+    - spare_2_aoi22 AOI22x1_ASAP7_75t_L + FIXED ( 50058 30780 ) N ;
+    - spare_2_mux AO22x1_ASAP7_75t_L + FIXED ( 50112 31320 ) N ;
+    - spare_2_buf BUFx2_ASAP7_75t_L + FIXED ( 50166 31050 ) S ;
     - spare_2_flop SDFHx1_ASAP7_75t_L + FIXED ( 50004 31860 ) N ;
     - clkbuf_0_clk_core BUFx4_ASAP7_75t_L + PLACED ( 30024 36720 ) N ;
 END COMPONENTS
@@ -206,248 +206,229 @@ NETS 33 ;
     - scan_in[8] ( PIN scan_in[8] ) ( u_bank0 scan_in[0] ) + USE SIGNAL ;
     - scan_out[8] ( u_bank0 scan_out[0] ) ( PIN scan_out[8] ) + USE SIGNAL ;
     - spare_0_aoi22_Y ( spare_0_aoi22 Y ) + USE SIGNAL
-      + ROUTED M1 ( 10557 31131 ) VIA12 ( 10593 * ) ;
+      + ROUTED M1 ( 10125 31131 ) VIA12 ( 10161 * ) ;
     - spare_0_buf_Y ( spare_0_buf Y ) + USE SIGNAL
-      + ROUTED M1 ( 10287 31635 ) VIA12 ( 10323 * ) ;
+      + ROUTED M1 ( 10611 31365 ) VIA12 ( 10647 * ) ;
     - spare_0_inv0_Y ( spare_0_inv0 Y ) + USE SIGNAL
-      + ROUTED M1 ( 10179 30555 ) VIA12 ( 10215 * ) ;
+      + ROUTED M1 ( 10665 30285 ) VIA12 ( 10701 * ) ;
     - spare_0_inv1_Y ( spare_0_inv1 Y ) + USE SIGNAL
-      + ROUTED M1 ( 10179 30825 ) VIA12 ( 10215 * ) ;
+      + ROUTED M1 ( 10287 30555 ) VIA12 ( 10323 * ) ;
     - spare_0_low ( spare_0_tie L ) ( spare_0_nand2 A ) ( spare_0_nand2 B ) ( spare_0_nor2 A ) ( spare_0_nor2 B ) ( spare_0_inv0 A ) ( spare_0_inv1 A )
       ( spare_0_aoi22 A1 ) ( spare_0_aoi22 A2 ) ( spare_0_aoi22 B1 ) ( spare_0_aoi22 B2 ) ( spare_0_mux A1 ) ( spare_0_mux A2 ) ( spare_0_mux B1 ) ( spare_0_mux B2 )
       ( spare_0_buf A ) ( spare_0_flop D ) + USE SIGNAL
-      + ROUTED M2 ( 10071 30825 ) RECT ( 5 -9 23 9 ) 
-      NEW M2 ( 10071 30555 ) RECT ( 5 -9 23 9 ) 
-      NEW M2 ( 10071 30285 ) RECT ( 5 -9 23 9 ) 
-      NEW M2 ( 10071 30015 ) RECT ( 5 -9 23 9 ) 
-      NEW M3 ( 10359 31671 ) ( * 31977 )
-      NEW M3 ( 10107 31437 ) ( * 31671 )
-      NEW M3 ( 10107 31401 ) ( * 31437 )
-      NEW M3 ( 10107 31365 ) ( * 31401 )
-      NEW M3 ( 10107 31203 ) ( * 31365 )
-      NEW M3 ( 10071 31167 ) ( * 31203 )
-      NEW M3 ( 10071 31131 ) ( * 31167 )
-      NEW M3 ( 10071 30825 ) ( * 31131 )
-      NEW M3 ( 10071 30555 ) ( * 30825 )
-      NEW M3 ( 10071 30321 ) ( * 30555 )
-      NEW M3 ( 10071 30285 ) ( * 30321 )
-      NEW M3 ( 10071 30051 ) ( * 30285 )
-      NEW M3 ( 10071 30015 ) ( * 30051 )
-      NEW M3 ( 10071 29889 ) ( * 30015 )
-      NEW M2 ( 10107 31671 ) ( 10359 * )
-      NEW M2 ( 10071 31671 ) ( 10107 * )
-      NEW M2 ( 10107 31437 ) ( 10233 * )
-      NEW M2 ( 10179 31401 ) ( 10287 * )
-      NEW M2 ( 10107 31401 ) ( 10179 * )
-      NEW M2 ( 10071 31365 ) ( 10107 * )
-      NEW M2 ( 10107 31203 ) ( 10287 * )
-      NEW M2 ( 10071 31203 ) ( 10107 * )
-      NEW M2 ( 10395 31167 ) ( 10503 * )
-      NEW M2 ( 10071 31167 ) ( 10395 * )
-      NEW M2 ( 10071 31131 ) ( 10233 * )
-      NEW M2 ( 10071 30321 ) ( 10179 * )
-      NEW M2 ( 10071 30051 ) ( 10287 * )
-      NEW M2 ( 10071 29889 ) ( 10179 * )
-      NEW M2 ( 10359 31977 ) VIA23
-      NEW M2 ( 10359 31671 ) VIA23
-      NEW M2 ( 10107 31671 ) VIA23
-      NEW M2 ( 10107 31437 ) VIA23
-      NEW M2 ( 10107 31401 ) VIA23
-      NEW M2 ( 10107 31365 ) VIA23
-      NEW M2 ( 10107 31203 ) VIA23
-      NEW M2 ( 10071 31203 ) VIA23
-      NEW M2 ( 10071 31167 ) VIA23
-      NEW M2 ( 10071 31131 ) VIA23
-      NEW M2 ( 10071 30825 ) VIA23
-      NEW M2 ( 10071 30555 ) VIA23
-      NEW M2 ( 10071 30321 ) VIA23
-      NEW M2 ( 10071 30285 ) VIA23
-      NEW M2 ( 10071 30051 ) VIA23
-      NEW M2 ( 10071 30015 ) VIA23
-      NEW M2 ( 10071 29889 ) VIA23
-      NEW M1 ( 10071 31671 ) VIA12
-      NEW M1 ( 10233 31437 ) VIA12
+      + ROUTED M2 ( 10773 30015 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 10557 30285 ) RECT ( 5 -9 23 9 ) 
+      NEW M3 ( 10953 31401 ) ( * 31977 )
+      NEW M3 ( 10773 30015 ) ( * 30051 )
+      NEW M3 ( 10773 29889 ) ( * 30015 )
+      NEW M3 ( 10557 31167 ) ( * 31203 )
+      NEW M3 ( 10557 31131 ) ( * 31167 )
+      NEW M3 ( 10557 30555 ) ( * 31131 )
+      NEW M3 ( 10557 30285 ) ( * 30555 )
+      NEW M3 ( 10557 30051 ) ( * 30285 )
+      NEW M3 ( 10521 31401 ) ( * 31437 )
+      NEW M3 ( 10521 31365 ) ( * 31401 )
+      NEW M3 ( 10521 31203 ) ( * 31365 )
+      NEW M2 ( 10341 31437 ) ( 10521 * )
+      NEW M2 ( 10827 31401 ) ( 10953 * )
+      NEW M2 ( 10521 31401 ) ( 10827 * )
+      NEW M2 ( 10395 31401 ) ( 10521 * )
+      NEW M2 ( 10287 31401 ) ( 10395 * )
+      NEW M2 ( 10503 31365 ) ( 10521 * )
+      NEW M2 ( 10521 31203 ) ( 10557 * )
+      NEW M2 ( 10395 31203 ) ( 10521 * )
+      NEW M2 ( 10287 31167 ) ( 10557 * )
+      NEW M2 ( 10179 31167 ) ( 10287 * )
+      NEW M2 ( 10449 31131 ) ( 10557 * )
+      NEW M2 ( 10395 30555 ) ( 10557 * )
+      NEW M2 ( 10557 30051 ) ( 10773 * )
+      NEW M2 ( 10449 30051 ) ( 10557 * )
+      NEW M2 ( 10341 30051 ) ( 10449 * )
+      NEW M2 ( 10719 29889 ) ( 10773 * )
+      NEW M2 ( 10953 31977 ) VIA23
+      NEW M2 ( 10521 31437 ) VIA23
+      NEW M2 ( 10953 31401 ) VIA23
+      NEW M2 ( 10521 31401 ) VIA23
+      NEW M2 ( 10521 31365 ) VIA23
+      NEW M2 ( 10557 31203 ) VIA23
+      NEW M2 ( 10521 31203 ) VIA23
+      NEW M2 ( 10557 31167 ) VIA23
+      NEW M2 ( 10557 31131 ) VIA23
+      NEW M2 ( 10557 30555 ) VIA23
+      NEW M2 ( 10557 30285 ) VIA23
+      NEW M2 ( 10773 30051 ) VIA23
+      NEW M2 ( 10557 30051 ) VIA23
+      NEW M2 ( 10773 30015 ) VIA23
+      NEW M2 ( 10773 29889 ) VIA23
+      NEW M1 ( 10341 31437 ) VIA12
+      NEW M1 ( 10827 31401 ) VIA12
+      NEW M1 ( 10395 31401 ) VIA12
       NEW M1 ( 10287 31401 ) VIA12
-      NEW M1 ( 10179 31401 ) VIA12
-      NEW M1 ( 10071 31365 ) VIA12
-      NEW M1 ( 10287 31203 ) VIA12
-      NEW M1 ( 10503 31167 ) VIA12
-      NEW M1 ( 10395 31167 ) VIA12
-      NEW M1 ( 10233 31131 ) VIA12
-      NEW M1 ( 10071 30825 ) VIA12
-      NEW M1 ( 10071 30555 ) VIA12
-      NEW M1 ( 10179 30321 ) VIA12
-      NEW M1 ( 10071 30285 ) VIA12
-      NEW M1 ( 10287 30051 ) VIA12
-      NEW M1 ( 10071 30015 ) VIA12
-      NEW M1 ( 10179 29889 ) VIA12 ;
+      NEW M1 ( 10503 31365 ) VIA12
+      NEW M1 ( 10395 31203 ) VIA12
+      NEW M1 ( 10287 31167 ) VIA12
+      NEW M1 ( 10179 31167 ) VIA12
+      NEW M1 ( 10449 31131 ) VIA12
+      NEW M1 ( 10395 30555 ) VIA12
+      NEW M1 ( 10557 30285 ) VIA12
+      NEW M1 ( 10557 30051 ) VIA12
+      NEW M1 ( 10449 30051 ) VIA12
+      NEW M1 ( 10341 30051 ) VIA12
+      NEW M1 ( 10773 30015 ) VIA12
+      NEW M1 ( 10719 29889 ) VIA12 ;
     - spare_0_mux_Y ( spare_0_mux Y ) + USE SIGNAL
-      + ROUTED M1 ( 10503 31365 ) VIA12 ( 10539 * ) ;
+      + ROUTED M1 ( 10071 31365 ) VIA12 ( 10107 * ) ;
     - spare_0_nand2_Y ( spare_0_nand2 Y ) + USE SIGNAL
-      + ROUTED M1 ( 10341 30015 ) VIA12 ( 10377 * ) ;
+      + ROUTED M1 ( 10503 30015 ) VIA12 ( 10539 * ) ;
     - spare_0_nor2_Y ( spare_0_nor2 Y ) + USE SIGNAL
-      + ROUTED M1 ( 10341 30285 ) VIA12 ( 10377 * ) ;
+      + ROUTED M1 ( 10179 30051 ) VIA12 ( 10215 * ) ;
     - spare_1_aoi22_Y ( spare_1_aoi22 Y ) + USE SIGNAL
-      + ROUTED M1 ( 30537 31131 ) VIA12 ( 30573 * ) ;
+      + ROUTED M1 ( 30753 30825 ) VIA12 ( 30789 * ) ;
     - spare_1_buf_Y ( spare_1_buf Y ) + USE SIGNAL
-      + ROUTED M1 ( 30267 31635 ) VIA12 ( 30303 * ) ;
+      + ROUTED M1 ( 30699 31095 ) VIA12 ( 30735 * ) ;
     - spare_1_inv0_Y ( spare_1_inv0 Y ) + USE SIGNAL
-      + ROUTED M1 ( 30159 30555 ) VIA12 ( 30195 * ) ;
+      + ROUTED M1 ( 30861 30555 ) VIA12 ( 30897 * ) ;
     - spare_1_inv1_Y ( spare_1_inv1 Y ) + USE SIGNAL
-      + ROUTED M1 ( 30159 30825 ) VIA12 ( 30195 * ) ;
+      + ROUTED M1 ( 31023 30591 ) VIA12 ( 31059 * ) ;
     - spare_1_low ( spare_1_tie L ) ( spare_1_nand2 A ) ( spare_1_nand2 B ) ( spare_1_nor2 A ) ( spare_1_nor2 B ) ( spare_1_inv0 A ) ( spare_1_inv1 A )
       ( spare_1_aoi22 A1 ) ( spare_1_aoi22 A2 ) ( spare_1_aoi22 B1 ) ( spare_1_aoi22 B2 ) ( spare_1_mux A1 ) ( spare_1_mux A2 ) ( spare_1_mux B1 ) ( spare_1_mux B2 )
       ( spare_1_buf A ) ( spare_1_flop D ) + USE SIGNAL
-      + ROUTED M2 ( 30159 30321 ) RECT ( 5 -9 23 9 ) 
-      NEW M2 ( 30159 29889 ) RECT ( 5 -9 23 9 ) 
-      NEW M3 ( 30159 30285 ) ( * 30321 )
-      NEW M3 ( 30159 30051 ) ( * 30285 )
-      NEW M3 ( 30159 30015 ) ( * 30051 )
-      NEW M3 ( 30159 29889 ) ( * 30015 )
-      NEW M3 ( 30015 31671 ) ( * 31977 )
-      NEW M3 ( 30015 31437 ) ( * 31671 )
-      NEW M3 ( 30015 31401 ) ( * 31437 )
-      NEW M3 ( 30015 31365 ) ( * 31401 )
-      NEW M3 ( 30015 31203 ) ( * 31365 )
-      NEW M3 ( 30015 31167 ) ( * 31203 )
-      NEW M3 ( 30015 31131 ) ( * 31167 )
-      NEW M3 ( 30015 30825 ) ( * 31131 )
-      NEW M3 ( 30015 30555 ) ( * 30825 )
-      NEW M3 ( 30015 30285 ) ( * 30555 )
-      NEW M2 ( 30015 31977 ) ( 30339 * )
-      NEW M2 ( 30015 31671 ) ( 30051 * )
-      NEW M2 ( 30015 31437 ) ( 30213 * )
-      NEW M2 ( 30159 31401 ) ( 30267 * )
-      NEW M2 ( 30015 31401 ) ( 30159 * )
-      NEW M2 ( 30015 31365 ) ( 30051 * )
-      NEW M2 ( 30015 31203 ) ( 30267 * )
-      NEW M2 ( 30375 31167 ) ( 30483 * )
-      NEW M2 ( 30015 31167 ) ( 30375 * )
-      NEW M2 ( 30015 31131 ) ( 30213 * )
-      NEW M2 ( 30015 30825 ) ( 30051 * )
-      NEW M2 ( 30015 30555 ) ( 30051 * )
-      NEW M2 ( 30051 30285 ) ( 30159 * )
-      NEW M2 ( 30015 30285 ) ( 30051 * )
-      NEW M2 ( 30159 30051 ) ( 30267 * )
-      NEW M2 ( 30051 30015 ) ( 30159 * )
-      NEW M2 ( 30015 31977 ) VIA23
-      NEW M2 ( 30015 31671 ) VIA23
-      NEW M2 ( 30015 31437 ) VIA23
-      NEW M2 ( 30015 31401 ) VIA23
-      NEW M2 ( 30015 31365 ) VIA23
-      NEW M2 ( 30015 31203 ) VIA23
-      NEW M2 ( 30015 31167 ) VIA23
-      NEW M2 ( 30015 31131 ) VIA23
-      NEW M2 ( 30015 30825 ) VIA23
-      NEW M2 ( 30015 30555 ) VIA23
-      NEW M2 ( 30159 30321 ) VIA23
-      NEW M2 ( 30159 30285 ) VIA23
-      NEW M2 ( 30015 30285 ) VIA23
-      NEW M2 ( 30159 30051 ) VIA23
-      NEW M2 ( 30159 30015 ) VIA23
-      NEW M2 ( 30159 29889 ) VIA23
-      NEW M1 ( 30051 31671 ) VIA12
-      NEW M1 ( 30213 31437 ) VIA12
-      NEW M1 ( 30267 31401 ) VIA12
-      NEW M1 ( 30159 31401 ) VIA12
-      NEW M1 ( 30051 31365 ) VIA12
-      NEW M1 ( 30267 31203 ) VIA12
-      NEW M1 ( 30483 31167 ) VIA12
-      NEW M1 ( 30375 31167 ) VIA12
-      NEW M1 ( 30213 31131 ) VIA12
-      NEW M1 ( 30051 30825 ) VIA12
-      NEW M1 ( 30051 30555 ) VIA12
-      NEW M1 ( 30159 30321 ) VIA12
-      NEW M1 ( 30051 30285 ) VIA12
-      NEW M1 ( 30267 30051 ) VIA12
-      NEW M1 ( 30051 30015 ) VIA12
-      NEW M1 ( 30159 29889 ) VIA12 ;
+      + ROUTED M2 ( 31131 31203 ) RECT ( 5 -9 23 9 ) 
+      NEW M2 ( 31131 29781 ) RECT ( 5 -9 23 9 ) 
+      NEW M3 ( 31131 31203 ) ( * 31977 )
+      NEW M3 ( 31131 31167 ) ( * 31203 )
+      NEW M3 ( 31131 31131 ) ( * 31167 )
+      NEW M3 ( 31131 30897 ) ( * 31131 )
+      NEW M3 ( 31131 30861 ) ( * 30897 )
+      NEW M3 ( 31131 30555 ) ( * 30861 )
+      NEW M3 ( 31131 30051 ) ( * 30555 )
+      NEW M3 ( 31131 29817 ) ( * 30051 )
+      NEW M3 ( 31131 29781 ) ( * 29817 )
+      NEW M2 ( 31059 31977 ) ( 31131 * )
+      NEW M2 ( 31131 31167 ) ( 31185 * )
+      NEW M2 ( 30969 31167 ) ( 31131 * )
+      NEW M2 ( 31077 31131 ) ( 31131 * )
+      NEW M2 ( 30915 31131 ) ( 31077 * )
+      NEW M2 ( 31077 30897 ) ( 31131 * )
+      NEW M2 ( 30915 30897 ) ( 31077 * )
+      NEW M2 ( 31023 30861 ) ( 31131 * )
+      NEW M2 ( 30807 30861 ) ( 31023 * )
+      NEW M2 ( 30969 30555 ) ( 31131 * )
+      NEW M2 ( 31077 30051 ) ( 31131 * )
+      NEW M2 ( 30969 30051 ) ( 31077 * )
+      NEW M2 ( 30915 29817 ) ( 31131 * )
+      NEW M2 ( 30807 29817 ) ( 30915 * )
+      NEW M2 ( 31131 31977 ) VIA23
+      NEW M2 ( 31131 31203 ) VIA23
+      NEW M2 ( 31131 31167 ) VIA23
+      NEW M2 ( 31131 31131 ) VIA23
+      NEW M2 ( 31131 30897 ) VIA23
+      NEW M2 ( 31131 30861 ) VIA23
+      NEW M2 ( 31131 30555 ) VIA23
+      NEW M2 ( 31131 30051 ) VIA23
+      NEW M2 ( 31131 29817 ) VIA23
+      NEW M2 ( 31131 29781 ) VIA23
+      NEW M1 ( 31131 31203 ) VIA12
+      NEW M1 ( 31185 31167 ) VIA12
+      NEW M1 ( 30969 31167 ) VIA12
+      NEW M1 ( 31077 31131 ) VIA12
+      NEW M1 ( 30915 31131 ) VIA12
+      NEW M1 ( 31077 30897 ) VIA12
+      NEW M1 ( 30915 30897 ) VIA12
+      NEW M1 ( 31023 30861 ) VIA12
+      NEW M1 ( 30807 30861 ) VIA12
+      NEW M1 ( 31131 30555 ) VIA12
+      NEW M1 ( 30969 30555 ) VIA12
+      NEW M1 ( 31077 30051 ) VIA12
+      NEW M1 ( 30969 30051 ) VIA12
+      NEW M1 ( 30915 29817 ) VIA12
+      NEW M1 ( 30807 29817 ) VIA12
+      NEW M1 ( 31131 29781 ) VIA12 ;
     - spare_1_mux_Y ( spare_1_mux Y ) + USE SIGNAL
-      + ROUTED M1 ( 30483 31365 ) VIA12 ( 30519 * ) ;
+      + ROUTED M1 ( 31401 31095 ) VIA12 ( 31437 * ) ;
     - spare_1_nand2_Y ( spare_1_nand2 Y ) + USE SIGNAL
-      + ROUTED M1 ( 30321 30015 ) VIA12 ( 30357 * ) ;
+      + ROUTED M1 ( 30861 29781 ) VIA12 ( 30897 * ) ;
     - spare_1_nor2_Y ( spare_1_nor2 Y ) + USE SIGNAL
-      + ROUTED M1 ( 30321 30285 ) VIA12 ( 30357 * ) ;
+      + ROUTED M1 ( 31239 30051 ) VIA12 ( 31275 * ) ;
     - spare_2_aoi22_Y ( spare_2_aoi22 Y ) + USE SIGNAL
-      + ROUTED M1 ( 50517 31131 ) VIA12 ( 50553 * ) ;
+      + ROUTED M1 ( 50571 30825 ) VIA12 ( 50607 * ) ;
     - spare_2_buf_Y ( spare_2_buf Y ) + USE SIGNAL
-      + ROUTED M1 ( 50247 31635 ) VIA12 ( 50283 * ) ;
+      + ROUTED M1 ( 50193 31095 ) VIA12 ( 50229 * ) ;
     - spare_2_inv0_Y ( spare_2_inv0 Y ) + USE SIGNAL
-      + ROUTED M1 ( 50139 30555 ) VIA12 ( 50175 * ) ;
+      + ROUTED M1 ( 50193 30285 ) VIA12 ( 50229 * ) ;
     - spare_2_inv1_Y ( spare_2_inv1 Y ) + USE SIGNAL
-      + ROUTED M1 ( 50139 30825 ) VIA12 ( 50175 * ) ;
+      + ROUTED M1 ( 50355 30555 ) VIA12 ( 50391 * ) ;
     - spare_2_low ( spare_2_tie L ) ( spare_2_nand2 A ) ( spare_2_nand2 B ) ( spare_2_nor2 A ) ( spare_2_nor2 B ) ( spare_2_inv0 A ) ( spare_2_inv1 A )
       ( spare_2_aoi22 A1 ) ( spare_2_aoi22 A2 ) ( spare_2_aoi22 B1 ) ( spare_2_aoi22 B2 ) ( spare_2_mux A1 ) ( spare_2_mux A2 ) ( spare_2_mux B1 ) ( spare_2_mux B2 )
       ( spare_2_buf A ) ( spare_2_flop D ) + USE SIGNAL
-      + ROUTED M2 ( 50463 31167 ) RECT ( 5 -9 41 9 ) 
-      NEW M2 ( 50247 30051 ) RECT ( 5 -9 41 9 ) 
-      NEW M3 ( 50049 31671 ) ( * 31977 )
-      NEW M3 ( 50049 31437 ) ( * 31671 )
-      NEW M3 ( 50049 31401 ) ( * 31437 )
-      NEW M3 ( 50049 31365 ) ( * 31401 )
-      NEW M3 ( 50049 31203 ) ( * 31365 )
-      NEW M3 ( 50049 31167 ) ( * 31203 )
-      NEW M3 ( 50049 31131 ) ( * 31167 )
-      NEW M3 ( 50049 30825 ) ( * 31131 )
-      NEW M3 ( 50049 30555 ) ( * 30825 )
-      NEW M3 ( 50049 30321 ) ( * 30555 )
-      NEW M3 ( 50049 30285 ) ( * 30321 )
-      NEW M3 ( 50049 30051 ) ( * 30285 )
-      NEW M3 ( 50049 30015 ) ( * 30051 )
-      NEW M3 ( 50049 29889 ) ( * 30015 )
-      NEW M2 ( 50049 31977 ) ( 50301 * )
-      NEW M2 ( 50031 31671 ) ( 50049 * )
-      NEW M2 ( 50049 31437 ) ( 50193 * )
-      NEW M2 ( 50139 31401 ) ( 50247 * )
-      NEW M2 ( 50049 31401 ) ( 50139 * )
-      NEW M2 ( 50031 31365 ) ( 50049 * )
-      NEW M2 ( 50049 31203 ) ( 50247 * )
-      NEW M2 ( 50355 31167 ) ( 50463 * )
-      NEW M2 ( 50049 31167 ) ( 50355 * )
-      NEW M2 ( 50049 31131 ) ( 50193 * )
-      NEW M2 ( 50031 30825 ) ( 50049 * )
-      NEW M2 ( 50031 30555 ) ( 50049 * )
-      NEW M2 ( 50049 30321 ) ( 50139 * )
-      NEW M2 ( 50031 30285 ) ( 50049 * )
-      NEW M2 ( 50049 30051 ) ( 50247 * )
-      NEW M2 ( 50031 30015 ) ( 50049 * )
-      NEW M2 ( 50049 29889 ) ( 50139 * )
-      NEW M2 ( 50049 31977 ) VIA23
-      NEW M2 ( 50049 31671 ) VIA23
-      NEW M2 ( 50049 31437 ) VIA23
-      NEW M2 ( 50049 31401 ) VIA23
-      NEW M2 ( 50049 31365 ) VIA23
-      NEW M2 ( 50049 31203 ) VIA23
-      NEW M2 ( 50049 31167 ) VIA23
-      NEW M2 ( 50049 31131 ) VIA23
-      NEW M2 ( 50049 30825 ) VIA23
-      NEW M2 ( 50049 30555 ) VIA23
-      NEW M2 ( 50049 30321 ) VIA23
-      NEW M2 ( 50049 30285 ) VIA23
-      NEW M2 ( 50049 30051 ) VIA23
-      NEW M2 ( 50049 30015 ) VIA23
-      NEW M2 ( 50049 29889 ) VIA23
-      NEW M1 ( 50031 31671 ) VIA12
-      NEW M1 ( 50193 31437 ) VIA12
+      + ROUTED M2 ( 50301 30285 ) RECT ( 5 -9 23 9 ) 
+      NEW M3 ( 50445 29781 ) ( * 29817 )
+      NEW M3 ( 50445 29745 ) ( * 29781 )
+      NEW M3 ( 50301 30051 ) ( * 30285 )
+      NEW M3 ( 50121 31401 ) ( * 31437 )
+      NEW M3 ( 50121 31365 ) ( * 31401 )
+      NEW M3 ( 50121 31131 ) ( * 31365 )
+      NEW M3 ( 50121 30897 ) ( * 31131 )
+      NEW M3 ( 50121 30861 ) ( * 30897 )
+      NEW M3 ( 50121 30555 ) ( * 30861 )
+      NEW M3 ( 50121 30051 ) ( * 30555 )
+      NEW M3 ( 50121 29817 ) ( * 30051 )
+      NEW M3 ( 50085 31437 ) ( * 31977 )
+      NEW M2 ( 50085 31977 ) ( 50301 * )
+      NEW M2 ( 50121 31437 ) ( 50301 * )
+      NEW M2 ( 50085 31437 ) ( 50121 * )
+      NEW M2 ( 50247 31401 ) ( 50355 * )
+      NEW M2 ( 50121 31401 ) ( 50247 * )
+      NEW M2 ( 50121 31365 ) ( 50139 * )
+      NEW M2 ( 50121 31131 ) ( 50409 * )
+      NEW M2 ( 50247 30897 ) ( 50409 * )
+      NEW M2 ( 50121 30897 ) ( 50247 * )
+      NEW M2 ( 50301 30861 ) ( 50517 * )
+      NEW M2 ( 50121 30861 ) ( 50301 * )
+      NEW M2 ( 50121 30555 ) ( 50247 * )
+      NEW M2 ( 50193 30051 ) ( 50301 * )
+      NEW M2 ( 50121 30051 ) ( 50193 * )
+      NEW M2 ( 50193 29817 ) ( 50445 * )
+      NEW M2 ( 50121 29817 ) ( 50193 * )
+      NEW M2 ( 50409 29781 ) ( 50445 * )
+      NEW M2 ( 50445 29745 ) ( 50463 * )
+      NEW M2 ( 50085 31977 ) VIA23
+      NEW M2 ( 50121 31437 ) VIA23
+      NEW M2 ( 50085 31437 ) VIA23
+      NEW M2 ( 50121 31401 ) VIA23
+      NEW M2 ( 50121 31365 ) VIA23
+      NEW M2 ( 50121 31131 ) VIA23
+      NEW M2 ( 50121 30897 ) VIA23
+      NEW M2 ( 50121 30861 ) VIA23
+      NEW M2 ( 50121 30555 ) VIA23
+      NEW M2 ( 50301 30285 ) VIA23
+      NEW M2 ( 50301 30051 ) VIA23
+      NEW M2 ( 50121 30051 ) VIA23
+      NEW M2 ( 50445 29817 ) VIA23
+      NEW M2 ( 50121 29817 ) VIA23
+      NEW M2 ( 50445 29781 ) VIA23
+      NEW M2 ( 50445 29745 ) VIA23
+      NEW M1 ( 50301 31437 ) VIA12
+      NEW M1 ( 50355 31401 ) VIA12
       NEW M1 ( 50247 31401 ) VIA12
-      NEW M1 ( 50139 31401 ) VIA12
-      NEW M1 ( 50031 31365 ) VIA12
-      NEW M1 ( 50247 31203 ) VIA12
-      NEW M1 ( 50463 31167 ) VIA12
-      NEW M1 ( 50355 31167 ) VIA12
-      NEW M1 ( 50193 31131 ) VIA12
-      NEW M1 ( 50031 30825 ) VIA12
-      NEW M1 ( 50031 30555 ) VIA12
-      NEW M1 ( 50139 30321 ) VIA12
-      NEW M1 ( 50031 30285 ) VIA12
-      NEW M1 ( 50247 30051 ) VIA12
-      NEW M1 ( 50031 30015 ) VIA12
-      NEW M1 ( 50139 29889 ) VIA12 ;
+      NEW M1 ( 50139 31365 ) VIA12
+      NEW M1 ( 50409 31131 ) VIA12
+      NEW M1 ( 50409 30897 ) VIA12
+      NEW M1 ( 50247 30897 ) VIA12
+      NEW M1 ( 50517 30861 ) VIA12
+      NEW M1 ( 50301 30861 ) VIA12
+      NEW M1 ( 50247 30555 ) VIA12
+      NEW M1 ( 50301 30285 ) VIA12
+      NEW M1 ( 50301 30051 ) VIA12
+      NEW M1 ( 50193 30051 ) VIA12
+      NEW M1 ( 50193 29817 ) VIA12
+      NEW M1 ( 50409 29781 ) VIA12
+      NEW M1 ( 50463 29745 ) VIA12 ;
     - spare_2_mux_Y ( spare_2_mux Y ) + USE SIGNAL
-      + ROUTED M1 ( 50463 31365 ) VIA12 ( 50499 * ) ;
+      + ROUTED M1 ( 50571 31365 ) VIA12 ( 50607 * ) ;
     - spare_2_nand2_Y ( spare_2_nand2 Y ) + USE SIGNAL
-      + ROUTED M1 ( 50301 30015 ) VIA12 ( 50337 * ) ;
+      + ROUTED M1 ( 50139 29781 ) VIA12 ( 50175 * ) ;
     - spare_2_nor2_Y ( spare_2_nor2 Y ) + USE SIGNAL
-      + ROUTED M1 ( 50301 30285 ) VIA12 ( 50337 * ) ;
+      + ROUTED M1 ( 50463 30051 ) VIA12 ( 50499 * ) ;
 END NETS
 END DESIGN
