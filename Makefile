@@ -28,6 +28,25 @@ lint: | $(BUILD)
 model:
 	$(MAKE) -C model model
 
+# Random runs of 120 seeds at both grades' core periods (outside CI). The bad
+# case is a bank that fills way 0 only when no other way is free, which no
+# order of transfers allows: its runs must fail on the model's pLRU victim.
+SEEDS_OUT = $(BUILD)/bench_seeds
+SEEDS_BAD = $(BUILD)/bench_seeds_bad
+
+.PHONY: bench-seeds bench-seeds-bad
+bench-seeds:
+	SEEDS_BUILD=$(SEEDS_OUT) SEEDS_JOBS=$(THREADS) tests/bench_seeds.sh
+
+bench-seeds-bad:
+	rm -rf $(SEEDS_BAD)
+	mkdir -p $(SEEDS_BAD)/rtl
+	cp rtl/*.sv $(SEEDS_BAD)/rtl/
+	sed -i 's/if (!way_valid\[w\])/if (!way_valid[w] \&\& (w != 0 || (\&way_valid[WAYS-1:1])))/' $(SEEDS_BAD)/rtl/sf_bank_decide.sv
+	! cmp -s rtl/sf_bank_decide.sv $(SEEDS_BAD)/rtl/sf_bank_decide.sv
+	! SEEDS_BUILD=$(SEEDS_BAD) SEEDS_RTL=$(SEEDS_BAD)/rtl SEEDS_COUNT=4 SEEDS_PERIODS=1.111 SEEDS_JOBS=$(THREADS) tests/bench_seeds.sh
+	for log in $(SEEDS_BAD)/logs/*.log; do grep -m 1 'BENCH FAIL: model .* the pLRU victim is' $$log || exit 1; done
+
 # Design files of the 1 GHz grade: each level's design file with the core
 # clock at 1.0 ns, rewritten only when its content changes (from a temporary
 # file of each make run, since runs side by side may write it at once)
