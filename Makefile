@@ -47,6 +47,24 @@ bench-seeds-bad:
 	! SEEDS_BUILD=$(SEEDS_BAD) SEEDS_RTL=$(SEEDS_BAD)/rtl SEEDS_COUNT=4 SEEDS_PERIODS=1.111 SEEDS_JOBS=$(THREADS) tests/bench_seeds.sh
 	for log in $(SEEDS_BAD)/logs/*.log; do grep -m 1 'BENCH FAIL: model .* the pLRU victim is' $$log || exit 1; done
 
+# The ring clock edge that the sign-off's simulator loses in reset_mid at
+# 1.0 ns, in a cut-down case run in that simulator, Icarus and the four-state
+# simulator (outside CI). The bad case waits 0.1 ns off the ring edge, where
+# no edge is lost, so the check must fail on it.
+RING_EDGE_OUT = $(BUILD)/ring_edge
+
+.PHONY: check-ring-edge check-ring-edge-bad
+check-ring-edge:
+	tests/ring_edge.sh tests/cases/ring_edge_lost.sv $(RING_EDGE_OUT)/case
+
+check-ring-edge-bad:
+	mkdir -p $(RING_EDGE_OUT)
+	sed 's/period_ns \* 0\.3/period_ns * 0.4/' tests/cases/ring_edge_lost.sv > $(RING_EDGE_OUT)/ring_edge_off.sv
+	! cmp -s tests/cases/ring_edge_lost.sv $(RING_EDGE_OUT)/ring_edge_off.sv
+	tests/ring_edge.sh $(RING_EDGE_OUT)/ring_edge_off.sv $(RING_EDGE_OUT)/bad > $(RING_EDGE_OUT)/bad.log; \
+	  status=$$?; cat $(RING_EDGE_OUT)/bad.log; \
+	  test $$status -ne 0 && grep -q 'FAIL no edge lost' $(RING_EDGE_OUT)/bad.log
+
 # Design files of the 1 GHz grade: each level's design file with the core
 # clock at 1.0 ns, rewritten only when its content changes (from a temporary
 # file of each make run, since runs side by side may write it at once)
