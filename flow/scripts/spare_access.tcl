@@ -44,9 +44,11 @@ proc spare_stub_box {x y run half} {
 set gate_pins {}
 set m2_pins 0
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match spare_* [$inst getName]]} {
     continue
   }
+  # A tie cell's output gets its place too, since in A0 the router could put
+  # its via beside a gate input of the same tie net.
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {CLK SE SI}} {
       continue
@@ -55,7 +57,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![string match spare_*_low [$net getName]]} {
       continue
     }
-    if {[$iterm isOutputSignal] != ($net eq "NULL")} {
+    if {[$iterm isOutputSignal] != ($net eq "NULL") && ![string match TIE* [[$inst getMaster] getName]]} {
       error "spare access: [$inst getName]/[[$iterm getMTerm] getName] is neither tied nor open"
     }
     # A pin drawn on M2 in the cell (the scan flop's D) is reached there, with
@@ -68,8 +70,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A net kept with its driver alone (one that a respin may tap) is an open
-# output too.
+# A cell's net kept with its driver alone (one that a respin may tap) is an
+# open output too.
 set kept_drivers 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
@@ -77,7 +79,8 @@ foreach net [$block getNets] {
     continue
   }
   set iterm [lindex $iterms 0]
-  if {[lsearch -exact [lmap geometry [$iterm getGeometries] {[lindex $geometry 0] getName}] M2] >= 0} {
+  if {[[[$iterm getInst] getMaster] isBlock]
+      || [lsearch -exact [lmap geometry [$iterm getGeometries] {[lindex $geometry 0] getName}] M2] >= 0} {
     continue
   }
   lappend gate_pins $iterm
@@ -116,6 +119,50 @@ foreach net [$block getNets] {
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   spare_keep [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Cells that draw M2 or V1 of their own (the flops' pins and obstructions)
+# keep those shapes too.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$master getName]
+  if {![info exists upper($name)]} {
+    set upper($name) {}
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $boxes {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M2 V1}} {
+        lappend upper($name) [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $upper($name)] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] left bottom
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  foreach shape $upper($name) {
+    lassign $shape layer x1 y1 x2 y2
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    if {$orient ni {R0 MX MY R180}} {
+      error "spare access: [$inst getName] stands in $orient"
+    }
+    spare_keep $layer [expr {$left + $x1}] [expr {$bottom + $y1}] [expr {$left + $x2}] [expr {$bottom + $y2}]
+  }
 }
 
 proc spare_near {layer x1 y1 x2 y2} {
@@ -176,6 +223,7 @@ proc spare_places {iterm runs half} {
     set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
     set low [expr {[$rect yMin] - [$landing yMin]}]
     set high [expr {[$rect yMax] - [$landing yMax]}]
+    set middle [expr {([$rect yMin] + [$rect yMax]) / 2}]
     foreach y $::spare_track_ys {
       if {$y < $low || $y > $high} {
         continue
@@ -183,12 +231,14 @@ proc spare_places {iterm runs half} {
       foreach run $runs {
         set m2_box [spare_stub_box $x $y $run $half]
         if {[spare_clear $m2_box [spare_box_of $::spare_via_box(V1) $x $y]]} {
-          lappend places [list $x $y $run]
+          lappend places [list [expr {abs($y - $middle)}] $x $y $run]
         }
       }
     }
   }
-  return $places
+  # places nearest the middle of their shape first, where the router reached
+  # an upsized flop's small D pin when a place at its end was set
+  return [lmap place [lsort -integer -index 0 $places] {lrange $place 1 end}]
 }
 
 # Pins with the fewest clear places choose first, and each choice is kept as
@@ -225,7 +275,7 @@ set bar_gap [expr {[$::spare_via_box(V1) yMax] + [$cut getSpacing]}]
 set outputs 0
 dict for {iterm pad} $::spare_pads {
   lassign $pad x y run
-  if {[$iterm isOutputSignal]} {
+  if {[$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] == 1} {
     set inst [$iterm getInst]
     if {[set net [$iterm getNet]] eq "NULL"} {
       set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]"]

@@ -65,14 +65,56 @@ foreach net [lsort -unique [lmap iterm [dict keys $::spare_pads] {$iterm getNet}
   }
 }
 
+# A via that the router moved off its place on a small pin (an upsized scan
+# flop's D) stands if it keeps the gaps of separate nets to every other spare
+# pin's via.
+proc spare_apart {x y others} {
+  set landing $::spare_via_box(M2)
+  set cut $::spare_via_box(V1)
+  foreach other $others {
+    lassign $other ox oy
+    set dx [expr {abs($ox - $x) - ([$landing xMax] - [$landing xMin])}]
+    set dy [expr {abs($oy - $y) - ([$landing yMax] - [$landing yMin])}]
+    if {($dy < $::spare_side_gap && $dx < $::spare_end_gap)
+        || ($dy >= $::spare_side_gap && $dy < 2 * $::spare_side_gap && $dx >= 0 && $dx < $::spare_corner_gap)} {
+      return 0
+    }
+    if {abs($ox - $x) - ([$cut xMax] - [$cut xMin]) < $::spare_cut_gap
+        && abs($oy - $y) - ([$cut yMax] - [$cut yMin]) < $::spare_cut_gap} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set faults {}
+set moved 0
 dict for {iterm pad} $::spare_pads {
   set vias [expr {[dict exists $seen $iterm] ? [lsort -unique [dict get $seen $iterm]] : {}}]
-  if {$vias ne [list [lrange $pad 0 1]]} {
-    lappend faults "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($vias)"
+  if {$vias eq [list [lrange $pad 0 1]]} {
+    continue
   }
+  if {[llength $vias] == 1} {
+    lassign [lindex $vias 0] x y
+    set others {}
+    dict for {other list} $seen {
+      if {$other ne $iterm} {
+        foreach via $list {
+          lassign $via ox oy
+          if {abs($ox - $x) < 200 && abs($oy - $y) < 200} {
+            lappend others $via
+          }
+        }
+      }
+    }
+    if {[spare_apart $x $y $others]} {
+      incr moved
+      continue
+    }
+  }
+  lappend faults "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($vias)"
 }
-puts "spare access: [dict size $::spare_pads] spare pins, [llength $::spare_stub_nets] output stubs made wires, [llength $faults] pins off their via"
+puts "spare access: [dict size $::spare_pads] spare pins, [llength $::spare_stub_nets] output stubs made wires, $moved vias moved by the router and still apart, [llength $faults] pins off their via"
 if {[llength $faults] > 0} {
   error "spare access: spare pins that do not leave through their own via only: [lrange $faults 0 19]"
 }
