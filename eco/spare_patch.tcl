@@ -528,21 +528,35 @@ proc patch_tie_loads {block from} {
 # a touched net only through the vias that A0 has on it (A0's spare pins
 # each have one of their own), so the M1 mask stays as A0 has it.
 proc patch_route {block touched scratch_def route_args a0_markers} {
-  set names [lmap net $touched {$net getName}]
-  set routable 0
+  set drc_report [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
+  set pads [held_pin_vias $touched]
+  set runs [patch_pad_runs $touched $pads]
+
+  # stub nets whose output the patch took
+  set emptied 0
+  set kept_touched {}
   foreach net $touched {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr routable
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr emptied
+    } else {
+      lappend kept_touched $net
     }
   }
-  set drc_report [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
+  set touched $kept_touched
+  puts "routed: $emptied stub nets left without a pin, removed"
 
   # A net whose A0 wire reaches only pins that it still has keeps that wire,
   # and the route only adds to it. Every other touched net is routed anew.
-  set pads [held_pin_vias $touched]
-  set runs [patch_pad_runs $touched $pads]
   set grown 0
+  set names {}
+  set single {}
   foreach net $touched {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend single $net
+    } else {
+      lappend names [$net getName]
+    }
     if {[$net getWire] eq "NULL"} {
       continue
     }
@@ -554,25 +568,10 @@ proc patch_route {block touched scratch_def route_args a0_markers} {
     odb::dbWire_destroy [$net getWire]
   }
   puts "routed: $grown touched nets keep A0's wire and gain pins"
-  held_trial_route $block $names $scratch_def $route_args $pads
-  set copied [held_wires_from_def $block $scratch_def $names]
-  if {$copied != $routable} {
-    error "the trial routed $copied of $routable touched nets"
-  }
-
-  # stub nets whose output the patch took
-  set single [lmap net $touched {expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 ? $net : [continue]}}]
-  set emptied 0
-  foreach net $touched {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-      incr emptied
-    }
-  }
-  puts "routed: $emptied stub nets left without a pin, removed"
 
   # A net left with one pin, such as a tie cell's whose port the patch took,
-  # keeps A0's vias on it, each with a stub along A0's wire.
+  # keeps A0's vias on it, each with a stub along A0's wire. These stubs are
+  # made ahead of the route, which then holds them like every other wire.
   set kept 0
   foreach net $single {
     set iterm [lindex [$net getITerms] 0]
@@ -592,14 +591,19 @@ proc patch_route {block touched scratch_def route_args a0_markers} {
     incr kept
   }
   puts "routed: $kept nets left with one pin keep their vias and a stub"
+
+  held_trial_route $block $names $scratch_def $route_args $pads
+  set copied [held_wires_from_def $block $scratch_def $names]
+  if {$copied != [llength $names]} {
+    error "the trial routed $copied of [llength $names] touched nets"
+  }
   set markers [held_markers $drc_report]
   puts "routed: $copied touched nets, $markers router markers, $a0_markers in A0"
+  set lost [patch_lost_pads $pads]
   if {$markers <= $a0_markers} {
-    set lost [patch_lost_pads $pads]
     puts "routed: [llength $lost] vias of A0 on the touched pins left out: [lrange $lost 0 9]"
     return
   }
-  set lost [patch_lost_pads $pads]
   error "the change leaves $markers router markers beside held wires, against $a0_markers in A0; [llength $lost] vias of A0 on the touched pins left out"
 }
 
