@@ -32,106 +32,124 @@ apart, joined by the tie net's wire. Once the two pins go to different nets
 the two landings are 26 nm apart, under the 31 nm end-to-end rule, so no
 route can keep both.
 
-Fix
----
+Trial on release 1.0
+--------------------
 
-A0 (``tools/spare_stub_trial/spare_stubs.tcl``, run as a hook before the
-fill cells in the route stage): every input and output of a spare gate gets a
-VIA12 of its own and a short M2 stub, placed clear of every other shape and
-of the other spare pins as if each pin were on a net of its own. Nets whose
-M2 wire blocks every place of a pin are routed again. An open output gets a
-net of its own named after the pin, holding the stub; the tie nets are
-routed again to the input vias, in a trial with every other wire held. The
-route may reach a pin only through its set via: the via's cut layer is
-barred over the rest of the pin (``tools/spare_stub_trial/held_route.tcl``,
-shared with the ECO).
+A first trial ran after detailed routing, as a hook on the finished
+databases: every input and output of a spare gate got a VIA12 of its own and
+a short M2 stub, placed clear of every other shape as if each pin were on a
+net of its own, and B0 reached each pin through that via. On the bank the
+item fell from 83 changes to 2, two held nets that the router's mending pass
+moved by a track beside the new wires. On the top the stage failed on 27
+pins in spare groups 2, 9, 14, 17, 43, 44, 73 and 93, which the mending pass
+left without a stub or moved too near another spare pin's via, so no stubbed
+top was tried. Its scripts are replaced by the flow's stage below.
 
-B0 (``tools/spare_stub_trial/spare_patch.tcl``, driven by
-``tools/spare_stub_trial/sf_bank_b0.tcl`` in place of ``eco/``'s): each pin of a touched net is reached only
-through the VIA12 that A0 has on it, with the same bars; a touched net whose
-A0 wire reaches only pins that it keeps keeps that wire and the route adds
-to it; a used gate's output keeps A0's stub net, renamed to the patch net,
-so the route starts from A0's via and stub; a net left with one pin (the
-bank's tie cell whose port the patch takes) keeps its via and a stub. The
-mending pass after the trial bars the touched pins only. Barring also the
-pins of the held nets that it moves, and trying again, moved more nets at
-each try (25, 305, 656 on the bank) and was dropped.
+Access in the flow
+------------------
+
+The stubs now go in before A0's detailed routing, at both levels, in the
+route stage's hooks (``flow/scripts/spare_access.tcl`` and
+``spare_access_post.tcl``):
+
+- Every tied or open pin of a spare gate, the tie cells' outputs and the
+  driver of a net kept without loads (the bank's ``count_saturating``, which
+  B0 taps) get one via place on an M2 track, with a 36 or 54 nm stub. A place
+  must keep the M2 and V1 gaps to the supply wires, to the M2 and V1 pins and
+  obstructions that flops draw inside the cell and to every other spare
+  pin's place. Pins with the fewest places choose first, and a place in the
+  middle of its pin is taken first.
+- An open output holds its via and stub on a special net of its own while
+  the router runs, so every other net is routed around it. Afterwards the
+  net becomes a plain one-pin net named after the pin.
+- A tied pin's cut layer is barred over its pin but at its place, so the tie
+  net is routed to it there. The bars go after routing.
+- A pin that the cell draws on M2 (the SDFHx1's D) is reached there and
+  needs no via of the design's own.
+- After routing every spare pin must leave through exactly one via. Where the
+  router moved it on a small pin (five D pins of flops that repair upsized
+  at the top, before places in the middle of a pin came first), the via must still keep separate nets' gaps to every
+  other spare via. The stage stops otherwise.
+
+B0 (``eco/spare_patch.tcl``) reaches each pin of a touched net only through
+A0's via on it. A used gate's output takes over A0's stub net, a touched net
+whose A0 wire reaches only pins that it keeps keeps that wire, and a net left
+with one pin gets its via and stub back before the route. The route of the
+touched nets runs in a trial in which every other signal net is a special
+net with its wire as special wiring. The router then keeps every spacing
+rule to it, end of line and corner included, which the earlier trial's
+obstructions lacked. The trial's wires are copied back, and no pass over the
+real wires follows, so no held via moves. Markers beyond A0's stop the
+change.
+
+Three faults were found and mended on the way, each on a local build:
+
+- A bar on a second shape of an L-shaped pin crowded the pad's own cut, and
+  the router put its via elsewhere on ``count_saturating``'s driver. The gap
+  is now cut out of every shape of the pin near the place.
+- Places beside an SDFH's M2 obstruction broke the end-of-line keep-out
+  (15 router markers in A0 on the bank). Cells' M2 and V1 obstructions and
+  pins are now kept clear.
+- At the top, the reserve groups' tie cells stand beside their AO22. The
+  router put a tie via next to an input that B0 moved to another net, which
+  left 34 markers in B0's route. The tie outputs now get places too, and a
+  net that B0 leaves with one pin keeps its stub during the route.
 
 Results
 -------
 
-The bank, A0 of release 1.0 with the stubs (run ``a0_bank_stubs``), and B0
-made from it by ``make b0-bank-eco`` at ``CORE_PERIOD_PS=1111``::
+Local builds of commit ee4c789 with the B0 change of 55e4db6, 8 threads,
+from the global route of release 1.1's build; the top was synthesized again
+against the stubbed bank's views::
 
-   spare stubs: 1584 of 1584 spare pins, 504 of them outputs, 1 nets to route again
-   spare stubs: 73 nets routed to the spare pins' vias, 45 router markers
-   spare stubs: 0 vias on pins moved, 0 router markers
+   bank: spare access: 1657 spare pins with a via and stub, 505 of them open
+         outputs, 4026 cut bars, 72 pins on M2 in the cell, 1 kept nets with
+         their driver alone
+   bank: spare access: 1657 spare pins, 505 output stubs made wires, 0 vias
+         moved by the router and still apart, 0 pins off their via
+   top:  spare access: 2936 spare pins, 879 output stubs made wires, 0 vias
+         moved by the router and still apart, 0 pins off their via
 
-   routed: 64 touched nets keep A0's wire and gain pins
-   routed: 86 touched nets, 30 router markers, 0 in A0
-   routed: the mending pass moved 25 held nets: ...
-   routed: 0 vias of A0 on the touched pins left out
-   wiring faults: 0
-   router markers: 0 in A0, 0 in B0
+   B0 bank: routed: 9 touched nets, 0 router markers, 0 in A0
+            routed: 0 vias of A0 on the touched pins left out
+   B0 top:  routed: 54 touched nets, 0 router markers, 0 in A0
+            routed: 36 nets left with one pin keep their vias and a stub
 
-   OPEN  frozen       7 of 8 items passed, 44 s
-           fail layer/M1: 2 changes: net2681 (VIA12 new at 67.527 99.783),
-           net2736 (VIA12 new at 109.539 100.287)
+   PASS  frozen       8 of 8 items passed, 99 s     (sf_bank_b0 --only frozen)
+   PASS  frozen       8 of 8 items passed, 122 s    (sf_slice_b0 --only frozen)
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0
-     - with stubs
+     - release 1.1
+     - stubs after routing (trial, release 1.0)
+     - stubs before routing
    * - bank, frozen ``layer/M1`` changes
-     - 83
+     - 9
      - 2
-   * - bank, VIA12 differences (gone, new)
-     - 89, 115
-     - 2, 2
-   * - bank, B0 router markers (ECO's check)
      - 0
-     - 0
-   * - bank, A0 setup, hold at the ECO's extraction (ps)
-     - +59.1, -1.4
-     - +59.1, -2.7
-   * - bank, B0 setup, hold at the ECO's extraction (ps)
-     - +17.4, -1.9
-     - +16.9, -2.8
    * - top, frozen ``layer/M1`` changes
-     - 81
-     - not run: the stage fails on the top
+     - 86
+     - not run (27 pins failed)
+     - 0
+   * - A0 router violations, bank and top
+     - 0, 0
+     - 0, not run
+     - 0, 0
+   * - B0 router markers, bank and top
+     - 0, 0
+     - 0, not run
+     - 0, 0
 
-The two changes left are held nets, not touched by the change, that the
-mending pass moved to clear router markers beside the new wires: each via
-moved one or two tracks on its own pin (``net2681`` from 67.527 99.711 to
-99.783, ``net2736`` from 109.539 100.251 to 100.287). Every one of the 83
-reconnected spare pins and every other pin of a touched net keeps A0's via.
+The spares check (routed mode) reads every tied or open spare pin on its own
+via and stub at both levels (``make check-spares`` on these layouts: 0 faults
+on 1,584 bank and 2,795 top pins, tie cells not counted), and fails on the
+case with one output's stub net unrouted.
 
-The stubbed A0 bank passes sign-off's routing and LVS items (``signoff run
-signoff/sf_bank.toml --only routing,antenna,lvs``, run
-``a0_bank_stub_checks``: routing 6 of 6, LVS 7 of 7; antenna is not
-applicable, the kit has no antenna rules), and the ECO's own antenna check
-finds none on B0. The one-pin stub nets end open by design; the router's
-check does not count them, and the ECO's wiring check leaves them out.
+Not done here
+-------------
 
-Not done
---------
-
-The top did not get its stubs. On the A0 top of release 1.0 (whose B0 fails
-the item on 81 nets, run ``rel_slice_frozen``) the stage placed a via and
-stub on all 2,788 spare pins and routed 165 nets to them with 19 to 23
-router markers, but the mending pass then took the stubs of 9 outputs away
-and moved 18 input vias too near another spare pin's, in spare groups 2, 9,
-14, 17, 43, 44, 73 and 93 (``spare_9_mux/A1`` beside ``spare_9_buf/A``, the
-inverters' outputs of groups 2, 17 and 44, and others). Three attempts, each
-refusing the failed pins' places, failed on the same 27 pins (run
-``a0_slice_stubs``), and the stage stops on that. So B0 of the top was not
-made from a stubbed A0 and its frozen item was not run with stubs. The
-stubbed A0 bank is a copy of the release's final database with the stage run
-on it (the final script gives the same DEF), not a new build through the
-route stage's hook; its timing and the rest of its sign-off were not
-run. The B0 bank's equivalence, views and whole sign-off were not run. The
-route stage's hook is wired at both levels, and on the top it stops the
-build until the stage passes there.
+These figures come from local builds. Timing, drop, DRC, LVS and the rest of
+the sign-off of the stubbed A0 and of B0 at both grades, the hand-off and the
+layer XOR are judged by the release run, whose record gives them.
