@@ -648,6 +648,15 @@ metal-only change can reconnect them. Spare flops hang on an ungated leaf of
 chains. A flop on a gated leaf would miss the synchronous reset and leave
 reset as X, and the frozen clock tree of the respin could not repair it.
 
+Every tied or open pin of a spare gate, each tie cell's output and the
+driver of a net kept without loads (the bank's ``count_saturating``) leave
+their M1 pin through a VIA12 of their own and a short M2 stub, placed before
+detailed routing where they would stay legal if each pin were on a net of
+its own. An open output holds its stub on a one-pin net named after the pin.
+The respin then reaches every pin through A0's via, so it changes no M1 and
+no V1 on a pin. The scan flop's D pin is drawn on M2 in the cell and is
+reached there.
+
 The top also holds a reserve for the respin's notice hold (see Respin B0):
 an AO22x1 beside the driver of each of the 16 bits of the table's dependence
 source, and a buffer beside the driver of the notice head's wait, each with
@@ -1015,5 +1024,7 @@ Each change uses at most 30 gates and is made by rewiring
 spares only.
 It is a script on the routed A0 database, proved equivalent to the changed
 RTL (a patch applied to a copy) and signed off again with the same limits.
+The touched nets are routed with every other wire held where A0 has it, and
+each of their pins is reached through A0's via on it.
 The device layers through M1 must match A0 by layer XOR, and the clock tree
 stays as it is.
