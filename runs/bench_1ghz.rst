@@ -48,16 +48,64 @@ reset_mid
 The simulator that sign-off uses (Verilator 5.046) drops the ``clk_ring``
 rising edge at 4458.3 ns: no ring flop is clocked there, so ``ring_out_data``
 holds the data word 5ee2a44d for ring cycles 445 and 446, and the bench reads
-the second copy as a new packet's header. The bench's first mid-traffic core
-reset lands at 4453.3 ns (``period_ns * 0.3 * round``), exactly on a ring
-falling edge, and a forked wait of 5 ns then wakes on the ring rising edge
-at 4458.3 ns. At 1.111 ns the offset is 0.333 ns and nothing lines up. The
-four-state simulator runs the same sources at 1.0 ns to BENCH PASS with the
-edge present and the ring's synchronized reset one ring cycle earlier, and a
-35-line module shows the same lost edge in Verilator and none in the other
-simulators. A clock does not lose an edge in silicon, so this is a fault of
-the simulator, listed as a tool row, and ``make check-bench-1ghz`` runs the
-reset_mid run at 1.0 ns in the four-state simulator in its place.
+the second copy as a new packet's header. A monitor bound into a copy of the
+bench with ``always @(posedge clk_ring)`` also misses that edge, so the clock
+itself is lost, not a flop of the RTL. The second round's core reset lands at
+4453.3 ns (``period_ns * 0.3 * round``), exactly on a ring falling edge, and
+the forked branch that waits 5 ns then resumes at 4458.3 ns, in the same time
+step as the ring clock's rising toggle, and calls ``ring_access``, which
+waits on ``@(negedge clk_ring)``. At 1.111 ns the offset is 0.333 ns and
+nothing lines up.
+
+The standard leaves free only the order in which the two resumed processes
+run in that time step (*IEEE Standard for SystemVerilog*, 1800-2017,
+sections 4.3 and 4.4), and either order must give the same result here.
+Every flop and monitor on ``clk_ring`` has waited on its rising edge since
+4448.3 ns, so the change from 0 to 1 wakes them whichever process runs first
+(section 9.4.2), and the forked branch waits for the falling edge at
+4463.3 ns in both orders. The bench has no race here, so it stays as it is.
+Moving the reset or the ring access would only step around the fault.
+
+The fault is in the simulator's generated code. Before a process suspends
+on an event control, the simulator compares the clock with its stored
+previous value for that event alone and then overwrites the stored value.
+When the ring clock process has already set ``clk_ring`` to 1 in that time
+step, the rising edge is dropped before the waiting processes are
+triggered. Verilator 5.032 (``/usr/bin/verilator``, not the one on ``PATH``)
+has no such step and counts every edge of the case below.
+
+``tests/cases/ring_edge_lost.sv`` reduces the run to 43 lines: the bench's
+two clock generators and one process on the core clock that waits 13 cycles,
+``period_ns * 0.3`` and 5 ns, then ``@(negedge clk_ring)``. The fork and the
+reset pulse are not needed. ``make check-ring-edge`` runs it in the three
+simulators with the sign-off bench's options and prints the counts. It
+passes while Icarus and the four-state simulator count every edge and the
+sign-off's simulator loses one. ``make check-ring-edge-bad`` starts the wait
+0.1 ns later, where nothing is lost, and the check fails on it as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulator
+     - rising edges made
+     - rising edges seen
+   * - Verilator 5.046 (sign-off's)
+     - 6
+     - 5 (18.3 ns lost)
+   * - Icarus Verilog 13.0
+     - 6
+     - 6
+   * - four-state simulator (version in ``tools/README.rst``)
+     - 6
+     - 6
+
+The four-state simulator runs the whole bench at 1.0 ns to BENCH PASS with
+the edge present and the ring's synchronized reset one ring cycle earlier,
+and ``make check-bench-1ghz`` runs reset_mid at 1.0 ns in it in place of
+sign-off's run. Sign-off 1.6d on commit c0d3111 (``--only
+lock,design,bench`` at 1 GHz) still fails reset_mid at 4473.3 ns on the same
+packet, so the rows of reset_mid, coverage and mutants at 1 GHz stay listed
+as faults of the simulator.
 
 .. list-table::
    :header-rows: 1
