@@ -42,6 +42,10 @@ a miss against earlier notices only). It is not tied to 1 GHz: random seeds
 behind the request, passes the run at 1.0 ns. The testbench is locked, so
 the run stays a listed miss.
 
+The model was fixed later, when the testbench could change for this fault,
+and random seed 2 now passes at 1.0 ns. *Order of a miss and a later notice
+in the testbench* gives the fix and the seeds before and after.
+
 reset_mid
 ---------
 
