@@ -308,6 +308,39 @@ view at the top, are estimates.
      - 0
      - \-
      - `b0_frozen_stubs.rst`_
+   * - t2
+     - both levels
+     - 8
+     - bench: the model accepts a miss and a later notice in either order; 120 random seeds go from 9 and 32 failures (1.111, 1.0 ns) to 0 and 7 (the run's own floor of ten evictions)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_order.rst`_
+   * - t3
+     - ``sf_slice``
+     - 8
+     - bench at 1.0 ns on commit c0d3111 (sign-off 1.6d): reset_mid fails on the ring clock edge that the simulator loses, reproduced by a 43-line case (5 of 6 rising edges in the sign-off's simulator, 6 of 6 in Icarus and the four-state simulator)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_1ghz.rst`_
+   * - st2
+     - both levels, A0 and B0
+     - 8
+     - spare access before detailed routing on local builds of ee4c789 and 55e4db6: every spare pin on its own via (bank 1,657, top 2,936), B0's frozen item passes at both levels (0 M1 changes)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 A0, 0 B0
+     - \-
+     - `b0_frozen_stubs.rst`_
    * - r3
      - both levels, A0 and B0, both grades
      - 8
@@ -351,3 +384,4 @@ give the cause and fix of each run that decided something.
 .. _bench_1ghz.rst: bench_1ghz.rst
 .. _b0_frozen_stubs.rst: b0_frozen_stubs.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _bench_order.rst: bench_order.rst

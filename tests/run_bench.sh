@@ -13,7 +13,7 @@ mkdir -p "$build"
 verilator --binary --timing --timescale 1ns/1ps -j 8 -Wno-fatal --top-module sf_slice_tb \
   -Mdir "$build" models/cells/ICGx1_ASAP7_75t_L.sv $models $rtl $bench > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
-runs=${BENCH_RUNS:-"+test=basic|+test=region|+test=races|+test=store|+test=ecc|+test=reset_mid|+test=reset_min +verilator+rand+reset+2 +verilator+seed+7|+test=random +seed=1|+test=random +seed=2|+test=workload|+test=latency|+test=sweep"}
+runs=${BENCH_RUNS:-"+test=basic|+test=region|+test=races|+test=store|+test=ecc|+test=reset_mid|+test=reset_min +verilator+rand+reset+2 +verilator+seed+7|+test=random +seed=17|+test=random +seed=2|+test=workload|+test=latency|+test=sweep"}
 status=0
 total_start=$(date +%s.%N)
 IFS='|'
