@@ -19,7 +19,7 @@ mkdir -p "$build"
   echo tb/sf_slice_tb.sv
 } > "$build/files.f"
 
-runs=${BENCH_RUNS:-"+test=basic|+test=region|+test=races|+test=store|+test=ecc|+test=reset_mid|+test=reset_min|+test=random +seed=1|+test=random +seed=2|+test=workload|+test=latency|+test=sweep"}
+runs=${BENCH_RUNS:-"+test=basic|+test=region|+test=races|+test=store|+test=ecc|+test=reset_mid|+test=reset_min|+test=random +seed=17|+test=random +seed=2|+test=workload|+test=latency|+test=sweep"}
 status=0
 IFS='|'
 for run in $runs; do
