@@ -355,24 +355,24 @@ at both grades.
      - 1 GHz (1.000 ns)
    * - power on the sustained workload, with the SRAM loads (typical
        corner)
-     - 242.5 mW, of which 236.2 mW in the macros (the four banks at the power of their own run and the victim store's SRAMs) and 2.3 mW in the top's clock tree
-     - 254.2 mW, of which 247.3 mW in the macros and 2.5 mW in the top's clock tree
+     - 242.5 mW, of which 236.2 mW in the macros (the four banks at the power of their own run and the victim store's SRAMs) and 2.4 mW in the top's clock tree
+     - 254.2 mW, of which 247.3 mW in the macros and 2.7 mW in the top's clock tree
    * - current per rail (the power over 0.63 V; one supply, so ``VDD`` and
        ``VSS`` carry the same)
      - about 385 mA
      - about 403 mA
    * - worst static drop per rail, against 2.5% at the top
-     - ``VDD`` 2.22% (15.5 mV) at the victim store's presence SRAM, ``VSS`` 2.06% (14.4 mV) at its region SRAM
+     - ``VDD`` 2.22% (15.5 mV) at the victim store's presence SRAM, ``VSS`` 2.07% (14.5 mV) at its region SRAM
      - ``VDD`` 2.38% (16.6 mV), ``VSS`` 2.21% (15.5 mV), at the same SRAMs
    * - bank: power, drop per rail (against 0.5%)
      - 55.58 mW; ``VDD`` 0.35%, ``VSS`` 0.39%
      - 58.07 mW; ``VDD`` 0.38%, ``VSS`` 0.43%
    * - clock insertion delay (mean arrival at the top's registers)
-     - ``clk_core`` 0.465 ns at the slow corner and 0.288 ns at the fast; ``clk_ring`` 0.121 ns and 0.072 ns
+     - ``clk_core`` 0.472 ns at the slow corner and 0.296 ns at the fast; ``clk_ring`` 0.140 ns and 0.083 ns
      - the same
 
 The figures are those of each grade's whole sign-off of ``sf_slice`` and
-``sf_bank``, revision A0, in run r4 (power, drop and clock checks); the
+``sf_bank``, revision A0, in run r5 (power, drop and clock checks); the
 current is derived here from the power. The drop is the sign-off's static
 analysis with ideal supplies at the bump sites above, and the power leaves
 out glitches. B0's power differs from A0's by under 0.1 mW at each grade.
@@ -411,11 +411,10 @@ timing views, SPEF, netlists and GDS are B0's own and replace A0's together.
 Open items
 ----------
 
-This list is the sign-off pending list of release 1.1, and the weaknesses
-that its records name. Revision A0 is signed off at both levels at 900 MHz
-(SIGNOFF PASS). At 1 GHz its sign-off ends OPEN at both levels, on the
-testbench's items only. Revision B0 is not signed off: its sign-off ends
-OPEN at both levels and both grades.
+This list is the sign-off pending list of release 1.2, and the weaknesses
+that its records name. Both revisions are signed off at both levels at
+900 MHz (SIGNOFF PASS). At 1 GHz their sign-off ends OPEN at both levels,
+on one testbench run and what follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -423,35 +422,26 @@ OPEN at both levels and both grades.
 
    * - item
      - state
-   * - 1 GHz testbench runs
-     - The locked testbench's reference model fails random seed 2 at
-       1.0 ns: a notice that takes a region's last count may overtake an
-       earlier miss to another region of the same set, which *Slice
-       interface*, section Ordering, allows, and the model then expects
-       another way and pLRU victim than the slice's, whose pLRU replays
-       correctly. The simulator that sign-off runs drops a ring clock edge
-       in the reset_mid run at 1.0 ns; the four-state simulator runs the
-       same sources to a pass with the edge present. Coverage and the
-       mutant check are therefore not taken at 1 GHz; at 900 MHz all of
-       them pass. Every check of timing, power, drop, DRC, LVS and
-       equivalence passes at 1 GHz.
-   * - B0 sign-off
-     - The sign-off's frozen check counts each VIA12 that B0 adds or moves
-       as a change of M1: 9 at the bank (one for each net that B0 routes
-       again) and 86 at the top. This is an open item of the sign-off
-       command, not of the design. A trial with a via and M2 stub on every
-       spare pin of A0 took release 1.0's bank from 83 changes to 2, but it
-       failed on the top and is not in the flow. The top's B0 also has its
-       levels item open, because the B0 bank's run is OPEN. In its place, a
-       layer XOR of A0 and B0 finds every layer through M1 identical at both
-       levels, the clock tree and placement items of the frozen check pass,
-       and the equivalence tool proves each B0 level equal to B0's RTL.
+   * - 1 GHz testbench run reset_mid
+     - The simulator that sign-off runs drops a ring clock edge in the
+       reset_mid run at 1.0 ns. The case in ``tests/cases/ring_edge_lost.sv``
+       shows the same loss in 43 lines, and Icarus and the four-state
+       simulator see every edge. The four-state simulator runs reset_mid at
+       1.0 ns to a pass. Coverage and the mutant check are therefore not
+       taken at 1 GHz, and the top's levels item follows the bank's OPEN
+       run; at 900 MHz all of them pass. Every check of timing, power, drop,
+       DRC, LVS, equivalence and the frozen layers passes at 1 GHz.
+   * - random stimulus at 1.0 ns
+     - Seven of 120 random seeds make fewer than the random run's own floor
+       of ten evictions at 1.0 ns, so that run fails for them. The stimulus
+       is too weak at that period, and the slice is not at fault.
    * - global routing overflow
      - Global routing ends over the adjusted capacity at both levels (the
-       bank 68 tracks, mostly at the mouth of its second pin channel; the
-       top 28, at the victim store's pin edge, the spine's north-east
-       corner and strap columns of the west region), with no edge short of
-       raw tracks, after three attempts at each level. Detailed routing
+       bank 68 tracks in run r5, mostly at the mouth of its second pin
+       channel; the top 34, where release 1.1's layout had 28 at the victim
+       store's pin edge, the spine's north-east corner and strap columns of
+       the west region), with no edge short of raw tracks, after three
+       attempts at each level. Detailed routing
        ends with no violation and the sign-off DRC passes, so the routes
        are legal; the margin for a later metal change in those places is
        small.
@@ -464,5 +454,5 @@ OPEN at both levels and both grades.
      - The sign-off DRC runs the deck on a sample of windows. Windows may
        repeat between samples, so part of each layout has never been
        checked. Markers in rules that the kit's own blocks break too are not
-       judged by the deck (19,426 at the bank and 273,280 at the top in run
-       r4) and were not read one by one.
+       judged by the deck (19,457 at the bank and 272,512 at the top in run
+       r5) and were not read one by one.
