@@ -317,7 +317,8 @@ proc patch_apply {block patch cuts flops prefix} {
   lappend order {*}$sequential
 
   # spare choice: the nearest free one to the centre of the pins that the
-  # cell joins, counting cells of the patch already placed
+  # cell joins, counting cells of the patch already placed, or the spare that
+  # ::patch_prefer sets aside for the cell
   set placed_at [dict create]
   set choice [dict create]
   foreach cell $order {
@@ -350,7 +351,14 @@ proc patch_apply {block patch cuts flops prefix} {
     }
     set best {}
     set best_distance 1e30
-    foreach spare [dict get $free $spare_master] {
+    set candidates [dict get $free $spare_master]
+    if {[info exists ::patch_prefer] && [dict exists $::patch_prefer $name]} {
+      set candidates [lmap spare $candidates {expr {[$spare getName] eq [dict get $::patch_prefer $name] ? $spare : [continue]}}]
+      if {[llength $candidates] == 0} {
+        error "the spare set aside for patch cell $name is not free"
+      }
+    }
+    foreach spare $candidates {
       lassign [patch_inst_point $spare] sx sy
       set distance [expr {hypot($sx - [lindex $target 0], $sy - [lindex $target 1])}]
       if {$distance < $best_distance} {
