@@ -7,13 +7,13 @@ sf_bank,core_area_um2,17642.6
 sf_bank,die_area_um2,18251
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.014468
+sf_bank,hold_slack_ns,0.01288
 sf_bank,period_ns,1.111
-sf_bank,power_mw,55.5763
-sf_bank,setup_slack_ns,0.138533
+sf_bank,power_mw,55.5761
+sf_bank,setup_slack_ns,0.139101
 sf_bank,synth_cells,16522
 sf_bank,timed_endpoints,19700
-sf_bank,wire_length_um,292230
+sf_bank,wire_length_um,292252
 sf_bank_1ghz,bench_latency_cycles,9
 sf_bank_1ghz,bench_region_interval_centicycles,703
 sf_bank_1ghz,bench_throughput_permille,1000
@@ -22,13 +22,13 @@ sf_bank_1ghz,core_area_um2,17642.6
 sf_bank_1ghz,die_area_um2,18251
 sf_bank_1ghz,excepted_endpoints,0
 sf_bank_1ghz,exceptions,2
-sf_bank_1ghz,hold_slack_ns,0.014468
+sf_bank_1ghz,hold_slack_ns,0.01288
 sf_bank_1ghz,period_ns,1
-sf_bank_1ghz,power_mw,58.0668
-sf_bank_1ghz,setup_slack_ns,0.074644
+sf_bank_1ghz,power_mw,58.0666
+sf_bank_1ghz,setup_slack_ns,0.074642
 sf_bank_1ghz,synth_cells,16522
 sf_bank_1ghz,timed_endpoints,19700
-sf_bank_1ghz,wire_length_um,292230
+sf_bank_1ghz,wire_length_um,292252
 sf_bank_b0,bench_latency_cycles,9
 sf_bank_b0,bench_region_interval_centicycles,703
 sf_bank_b0,bench_throughput_permille,1000
@@ -37,13 +37,13 @@ sf_bank_b0,core_area_um2,17642.6
 sf_bank_b0,die_area_um2,18251
 sf_bank_b0,excepted_endpoints,0
 sf_bank_b0,exceptions,2
-sf_bank_b0,hold_slack_ns,0.014268
+sf_bank_b0,hold_slack_ns,0.012898
 sf_bank_b0,period_ns,1.111
-sf_bank_b0,power_mw,55.576
-sf_bank_b0,setup_slack_ns,0.13976
+sf_bank_b0,power_mw,55.5759
+sf_bank_b0,setup_slack_ns,0.140653
 sf_bank_b0,synth_cells,16520
 sf_bank_b0,timed_endpoints,19704
-sf_bank_b0,wire_length_um,292428
+sf_bank_b0,wire_length_um,292447
 sf_bank_b0_1ghz,bench_latency_cycles,9
 sf_bank_b0_1ghz,bench_region_interval_centicycles,703
 sf_bank_b0_1ghz,bench_throughput_permille,1000
@@ -52,74 +52,74 @@ sf_bank_b0_1ghz,core_area_um2,17642.6
 sf_bank_b0_1ghz,die_area_um2,18251
 sf_bank_b0_1ghz,excepted_endpoints,0
 sf_bank_b0_1ghz,exceptions,2
-sf_bank_b0_1ghz,hold_slack_ns,0.014268
+sf_bank_b0_1ghz,hold_slack_ns,0.012898
 sf_bank_b0_1ghz,period_ns,1
-sf_bank_b0_1ghz,power_mw,58.0688
-sf_bank_b0_1ghz,setup_slack_ns,0.0746
+sf_bank_b0_1ghz,power_mw,58.0687
+sf_bank_b0_1ghz,setup_slack_ns,0.074583
 sf_bank_b0_1ghz,synth_cells,16520
 sf_bank_b0_1ghz,timed_endpoints,19704
-sf_bank_b0_1ghz,wire_length_um,292428
+sf_bank_b0_1ghz,wire_length_um,292447
 sf_slice,bench_latency_cycles,9
 sf_slice,bench_region_interval_centicycles,703
 sf_slice,bench_throughput_permille,1000
-sf_slice,cell_area_um2,4592.86
+sf_slice,cell_area_um2,4604.9
 sf_slice,core_area_um2,125831
 sf_slice,die_area_um2,127462
 sf_slice,excepted_endpoints,1040
 sf_slice,exceptions,10
-sf_slice,hold_slack_ns,0.009852
+sf_slice,hold_slack_ns,0.010412
 sf_slice,max_delays_ns,30.222
 sf_slice,period_ns,1.111
-sf_slice,power_mw,242.5
-sf_slice,setup_slack_ns,0.214581
-sf_slice,synth_cells,19108
+sf_slice,power_mw,242.544
+sf_slice,setup_slack_ns,0.172261
+sf_slice,synth_cells,19051
 sf_slice,timed_endpoints,26234
-sf_slice,wire_length_um,540036
+sf_slice,wire_length_um,532089
 sf_slice_1ghz,bench_latency_cycles,9
 sf_slice_1ghz,bench_region_interval_centicycles,703
 sf_slice_1ghz,bench_throughput_permille,1000
-sf_slice_1ghz,cell_area_um2,4592.86
+sf_slice_1ghz,cell_area_um2,4604.9
 sf_slice_1ghz,core_area_um2,125831
 sf_slice_1ghz,die_area_um2,127462
 sf_slice_1ghz,excepted_endpoints,1040
 sf_slice_1ghz,exceptions,10
-sf_slice_1ghz,hold_slack_ns,0.009852
+sf_slice_1ghz,hold_slack_ns,0.010412
 sf_slice_1ghz,max_delays_ns,30
 sf_slice_1ghz,period_ns,1
-sf_slice_1ghz,power_mw,254.177
-sf_slice_1ghz,setup_slack_ns,0.103581
-sf_slice_1ghz,synth_cells,19108
+sf_slice_1ghz,power_mw,254.226
+sf_slice_1ghz,setup_slack_ns,0.061261
+sf_slice_1ghz,synth_cells,19051
 sf_slice_1ghz,timed_endpoints,26234
-sf_slice_1ghz,wire_length_um,540036
+sf_slice_1ghz,wire_length_um,532089
 sf_slice_b0,bench_latency_cycles,9
 sf_slice_b0,bench_region_interval_centicycles,703
 sf_slice_b0,bench_throughput_permille,1000
-sf_slice_b0,cell_area_um2,4592.86
+sf_slice_b0,cell_area_um2,4604.9
 sf_slice_b0,core_area_um2,125831
 sf_slice_b0,die_area_um2,127462
 sf_slice_b0,excepted_endpoints,1040
 sf_slice_b0,exceptions,10
-sf_slice_b0,hold_slack_ns,0.009852
+sf_slice_b0,hold_slack_ns,0.010412
 sf_slice_b0,max_delays_ns,30.222
 sf_slice_b0,period_ns,1.111
-sf_slice_b0,power_mw,242.51
-sf_slice_b0,setup_slack_ns,0.161581
-sf_slice_b0,synth_cells,19247
+sf_slice_b0,power_mw,242.555
+sf_slice_b0,setup_slack_ns,-0.000583
+sf_slice_b0,synth_cells,19199
 sf_slice_b0,timed_endpoints,26234
-sf_slice_b0,wire_length_um,540282
+sf_slice_b0,wire_length_um,532432
 sf_slice_b0_1ghz,bench_latency_cycles,9
 sf_slice_b0_1ghz,bench_region_interval_centicycles,703
 sf_slice_b0_1ghz,bench_throughput_permille,1000
-sf_slice_b0_1ghz,cell_area_um2,4592.86
+sf_slice_b0_1ghz,cell_area_um2,4604.9
 sf_slice_b0_1ghz,core_area_um2,125831
 sf_slice_b0_1ghz,die_area_um2,127462
 sf_slice_b0_1ghz,excepted_endpoints,1040
 sf_slice_b0_1ghz,exceptions,10
-sf_slice_b0_1ghz,hold_slack_ns,0.009852
+sf_slice_b0_1ghz,hold_slack_ns,0.010412
 sf_slice_b0_1ghz,max_delays_ns,30
 sf_slice_b0_1ghz,period_ns,1
-sf_slice_b0_1ghz,power_mw,254.19
-sf_slice_b0_1ghz,setup_slack_ns,0.050581
-sf_slice_b0_1ghz,synth_cells,19247
+sf_slice_b0_1ghz,power_mw,254.241
+sf_slice_b0_1ghz,setup_slack_ns,-0.111583
+sf_slice_b0_1ghz,synth_cells,19199
 sf_slice_b0_1ghz,timed_endpoints,26234
-sf_slice_b0_1ghz,wire_length_um,540282
+sf_slice_b0_1ghz,wire_length_um,532432
