@@ -363,6 +363,17 @@ view at the top, are estimates.
      - 0
      - 3,828 bank, 4,593 top
      - `release_1_1.rst`_
+   * - r5
+     - both levels, A0 and B0
+     - 8
+     - ``make signoff`` on a clean clone of 3859d6f (spare stubs, held B0 route, the model's order fix), sign-off 1.6d: A0 PASS at 900 MHz at both levels, B0 bank PASS, B0 frozen item passes everywhere; B0's top fails setup on the notice wait (-0.6 ps at 1.111 ns, -111.6 ps at 1.000 ns) and make stopped there (exit 2); the rest of the sequence ran by hand
+     - +0.139 bank, +0.172 top (1.111 ns); +0.075 bank, +0.061 top (1.000 ns)
+     - 0 (A0)
+     - +0.013 bank, +0.010 top (FF)
+     - 68 bank, 34 top, over adjusted capacity, none short
+     - 0
+     - 3,828 bank, 4,605 top
+     - `release_1_2.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -385,3 +396,4 @@ give the cause and fix of each run that decided something.
 .. _b0_frozen_stubs.rst: b0_frozen_stubs.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _bench_order.rst: bench_order.rst
+.. _release_1_2.rst: release_1_2.rst
