@@ -127,9 +127,14 @@ Steps after the stop, by hand
 
 The placed count rose from 102,163 to 102,569 and the routed count from
 134,441 to 134,897 with the top's new synthesis; the top's SLVT share is
-10.7% (9.2% in r4). ``make b0-checks``, the hand-off of A0 and B0 and
-``make own-checks-bad`` followed; their results are in the section below
-once they ended.
+10.7% (9.2% in r4). ``make THREADS=8 b0-checks`` (to 06:03) then passed, exit 0: the bank flag
+4 cells and the notice hold 17 of at most 30, copies of the bank patch past
+the limit fail, B0's testbench on A0's RTL fails its three B0 runs as it
+must, the layer XOR finds 19 layers through M1 identical, and the
+equivalence tool proves both B0 levels equal to B0's RTL. The hand-off of A0
+and B0 and ``make own-checks-bad`` ran after it; the hand-off's result is in
+the next commit's record if it ended before the session did, and otherwise
+it was not judged.
 
 Not run or not met
 ------------------

@@ -117,8 +117,11 @@ Closed:
   spare coverage and access, clock skew, four-state start, scan shift
   through all 24 chains, reset_mid at 1.0 ns in the four-state simulator),
   each run by hand in r5's clone after the stop (`make slice-flat-timing
-  own-checks`).
-- CI (`.ci/run`) passes on a clean clone of 74b97a4 (16 minutes), and
+  own-checks`). The respin's checks pass as well (`make b0-checks`: gates
+  per change 4 and 17 of 30, B0's bench fails on A0's RTL, layer XOR
+  through M1 identical, both B0 levels proved equal to B0's RTL).
+- CI (`.ci/run`) passes on clean clones of 74b97a4 and fbd0b4c (about 16
+  minutes each), and
   release 1.1's commit c15444d still passes its own `.ci/run` (14 minutes).
 
 Open (see `signoff/pending`):
