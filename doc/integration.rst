@@ -412,9 +412,10 @@ Open items
 ----------
 
 This list is the sign-off pending list of release 1.2, and the weaknesses
-that its records name. Both revisions are signed off at both levels at
-900 MHz (SIGNOFF PASS). At 1 GHz their sign-off ends OPEN at both levels,
-on one testbench run and what follows from it.
+that its records name. Revision A0 is signed off at both levels at
+900 MHz (SIGNOFF PASS), and B0 at the bank. B0's top misses setup at both
+grades in release 1.2's run. At 1 GHz the other open items are one
+testbench run and what follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +423,13 @@ on one testbench run and what follows from it.
 
    * - item
      - state
+   * - B0 top timing
+     - The notice's wait, through A0's kept OR of the search results and
+       B0's buffer, misses setup by 0.6 ps at 900 MHz and 111.6 ps at
+       1 GHz in run r5. With the buffer on the reserve beside A0's wait
+       driver it meets 900 MHz by 56.5 ps and misses 1 GHz by 54.5 ps (a
+       sign-off of slack alone). A B0 slice is not signed off until a
+       larger reservation in A0's flow closes it.
    * - 1 GHz testbench run reset_mid
      - The simulator that sign-off runs drops a ring clock edge in the
        reset_mid run at 1.0 ns. The case in ``tests/cases/ring_edge_lost.sv``
