@@ -131,10 +131,11 @@ The placed count rose from 102,163 to 102,569 and the routed count from
 4 cells and the notice hold 17 of at most 30, copies of the bank patch past
 the limit fail, B0's testbench on A0's RTL fails its three B0 runs as it
 must, the layer XOR finds 19 layers through M1 identical, and the
-equivalence tool proves both B0 levels equal to B0's RTL. The hand-off of A0
-and B0 and ``make own-checks-bad`` ran after it; the hand-off's result is in
-the next commit's record if it ended before the session did, and otherwise
-it was not judged.
+equivalence tool proves both B0 levels equal to B0's RTL. ``make THREADS=8 handoff HANDOFF_REVISIONS="a0 b0"``
+then ended with exit 0 (manifest A0: 28 files, manifest B0: 28 files). ``make
+own-checks-bad`` ran last; every bad input that it had reached by 06:09
+failed as it must (spares, cells, skew, four-state, scan, bench at 1 GHz),
+and its end was not seen before this record was written.
 
 Not run or not met
 ------------------

@@ -119,7 +119,8 @@ Closed:
   each run by hand in r5's clone after the stop (`make slice-flat-timing
   own-checks`). The respin's checks pass as well (`make b0-checks`: gates
   per change 4 and 17 of 30, B0's bench fails on A0's RTL, layer XOR
-  through M1 identical, both B0 levels proved equal to B0's RTL).
+  through M1 identical, both B0 levels proved equal to B0's RTL), and the hand-off of A0 and B0
+  ran to exit 0 (28 files each).
 - CI (`.ci/run`) passes on clean clones of 74b97a4 and fbd0b4c (about 16
   minutes each), and
   release 1.1's commit c15444d still passes its own `.ci/run` (14 minutes).
