@@ -98,9 +98,11 @@ dict set cuts ntc_any_match [list net $ntc_any_match]
 dict set cuts ntc_wait [list nets $ntc_waits]
 
 # The notice's wait buffer takes the reserve buffer beside A0's notice wait
-# driver (the last spare group), as the reserve intends. The nearest free
-# buffer to its pins lay 10 um off in run r5, where the wait missed setup by
-# 0.6 ps at 900 MHz; on the reserve the same layout meets 900 MHz by 56.5 ps.
+# driver (the last spare group), as the reserve intends, and that spare's
+# master (a BUFx4f of the fastest threshold, where the patch names the
+# groups' BUFx2). The nearest free buffer to its pins lay 10 um off in run
+# r5, where the wait missed setup by 0.6 ps at 900 MHz; on the reserve the
+# same layout meets 900 MHz by 56.5 ps.
 set reserve_buffer {}
 set reserve_number -1
 foreach inst [$block getInsts] {

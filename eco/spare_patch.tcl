@@ -346,17 +346,35 @@ proc patch_apply {block patch cuts flops prefix} {
       error "patch cell $name joins no placed pin"
     }
     set target [patch_centre $points]
-    if {![dict exists $free $spare_master] || [llength [dict get $free $spare_master]] == 0} {
-      error "no free spare $spare_master left for patch cell $name"
-    }
     set best {}
     set best_distance 1e30
-    set candidates [dict get $free $spare_master]
     if {[info exists ::patch_prefer] && [dict exists $::patch_prefer $name]} {
-      set candidates [lmap spare $candidates {expr {[$spare getName] eq [dict get $::patch_prefer $name] ? $spare : [continue]}}]
+      # A spare set aside for the cell may be of another size or threshold
+      # of the same function: it must be free and have every pin of the
+      # cell, and the cell takes its master.
+      set wanted [dict get $::patch_prefer $name]
+      set candidates {}
+      dict for {other_master spares} $free {
+        foreach spare $spares {
+          if {[$spare getName] eq $wanted} {
+            set spare_master $other_master
+            lappend candidates $spare
+          }
+        }
+      }
       if {[llength $candidates] == 0} {
         error "the spare set aside for patch cell $name is not free"
       }
+      foreach {pin net} $pins {
+        if {[[lindex $candidates 0] findITerm $pin] eq "NULL" || [[lindex $candidates 0] findITerm $pin] eq ""} {
+          error "the spare $wanted set aside for patch cell $name ($master) has no pin $pin"
+        }
+      }
+    } else {
+      if {![dict exists $free $spare_master] || [llength [dict get $free $spare_master]] == 0} {
+        error "no free spare $spare_master left for patch cell $name"
+      }
+      set candidates [dict get $free $spare_master]
     }
     foreach spare $candidates {
       lassign [patch_inst_point $spare] sx sy
@@ -372,7 +390,7 @@ proc patch_apply {block patch cuts flops prefix} {
       dict lappend placed_at $net [patch_inst_point $best]
     }
     lassign [patch_inst_point $best] sx sy
-    lappend ::patch_report [format "%-24s %-22s %-18s %8.2f %8.2f %6.1f" $name $master [$best getName] $sx $sy $best_distance]
+    lappend ::patch_report [format "%-24s %-22s %-18s %8.2f %8.2f %6.1f" $name [[$best getMaster] getName] [$best getName] $sx $sy $best_distance]
   }
 
   # A spare flop's output stays on its scan chain, and that net becomes the

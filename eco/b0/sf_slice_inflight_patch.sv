@@ -18,7 +18,8 @@ module sf_slice_inflight_patch (
 
   assign dep_source = (req_match & {16{take_req}}) | (ntc_match & {16{take_req_inverted}});
 
-  // a buffer of the spare groups, so that the OR's last gate drives one pin
+  // a buffer, so that the OR's last gate drives one pin; it takes the
+  // reserve buffer beside A0's notice wait driver, whose master it keeps
   BUFx2_ASAP7_75t_L u_wait_buffer (.A(ntc_any_match), .Y(ntc_wait));
 
 endmodule

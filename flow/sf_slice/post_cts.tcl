@@ -30,6 +30,11 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 puts "hold cells: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 
+# The notice wait's required time was read before repair, while its loads'
+# paths still missed (1136.5 ps in a trial, 1180.0 ps after repair), so the
+# respin's limit is taken again; the later stages repair against it.
+source [file join [file dirname [info script]] respin_timing.tcl]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

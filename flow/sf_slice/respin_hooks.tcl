@@ -98,7 +98,11 @@ proc respin_hooks_freeze {} {
 # chain of slow wide ORs (OR4, OR5, OR3), about 130 ps. B0 puts that OR in
 # the one-cycle search in place of the notice wait, so here its cone is
 # replaced by a four-level NOR2/NAND2 tree. Every net of the old cone must
-# lie between the 16 search results and the OR, or the step stops.
+# lie between the 16 search results and the OR, or the step stops. The tree's
+# gates are dont_touch: its last net has no load in A0, so repair counts
+# the tree as slack to give away, and in release 1.2's run r5 it shrank the
+# gates to NOR2xp33 and NAND2xp33 of the slower threshold (97 ps routed, where
+# the gates as drawn take about half).
 proc respin_any_match_tree {} {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -182,10 +186,11 @@ proc respin_any_match_tree {} {
         set output [odb::dbNet_create $block "u_inflight.respin_any_or_${level}_${pair}"]
       }
       [$inst findITerm Y] connect $output
+      $inst setDoNotTouch 1
       lappend outputs $output
     }
     set inputs $outputs
     incr level
   }
-  puts "respin tree: [llength $cone] cells of the old OR replaced by a tree of 15 in $level levels"
+  puts "respin tree: [llength $cone] cells of the old OR replaced by a tree of 15 in $level levels, dont_touch"
 }

@@ -8,8 +8,13 @@
 # a live path. It is a tighter requirement on a net without loads, not a
 # relaxation, and it stays out of the sign-off constraints, which B0's own
 # sign-off replaces with the real paths. Sourced after the constraints, with
-# the clock tree built.
-set respin_buffer_budget 60.0
+# the clock tree built, and again after hold repair.
+# The budget covers the wait's reserve buffer (a BUFx4f of the fastest
+# threshold, 24 ps in a trial sign-off at 1 GHz) and its wire from the OR,
+# with room for the difference between the flow's estimate and sign-off.
+# A budget of 35 ps left B0's top 14.2 ps at 1 GHz in a trial, and 50 ps
+# left it 22.6 ps, with A0's top at 77.5 ps.
+set respin_buffer_budget 50.0
 
 proc respin_driver_pin {name} {
   set block [ord::get_db_block]

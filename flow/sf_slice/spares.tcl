@@ -254,7 +254,12 @@ set ::reserved 0
 for {set bit 0} {$bit < 16} {incr bit} {
   reserve_spare [reserve_driver "u_inflight.dep_source\[$bit\]"] mux [dict get $::spare_cells mux]
 }
-reserve_spare [reserve_driver u_inflight.ntc_wait] buf [dict get $::spare_cells buf]
+# The wait's buffer drives all of the notice wait's loads at the end of the
+# one-cycle search, so it is a strong buffer of the fastest threshold, not
+# the groups' BUFx2, which took 41 ps there at 1 GHz on run r5's layout (a
+# sign-off of slack alone), where a BUFx4f of that threshold took 24 ps in a
+# later trial.
+reserve_spare [reserve_driver u_inflight.ntc_wait] buf BUFx4f_ASAP7_75t_SL
 puts "spares: $::reserved reserve groups beside the notice hold's gates"
 
 # supplies of the new cells
