@@ -659,8 +659,9 @@ reached there.
 
 The top also holds a reserve for the respin's notice hold (see Respin B0):
 an AO22x1 beside the driver of each of the 16 bits of the table's dependence
-source, and a buffer beside the driver of the notice head's wait, each with
-its own tie cell. The first change sits inside the one-cycle search, and its
+source, and a buffer beside the driver of the notice head's wait (a BUFx4f of
+the fastest threshold, since it takes all of the wait's loads at the end of
+the search), each with its own tie cell. The first change sits inside the one-cycle search, and its
 16 two-way choices could not meet the clock from cover-grid spares up to
 50 um away (a trial top missed by 218 ps). The reserve cells are spare
 groups of one gate, numbered after the cover grid's groups, and count as
@@ -1011,10 +1012,13 @@ gate into the one behind it. So the top's layout holds the drivers of
 but not buffer or merge them). The bank holds ``count_saturating`` the same
 way. Nothing in A0 reads ``ntc_any_match``, so synthesis draws its OR as an
 untimed chain of wide gates; the top's layout rebuilds it after the
-floorplan step as a four-level NOR2 and NAND2 tree, and gives its last gate
-a max delay of the notice wait's required time at the slow corner less
-60 ps for B0's buffer. That is a flow-only requirement that sizes the OR as
-a live path and that B0's sign-off replaces with the real paths.
+floorplan step as a four-level tree of NOR2x1 and NAND2x1 gates of the
+fastest threshold, which repair may not change (with no load in A0, repair
+would otherwise shrink them), and gives its last gate a max delay of the
+notice wait's required time at the slow corner less 50 ps for B0's buffer,
+read after the tree is built and again after repair. That is a flow-only
+requirement that sizes the search as a live path and that B0's sign-off
+replaces with the real paths.
 
 B0 then needs 16 AO22 gates and a buffer for the table's change (17 cells,
 on the reserve beside the gates they replace), and 4 cells in each bank for

@@ -374,6 +374,39 @@ view at the top, are estimates.
      - 0
      - 3,828 bank, 4,605 top
      - `release_1_2.rst`_
+   * - t4
+     - ``sf_slice`` A0 and B0
+     - 8
+     - top flow of 6fa8d9a (fast OR tree kept, BUFx4f reserve buffer, the OR's limit read again after repair, budget 50 ps) on r5's synthesis and bank, B0's rewiring, sign-off of slack alone at 1.0 ns: B0's top +22.6 ps (was -54.5 ps), A0's top +77.5 ps
+     - +0.0226 B0, +0.0775 A0 (1.000 ns)
+     - 0
+     - +0.0064 (FF)
+     - \-
+     - 0 (B0 rewiring)
+     - \-
+     - `b0_wait_timing.rst`_
+   * - t5
+     - ``sf_slice`` B0
+     - 8
+     - as t4 with a budget of 35 ps: B0's top +14.2 ps at 1.0 ns
+     - +0.0142 (1.000 ns)
+     - 0
+     - +0.0067 (FF)
+     - \-
+     - 0 (B0 rewiring)
+     - \-
+     - `b0_wait_timing.rst`_
+   * - t6
+     - ``sf_slice`` B0
+     - 8
+     - commit 6fa8d9a at eight flow threads: the routed A0 top equals r6's byte for byte; B0's top +22.6 ps at 1.0 ns
+     - +0.0226 (1.000 ns)
+     - 0
+     - +0.0064 (FF)
+     - \-
+     - 0 (B0 rewiring)
+     - \-
+     - `b0_wait_timing.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -397,3 +430,4 @@ give the cause and fix of each run that decided something.
 .. _release_1_1.rst: release_1_1.rst
 .. _bench_order.rst: bench_order.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _b0_wait_timing.rst: b0_wait_timing.rst
