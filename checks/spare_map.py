@@ -70,6 +70,12 @@ def usage(entries, levels):
             words = line.split()
             if not words or words[0] != "spare":
                 continue
+            # the reserve that a patch cell is set aside for, which the
+            # cell's own spare line below names again
+            if words[1] == "reserve:":
+                if len(words) != 5 or words[3] != "on" or not words[4].startswith("spare_"):
+                    raise CheckError(f"{path}:{number}: unparsed spare reserve line: {line[:60]}")
+                continue
             if len(words) != 7 or not words[3].startswith("spare_"):
                 raise CheckError(f"{path}:{number}: unparsed spare line: {line[:60]}")
             _, patch_cell, function, instance, *_ = words
