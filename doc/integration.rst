@@ -355,24 +355,24 @@ at both grades.
      - 1 GHz (1.000 ns)
    * - power on the sustained workload, with the SRAM loads (typical
        corner)
-     - 242.5 mW, of which 236.2 mW in the macros (the four banks at the power of their own run and the victim store's SRAMs) and 2.4 mW in the top's clock tree
-     - 254.2 mW, of which 247.3 mW in the macros and 2.7 mW in the top's clock tree
+     - 242.4 mW, of which 236.2 mW in the macros (the four banks at the power of their own run and the victim store's SRAMs) and 2.3 mW in the top's clock tree
+     - 254.1 mW, of which 247.3 mW in the macros and 2.6 mW in the top's clock tree
    * - current per rail (the power over 0.63 V; one supply, so ``VDD`` and
        ``VSS`` carry the same)
      - about 385 mA
      - about 403 mA
    * - worst static drop per rail, against 2.5% at the top
-     - ``VDD`` 2.22% (15.5 mV) at the victim store's presence SRAM, ``VSS`` 2.07% (14.5 mV) at its region SRAM
-     - ``VDD`` 2.38% (16.6 mV), ``VSS`` 2.21% (15.5 mV), at the same SRAMs
+     - ``VDD`` 2.22% (15.6 mV) at the victim store's presence SRAM, ``VSS`` 2.06% (14.4 mV) at its region SRAM
+     - ``VDD`` 2.38% (16.7 mV), ``VSS`` 2.21% (15.5 mV), at the same SRAMs
    * - bank: power, drop per rail (against 0.5%)
      - 55.58 mW; ``VDD`` 0.35%, ``VSS`` 0.39%
      - 58.07 mW; ``VDD`` 0.38%, ``VSS`` 0.43%
    * - clock insertion delay (mean arrival at the top's registers)
-     - ``clk_core`` 0.472 ns at the slow corner and 0.296 ns at the fast; ``clk_ring`` 0.140 ns and 0.083 ns
+     - ``clk_core`` 0.506 ns at the slow corner and 0.310 ns at the fast; ``clk_ring`` 0.115 ns and 0.068 ns
      - the same
 
 The figures are those of each grade's whole sign-off of ``sf_slice`` and
-``sf_bank``, revision A0, in run r5 (power, drop and clock checks); the
+``sf_bank``, revision A0, in release 1.2's run r6 (power, drop and clock checks); the
 current is derived here from the power. The drop is the sign-off's static
 analysis with ideal supplies at the bump sites above, and the power leaves
 out glitches. B0's power differs from A0's by under 0.1 mW at each grade.
@@ -412,10 +412,10 @@ Open items
 ----------
 
 This list is the sign-off pending list of release 1.2, and the weaknesses
-that its records name. Revision A0 is signed off at both levels at
-900 MHz (SIGNOFF PASS), and B0 at the bank. B0's top misses setup at both
-grades in release 1.2's run. At 1 GHz the other open items are one
-testbench run and what follows from it.
+that its records name. Revisions A0 and B0 are signed off at both levels
+at 900 MHz (SIGNOFF PASS) in release 1.2's run r6, and the project's flat
+timing of both levels misses hold by 1.5 ps on one top input. At 1 GHz the
+other open items are one testbench run and what follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -423,13 +423,22 @@ testbench run and what follows from it.
 
    * - item
      - state
-   * - B0 top timing
-     - The notice's wait, through A0's kept OR of the search results and
-       B0's buffer, misses setup by 0.6 ps at 900 MHz and 111.6 ps at
-       1 GHz in run r5. With the buffer on the reserve beside A0's wait
-       driver it meets 900 MHz by 56.5 ps and misses 1 GHz by 54.5 ps (a
-       sign-off of slack alone). A B0 slice is not signed off until a
-       larger reservation in A0's flow closes it.
+   * - B0 top timing at 1 GHz
+     - Met in run r6 with 22.6 ps: the notice's wait runs through A0's kept
+       OR of the search results and B0's reserve buffer, and that is the
+       slice's narrowest path at 1 GHz in B0 (A0's top has 77.5 ps). A0's
+       flow keeps the OR's gates as drawn and 50 ps of the wait's required
+       time for the buffer; a change to the top that moves the search or
+       the dispatch must keep that reservation.
+   * - hold across both levels at the fast corner
+     - Flat timing of both levels at once misses hold by 1.5 ps on one top
+       input, ``west_ntc_flit[36]`` into the notice channel's pin register,
+       in run r6 (A0 and B0, both grades). The input's budget counts from
+       the mean clock arrival, which the flat analysis takes over the
+       banks' registers too; the top's own sign-off, reading the banks
+       through their views, counts +6.4 ps. The chip's timing of the west
+       inputs at the fast corner should allow for it until the top's flow
+       keeps more hold margin there.
    * - 1 GHz testbench run reset_mid
      - The simulator that sign-off runs drops a ring clock edge in the
        reset_mid run at 1.0 ns. The case in ``tests/cases/ring_edge_lost.sv``
@@ -445,8 +454,8 @@ testbench run and what follows from it.
        is too weak at that period, and the slice is not at fault.
    * - global routing overflow
      - Global routing ends over the adjusted capacity at both levels (the
-       bank 68 tracks in run r5, mostly at the mouth of its second pin
-       channel; the top 34, where release 1.1's layout had 28 at the victim
+       bank 68 tracks in runs r5 and r6, mostly at the mouth of its second pin
+       channel; the top 18 in run r6 (34 in r5), where release 1.1's layout had 28 at the victim
        store's pin edge, the spine's north-east corner and strap columns of
        the west region), with no edge short of raw tracks, after three
        attempts at each level. Detailed routing
@@ -462,5 +471,5 @@ testbench run and what follows from it.
      - The sign-off DRC runs the deck on a sample of windows. Windows may
        repeat between samples, so part of each layout has never been
        checked. Markers in rules that the kit's own blocks break too are not
-       judged by the deck (19,457 at the bank and 272,512 at the top in run
-       r5) and were not read one by one.
+       judged by the deck (19,457 at the bank and 274,053 at the top in run
+       r6) and were not read one by one.

@@ -887,9 +887,9 @@ the sign-off's power check gave 55.49 mW at 900 MHz and 57.98 mW at 1 GHz,
 so the slice was expected at about 253 mW at 1 GHz against 241.9 mW, about
 402 mA on each rail, and the top's drop to grow from 2.39% (VSS) at 900 MHz
 to about 2.5%, the top's share of the limit. The M8 and M9 straps were
-therefore widened from 1.6 to 2.0 um. On the layouts of release 1.2 (run r5,
-the same figures as release 1.1's run r4 to 0.1 mW and 0.01%) the sign-off gives the bank 55.58 mW at 900 MHz and 58.07 mW at 1 GHz, and
-the slice 242.5 mW and 254.2 mW (about 385 mA and 403 mA a rail); the top's
+therefore widened from 1.6 to 2.0 um. On the layouts of release 1.2 (run r6,
+the same figures as release 1.1's run r4 to 0.2 mW and 0.01%) the sign-off gives the bank 55.58 mW at 900 MHz and 58.07 mW at 1 GHz, and
+the slice 242.4 mW and 254.1 mW (about 385 mA and 403 mA a rail); the top's
 worst drop is 2.22% at 900 MHz and 2.38% at 1 GHz, on ``VDD`` at the victim
 store's presence SRAM, and the bank's 0.39% and 0.43% on ``VSS``, against
 2.5% and 0.5%. The victim store's feed stays the item to watch.

@@ -373,7 +373,7 @@ view at the top, are estimates.
      - 68 bank, 34 top, over adjusted capacity, none short
      - 0
      - 3,828 bank, 4,605 top
-     - `release_1_2.rst`_
+     - `release_1_2_r5.rst`_
    * - t4
      - ``sf_slice`` A0 and B0
      - 8
@@ -399,14 +399,25 @@ view at the top, are estimates.
    * - t6
      - ``sf_slice`` B0
      - 8
-     - commit 6fa8d9a at eight flow threads: the routed A0 top equals r6's byte for byte; B0's top +22.6 ps at 1.0 ns
-     - +0.0226 (1.000 ns)
+     - commit 6fa8d9a at eight flow threads: the routed A0 top equals r6's byte for byte; B0's top +22.6 ps at 1.0 ns and +133.6 ps at 1.111 ns
+     - +0.1336 (1.111 ns); +0.0226 (1.000 ns)
      - 0
      - +0.0064 (FF)
      - \-
      - 0 (B0 rewiring)
      - \-
      - `b0_wait_timing.rst`_
+   * - r6
+     - both levels, A0 and B0, both grades
+     - 8
+     - release 1.2, ``make signoff`` on a clean clone of 6fa8d9a, sign-off 1.6d: A0 and B0 SIGNOFF PASS at 900 MHz at both levels; at 1 GHz every level and revision OPEN on the reset_mid tool rows only (and the top's levels item); make stopped (exit 2) on the project's flat hold check at FF (-1.5 ps, a top input path); the rest of the sequence ran by hand and passed
+     - +0.139 bank, +0.189 top A0, +0.134 top B0 (1.111 ns); +0.075 bank, +0.078 top A0, +0.023 top B0 (1.000 ns)
+     - 0
+     - +0.013 bank, +0.006 top (FF); flat -0.0015 (FF)
+     - 68 bank, 18 top, over adjusted capacity, none short
+     - 0
+     - 3,828 bank, 4,532 top
+     - `release_1_2.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -430,4 +441,5 @@ give the cause and fix of each run that decided something.
 .. _release_1_1.rst: release_1_1.rst
 .. _bench_order.rst: bench_order.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _release_1_2_r5.rst: release_1_2_r5.rst
 .. _b0_wait_timing.rst: b0_wait_timing.rst

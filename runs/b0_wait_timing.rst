@@ -7,7 +7,7 @@ in-flight table, A0's kept OR of the 16 search results
 (``u_inflight.respin_any_*``), B0's wait buffer and the dispatch, to
 ``u_dispatch.credit[2][0]``. With the buffer on the reserve beside A0's wait
 driver (commit 471c14f), a sign-off of slack alone on r5's A0 top still read
--54.5 ps at 1 GHz (``release_1_2.rst``). This record gives the cause, the
+-54.5 ps at 1 GHz (``release_1_2_r5.rst``). This record gives the cause, the
 change in commit 6fa8d9a, and the trials that judged it.
 
 Cause
@@ -79,7 +79,8 @@ slack`` on B0's top and, for t4, on A0's top.
      - commit 6fa8d9a
      - 8 (floorplan step kept from t4, whose inputs did not change)
      - setup +69.0 ps, hold +21.6 ps (fast +6.4 ps)
-     - setup +22.6 ps, hold +6.4 ps (PASS on slack, 36 of 36 items)
+     - setup +22.6 ps, hold +6.4 ps (PASS on slack, 36 of 36 items); at
+       900 MHz setup +133.6 ps (PASS on slack)
      - not run
 
 In t4, B0's path reads (SS, 1.0 ns): the tree 1.0117 to 1.0607 ns after
@@ -98,5 +99,6 @@ cost A0's top nothing that a sign-off sees (A0's top at 1 GHz, +77.5 ps,
 is above r5's +61.3 ps).
 
 Not run here: DRC, LVS, drop, power and the frozen item of these layouts,
-and the 900 MHz sign-off of B0's top in t4 and t5. The release run that
+and the 900 MHz sign-off of B0's top in t4 and t5 (in t6 it was run on
+slack alone). The release run that
 follows judges them all.

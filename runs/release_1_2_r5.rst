@@ -1,5 +1,8 @@
-Release 1.2 (run r5)
-====================
+Release 1.2, first run (r5)
+===========================
+
+This is the record of release 1.2's first whole run, which failed; the
+release's figures come from run r6 (``release_1_2.rst``).
 
 Release 1.2 carries the spare pin access into A0 at both levels and makes
 B0 from the new A0, with its touched nets routed beside held wires, and it

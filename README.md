@@ -18,75 +18,70 @@ region. `doc/images` also holds the placed top and the placed and routed bank.
 
 ## Release 1.2
 
-Release 1.2 is commit 3859d6f, and its figures come from run r5, `make
-signoff SIGNOFF_ARGS=--record` on a clean clone of 3859d6f with the locked
-limits beside it (sign-off 1.6d), in the order of commit 18c1297, from 01:29
-to 05:18 (`runs/release_1_2.rst`). Release 1.2 gives every spare pin its own
+Release 1.2 is commit 6fa8d9a, and its figures come from run r6, `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of 6fa8d9a with the locked
+limits beside it (sign-off 1.6d), in the order of commit 18c1297, from 06:53
+to 11:37, where make stopped (exit 2) on the project's flat hold check;
+the rest of the rule ran by hand in the same clone (`runs/release_1_2.rst`). Release 1.2 gives every spare pin its own
 via and M2 stub before A0's detailed routing and routes B0's touched nets
-with every other wire held, so B0 changes no M1 shape, and its testbench
-model accepts both orders of a miss and a later notice to another region of
-its set, as the interface allows. The A0 layouts are new, and B0 is made
-from them.
-
-The run did not end clean. B0's two top sign-offs failed on setup, so make
-stopped with exit status 2 before flat timing, the own checks, the respin's
-checks and the hand-off. Those four steps then ran by hand in the same clone,
-in the rule's order, and their figures below are marked so. Commit 471c14f,
-after the run, puts B0's wait buffer on the reserve set aside for it; on
-r5's A0 top that meets 900 MHz and still misses 1 GHz (a sign-off of slack
-alone, not a release run). Releases are named by their commit, and no tag
+with every other wire held, so B0 changes no M1 shape; its testbench model
+accepts both orders of a miss and a later notice to another region of its
+set, as the interface allows; and A0's top keeps the fast OR and a strong
+reserve buffer that B0's notice wait needs at 1 GHz. The A0 layouts are new,
+and B0 is made from them. The first whole run of release 1.2, r5 on commit
+3859d6f, failed on B0's top setup (`runs/release_1_2_r5.rst`,
+`runs/b0_wait_timing.rst`). Releases are named by their commit, and no tag
 is claimed. Release 1.1 is commit c15444d (runs r3, r4) and release 1.0 is
 commit 874b89c (runs r1, r2).
 
-| level | revision | 900 MHz, 1.111 ns (run r5) | 1 GHz, 1.000 ns (run r5) |
+| level | revision | 900 MHz, 1.111 ns (run r6) | 1 GHz, 1.000 ns (run r6) |
 |---|---|---|---|
 | `sf_bank` | A0 | **SIGNOFF PASS** (setup +139.1 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps, hold +12.9 ps) |
-| `sf_slice` | A0 | **SIGNOFF PASS** (setup +172.3 ps, hold +10.4 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +61.3 ps, hold +10.4 ps) |
+| `sf_slice` | A0 | **SIGNOFF PASS** (setup +188.5 ps, hold +6.4 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +77.5 ps, hold +6.4 ps) |
 | `sf_bank` | B0 | **SIGNOFF PASS** (setup +140.7 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps, hold +12.9 ps) |
-| `sf_slice` | B0 | SIGNOFF FAIL: setup -0.6 ps (hold +10.4 ps); +56.5 ps with the reserve buffer of 471c14f (slack alone) | SIGNOFF FAIL: setup -111.6 ps, and reset_mid rows, levels; -54.5 ps with the reserve buffer (slack alone) |
+| `sf_slice` | B0 | **SIGNOFF PASS** (setup +133.6 ps, hold +6.4 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +22.6 ps, hold +6.4 ps) |
 
-At 900 MHz A0 is signed off at both levels and B0 at the bank. B0's
-frozen item passes in all four B0 runs, where release 1.1 counted 9 M1
-changes at the bank and 86 at the top. B0's top misses setup on the
-notice's wait: A0's flow keeps 60 ps on A0's OR of the search results for
-B0's buffer, and the top that was synthesized again against the stubbed
-bank's views leaves less than the buffer and its wire take at 1 GHz. At
-1 GHz the other open item is one testbench run: in reset_mid at 1.0 ns the
+At 900 MHz both revisions are signed off at both levels. B0's frozen item
+passes in all four B0 runs (no M1 change), where release 1.1 counted 9 at
+the bank and 86 at the top. At 1 GHz every check of timing, power, drop,
+DRC, LVS, equivalence and the frozen layers passes at every level and
+revision; the one open item is a testbench run: in reset_mid at 1.0 ns the
 sign-off's simulator drops a ring clock edge, which
 `tests/cases/ring_edge_lost.sv` reproduces in 43 lines (`make
 check-ring-edge`) and which the four-state simulator does not (`make
 check-bench-1ghz`). Coverage and mutants at 1 GHz, the gate-level runs of
-reset_mid and the top's levels item follow from it (`runs/bench_1ghz.rst`).
+reset_mid and the top's levels item follow from it (`tool:` rows,
+`runs/bench_1ghz.rst`). No 1 GHz verdict is SIGNOFF PASS while those rows
+stand.
 
 ## Targets
 
-Figures of release 1.2, from run r5 (own checks and flat timing run by hand
-in its clone after the stop). Sign-off figures are at the slow corner unless
+Figures of release 1.2, from run r6. Sign-off figures are at the slow corner unless
 stated. Figures that rest on the SRAMs' typical-only timing view are
 estimates. One layout serves both grades, so only timing, power and drop
 differ between the columns.
 
 | target | specification | 900 MHz (1.111 ns) | 1 GHz (1.000 ns) | from |
 |---|---|---|---|---|
-| clock | 1.111 ns or 1.000 ns at SS, 0.63 V, 100 C | bank setup +139.1 ps, hold +12.9 ps; top setup +172.3 ps, hold +10.4 ps; flat across both levels setup +172.3 ps (SS), hold +27.1 ps (SS) and +8.6 ps (FF) | bank setup +74.6 ps, hold +12.9 ps; top setup +61.3 ps, hold +10.4 ps; flat setup +61.3 ps (SS) | sign-off `slack` of each level; `slice-flat-timing` |
+| clock | 1.111 ns or 1.000 ns at SS, 0.63 V, 100 C | bank setup +139.1 ps, hold +12.9 ps; top setup +188.5 ps, hold +6.4 ps; flat across both levels setup +188.5 ps (SS), hold +15.6 ps (SS) and -1.5 ps (FF, open) | bank setup +74.6 ps, hold +12.9 ps; top setup +77.5 ps, hold +6.4 ps; flat setup +77.5 ps (SS), hold -1.5 ps (FF, open) (SS) | sign-off `slack` of each level; `slice-flat-timing` |
 | throughput | 1,000 transfers per 1,000 cycles | 1,000 | 1,000 | sign-off `bench` and goals |
 | latency | at most 10 cycles west to east | 9 | 9 | sign-off `bench` and goals |
-| placed cells | about 105,000 | 102,569 (4 x 19,528 + 24,457), -2.3% | same layout | `check-cells` |
-| routed cells | | 134,897 (4 x 26,640 + 28,337) | same layout | `check-cells` |
+| placed cells | about 105,000 | 102,464 (4 x 19,528 + 24,352), -2.4% | same layout | `check-cells` |
+| routed cells | | 134,315 (4 x 26,640 + 27,755) | same layout | `check-cells` |
 | SRAMs | 4 x `WAYS` + 2 | 34 | 34 | `check-cells` |
-| bank utilization | 52% | 51.8% at placement (r4; the floorplan checks were not run on r5's layouts) | same layout | `bank-check` |
+| bank utilization | 52% | 51.8% at placement (r4; the floorplan checks were not run on release 1.2's layouts) | same layout | `bank-check` |
 | plain channels | at most 12 um | 10.82 um, no rows or cells (r4, as above) | same layout | `slice-check` |
 | bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | same | sign-off goals |
 | slice die area | at most 135,000 um² | 127,462 um² (504.90 x 252.45 um) | same | sign-off goals |
-| IR drop | 0.5% bank, 2.5% top | bank 0.35% (VDD), 0.39% (VSS); top 2.22% (VDD), 2.07% (VSS) | bank 0.39% (VDD), 0.43% (VSS); top 2.38% (VDD), 2.21% (VSS) | sign-off `ir` |
-| power on the workload | | bank 55.58 mW, slice 242.5 mW | bank 58.07 mW, slice 254.2 mW | sign-off `power` (typical corner, SRAM loads as stated) |
-| SLVT share | at most 32% | worst bank 22.4%, top 10.7%, slice 19.9% | same layout | `check-slvt` |
-| spares | one of each type within 20 um; a metal-only change | every type within 20 um (bank worst 19.48 um, top worst 17.40 um); every tied or open spare pin on its own via and stub (bank 1,584, top 2,795, tie outputs besides) | same layout | `check-spares` |
+| IR drop | 0.5% bank, 2.5% top | bank 0.35% (VDD), 0.39% (VSS); top 2.22% (VDD), 2.06% (VSS) | bank 0.39% (VDD), 0.43% (VSS); top 2.38% (VDD), 2.21% (VSS) | sign-off `ir` |
+| power on the workload | | bank 55.58 mW, slice 242.4 mW | bank 58.07 mW, slice 254.1 mW | sign-off `power` (typical corner, SRAM loads as stated) |
+| SLVT share | at most 32% | worst bank 22.4%, top 10.2%, slice 19.9% | same layout | `check-slvt` |
+| spares | one of each type within 20 um; a metal-only change | every type within 20 um (bank worst 19.48 um, top worst 17.69 um); every tied or open spare pin on its own via and stub (bank 1,584, top 2,793, tie outputs besides) | same layout | `check-spares` |
 | layers | bank to M6, top to M7, M8 and M9 power | as limited | as limited | sign-off `routing` |
-| global-route overflow | zero, or three attempts | bank 68, top 34 tracks over adjusted capacity, none short of raw tracks (open) | same layout | the router's global route |
+| global-route overflow | zero, or three attempts | bank 68, top 18 tracks over adjusted capacity, none short of raw tracks (open) | same layout | the router's global route |
 | B0 gates per change | at most 30 | notice hold 17, bank flag 4 | same | `b0-gates` |
 | B0 frozen layers | through M1 as A0 | 0 changes at both levels | 0 | B0 sign-off `frozen` |
-| B0 timing | | bank setup +140.7 ps; top -0.6 ps (r5), +56.5 ps with the reserve buffer (slack alone) | bank setup +74.6 ps; top -111.6 ps (r5), -54.5 ps with the reserve buffer (slack alone) | B0 sign-off `slack` |
+| B0 timing | | bank setup +140.7 ps; top +133.6 ps | bank setup +74.6 ps; top +22.6 ps | B0 sign-off `slack` |
 
 RTL freeze is declared at commit 51d87e6, the last change to `rtl/` (the
 request head's search results kept as nets for the respin; function
@@ -96,11 +91,14 @@ unchanged).
 
 Closed:
 
-- `sf_bank` and `sf_slice` A0 at 900 MHz: SIGNOFF PASS in run r5, as in
-  runs r3 and r4 on release 1.1's layouts.
-- `sf_bank` B0 at 900 MHz: SIGNOFF PASS in run r5, frozen item included.
+- `sf_bank` and `sf_slice`, A0 and B0, at 900 MHz: SIGNOFF PASS in run r6,
+  every check of each run passing, B0's frozen item included.
+- At 1 GHz every check of timing, power, drop, DRC, LVS, equivalence and
+  the frozen layers passes at both levels and revisions in run r6; B0's
+  notice wait meets 1 GHz by 22.6 ps, after A0's top kept its OR tree's
+  gates and a strong reserve buffer for it (`runs/b0_wait_timing.rst`).
 - B0's frozen item at both levels and grades: every spare pin leaves
-  through its own via and stub in A0 (bank 1,657, top 2,932, placed before
+  through its own via and stub in A0 (bank 1,657, top 2,934, placed before
   detailed routing), B0 reaches each pin through A0's via and holds every
   other wire, and the check finds no M1 change (`runs/b0_frozen_stubs.rst`).
   The spares check judges every tied or open spare pin's via and stub at
@@ -112,42 +110,45 @@ Closed:
   evictions; mutants and coverage pass at 900 MHz (`runs/bench_order.rst`).
 - The lost ring edge: a 43-line case shows it in the sign-off's simulator
   and in no other (`make check-ring-edge`, `runs/bench_1ghz.rst`).
-- Flat timing across both levels meets setup and hold at both grades, and
-  the own checks pass on r5's layouts (cell counts and 34 SRAMs, SLVT share,
+- The own checks pass on r6's layouts (cell counts and 34 SRAMs, SLVT share,
   spare coverage and access, clock skew, four-state start, scan shift
   through all 24 chains, reset_mid at 1.0 ns in the four-state simulator),
-  each run by hand in r5's clone after the stop (`make slice-flat-timing
-  own-checks`). The respin's checks pass as well (`make b0-checks`: gates
-  per change 4 and 17 of 30, B0's bench fails on A0's RTL, layer XOR
-  through M1 identical, both B0 levels proved equal to B0's RTL), and the hand-off of A0 and B0
-  ran to exit 0 (28 files each).
-- CI (`.ci/run`) passes on clean clones of 74b97a4 and fbd0b4c (about 16
-  minutes each), and
-  release 1.1's commit c15444d still passes its own `.ci/run` (14 minutes).
+  and so do the respin's checks (`make b0-checks`: gates per change 4 and
+  17 of 30, B0's bench fails on A0's RTL, layer XOR through M1 identical,
+  both B0 levels proved equal to B0's RTL); both ran by hand in r6's clone
+  after make stopped on flat timing.
+  The hand-off of A0 and B0 ran to exit 0 by hand as well (28 files each).
+- CI (`.ci/run`) passes on a clean clone of cda09d0 (13 minutes), and
+  release 1.1's commit c15444d still passes its own `.ci/run` (14 minutes,
+  run before release 1.2).
 
 Open (see `signoff/pending`):
 
-- B0's top misses setup on the notice's wait: -0.6 ps at 900 MHz and
-  -111.6 ps at 1 GHz in run r5. With the reserve buffer (commit 471c14f) it
-  meets 900 MHz by 56.5 ps and misses 1 GHz by 54.5 ps, in a sign-off of
-  slack alone on r5's A0 top. A0's flow has to keep more than 60 ps on that
-  path for the change, and a whole release run has to follow.
+- Flat timing across both levels misses hold at the fast corner by 1.5 ps
+  on one top input path (`west_ntc_flit[36]` into the notice channel's pin
+  register), in A0 and B0, at both grades; setup and the slow corner pass.
+  The top's own sign-off, which reads the banks through their views, counts
+  +6.4 ps there. Run r6's make stopped on it (exit 2). The fix is more hold
+  margin on the west inputs in the top's flow, then new top sign-offs.
 - At 1 GHz the sign-off's simulator drops a ring clock edge in reset_mid
-  (a `tool:` row with a committed case); the four-state simulator runs it to
-  BENCH PASS. Coverage and mutants at 1 GHz are therefore not taken (`tool:`
-  rows); at 900 MHz they pass.
+  (a `tool:` row with a committed case, the same failure in every 1 GHz run
+  of r6); the four-state simulator runs it to BENCH PASS. Coverage and
+  mutants at 1 GHz are therefore not taken (`tool:` rows); at 900 MHz they
+  pass.
 - Seven random seeds make too few evictions at 1.0 ns for the random run's
   own floor (`make bench-seeds`, a row of its own).
 - Global routing ends over the adjusted capacity at both levels (bank 68,
-  top 34 tracks in r5), after three attempts at each level on release 1.1's
+  top 18 tracks in r6), after three attempts at each level on release 1.1's
   layouts, with no edge short of raw tracks and no router violation after
   detailed routing (`runs/sf_bank_1ghz.rst`, `runs/slice_grid_overflow.rst`).
 - SRAM timing and power are estimates: the kit's SRAMs have a typical view
   only, which serves every corner.
 - DRC is sampled: the deck runs on windows drawn by seed, so part of each
   layout was never checked, and markers in the rules that the kit's own
-  blocks break too are not judged (19,457 at the bank and 272,512 at the top
-  in run r5) and were not read one by one.
+  blocks break too are not judged (19,457 at the bank and 274,053 at the top
+  in run r6) and were not read one by one.
+- The floorplan checks were not run on release 1.2's layouts; the
+  utilization and channel figures above are release 1.1's.
 
 ## Releases 1.1 and 1.0 (previous)
 
@@ -179,7 +180,7 @@ each runs. Nothing else is installed by the build.
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the protocol model check (needs `rumur`; outside CI) |
 | `make bank-place`, `make slice-place` | each level through detailed placement |
-| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off at each grade beside the top's layout, then the top's at each grade side by side with B0's bank and top rewiring, then B0's top at each grade, flat timing at both grades, the own checks, the respin's checks and the hand-off of A0 and B0; run r5 reached the end of B0's top runs in 3 hours 50 minutes on 15 cores, and flat timing with the own checks took 27 minutes after them |
+| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off at each grade beside the top's layout, then the top's at each grade side by side with B0's bank and top rewiring, then B0's top at each grade, flat timing at both grades, the own checks, the respin's checks and the hand-off of A0 and B0; run r6 reached the end of B0's top runs in 4 hours 36 minutes on 15 cores, and flat timing, the own checks and the respin's checks, side by side, took about 18 minutes after them |
 | `make own-checks`, `make own-checks-bad` | the project's own layout checks, and each on its bad input |
 | `make b0-bench` | the respin's RTL and bench, patched from `eco/` into the build folder |
 | `make b0-checks` | the respin's checks: gates per change, B0's bench on A0, layer XOR, equivalence of both B0 levels, with their bad cases |
