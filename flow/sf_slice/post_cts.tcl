@@ -4,6 +4,14 @@
 # arrival, which exists only now, so they are read again before any repair.
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
+# Flow-only hold margin on the core inputs: their budgets count from the
+# mean clock arrival, which flat timing of both levels takes over the banks'
+# registers as well, and there an input path of release 1.2's top (run r6)
+# came out 7.9 ps worse than the top's own sign-off reads it (-1.5 ps). The
+# inputs' earliest arrival is taken 10 ps earlier here, so that hold repair
+# leaves them that margin; a tighter requirement, not a relaxation, and the
+# sign-off constraints keep the budgets as specified.
+set_input_delay {*}$core_outside -min -10 [concat $west_inputs $east_inputs]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] respin_timing.tcl]
 
