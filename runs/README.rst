@@ -418,6 +418,17 @@ view at the top, are estimates.
      - 0
      - 3,828 bank, 4,532 top
      - `release_1_2.rst`_
+   * - t7
+     - ``sf_slice`` A0 and B0
+     - 8
+     - after release 1.2, commit 250fc6a: 10 ps of flow-only hold margin on the core inputs, top flow from the clock tree stage on r6's synthesis and bank; flat hold at FF +6.0 ps (r6: -1.5 ps), A0's top at 1.111 ns and B0's at 1.000 ns on slack alone
+     - +0.196 A0 (1.111 ns); +0.018 B0 (1.000 ns)
+     - 0
+     - +0.006 (FF, sign-off and flat)
+     - \-
+     - 0 (B0 rewiring)
+     - \-
+     - `release_1_2.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there

@@ -138,6 +138,19 @@ is more hold margin on the west inputs in the top's flow, or a hold buffer
 by ECO, and then new top sign-offs of A0 and B0; it was not made in release
 1.2, and the miss stands in the pending list (row ``flat_hold_FF``).
 
+After the release, commit 250fc6a gives the core inputs 10 ps of flow-only
+hold margin (their earliest arrival taken 10 ps earlier in the top's flow
+from the clock tree stage on). Trial t7 rebuilt the top from that stage on
+r6's synthesis and bank at eight threads, with the flat FF run at 900 MHz
+and sign-offs of slack alone::
+
+   flat FF period 1111 setup 389.3 tns 0.0 hold 6.0     pass
+   A0 top, 1.111 ns: setup +196.3 ps, hold +6.0 ps (slack PASS)
+   B0 top, 1.000 ns: setup +17.7 ps, hold +6.0 ps (slack PASS)
+
+That layout is not released: DRC, LVS, drop, the frozen item and the other
+checks were not run on it, and a whole run has to follow.
+
 Steps after the stop, by hand
 -----------------------------
 

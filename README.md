@@ -128,8 +128,12 @@ Open (see `signoff/pending`):
   on one top input path (`west_ntc_flit[36]` into the notice channel's pin
   register), in A0 and B0, at both grades; setup and the slow corner pass.
   The top's own sign-off, which reads the banks through their views, counts
-  +6.4 ps there. Run r6's make stopped on it (exit 2). The fix is more hold
-  margin on the west inputs in the top's flow, then new top sign-offs.
+  +6.4 ps there. Run r6's make stopped on it (exit 2). Commit 250fc6a,
+  after the release, gives the core inputs 10 ps of hold margin in the
+  top's flow; its trial t7 reads flat hold +6.0 ps at FF and keeps A0 and
+  B0 within their setup (B0 +17.7 ps at 1 GHz, slack alone), but the
+  layouts of the main branch's head are not signed off until a whole
+  `make signoff` runs on them.
 - At 1 GHz the sign-off's simulator drops a ring clock edge in reset_mid
   (a `tool:` row with a committed case, the same failure in every 1 GHz run
   of r6); the four-state simulator runs it to BENCH PASS. Coverage and
