@@ -54,6 +54,13 @@ reset_mid and the top's levels item follow from it (`tool:` rows,
 `runs/bench_1ghz.rst`). No 1 GHz verdict is SIGNOFF PASS while those rows
 stand.
 
+Beside sign-off, the project's flat timing of both levels at once misses
+hold at the fast corner by 1.5 ps on one top input in release 1.2's layouts
+(both revisions and grades), which stopped the release run; the own
+checks, the respin's checks and the hand-off then passed by hand. The
+main branch's head (after 250fc6a) carries a fix of the top's flow that a
+trial reads at +6.0 ps, and that no whole run has judged yet (Status below).
+
 ## Targets
 
 Figures of release 1.2, from run r6. Sign-off figures are at the slow corner unless
