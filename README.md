@@ -125,7 +125,8 @@ Closed:
   both B0 levels proved equal to B0's RTL); both ran by hand in r6's clone
   after make stopped on flat timing.
   The hand-off of A0 and B0 ran to exit 0 by hand as well (28 files each).
-- CI (`.ci/run`) passes on a clean clone of cda09d0 (13 minutes), and
+- CI (`.ci/run`) passes on clean clones of cda09d0 (13 minutes) and
+  34c0b22 (12 minutes), and
   release 1.1's commit c15444d still passes its own `.ci/run` (14 minutes,
   run before release 1.2).
 
