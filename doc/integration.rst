@@ -228,11 +228,16 @@ While a link is down its sender sends nothing and sets its credits to zero,
 and its receiver returns none. After the link comes up, the receiver returns
 one credit a cycle until the sender holds one for every free buffer entry.
 On the west edge the slice then returns eight credits on each channel in
-eight consecutive cycles, and it ignores ``west_*_valid`` while the west
-link is down. On the east edge the slice starts with no credits and counts
-up to 31 on each channel. Credits are therefore never lost or duplicated
-across a reset of either end. The full rules are in *Slice interface*,
-section Links and credits.
+eight consecutive cycles. On the east edge the slice starts with no credits
+and counts up to 31 on each channel.
+
+``west_peer_up`` and ``east_peer_up`` stay low for at least two core cycles
+once they fall. The slice registers them, so in the first two cycles of a
+drop it can still return a west credit or send an east flit, which the
+neighbour ignores. It still takes a west flit sent in the first cycle, and
+ignores ``west_*_valid`` from the second. With drops of that length credits
+are not lost or duplicated across a reset of either end. The full rules are
+in *Slice interface*, section Links and credits.
 
 Ordering rules of the mesh
 --------------------------
@@ -395,10 +400,12 @@ B0 is a metal-only respin of A0 with two changes, as *Region snoop filter
 slice: specification*, section Respin B0, describes.
 
 #. An eviction notice whose region matches a live in-flight entry is held
-   like a request, so it is served after every earlier transfer to that
-   region. In A0 such a notice waits only on a back-invalidation, and the
-   order between a notice and another cluster's earlier request to its
-   region is free.
+   like a request, where A0 holds it only on a back-invalidation. In B0 a
+   notice is served after an earlier request to its region if that request
+   left the request channel before the notice left the notice channel.
+   Otherwise the order is free, as in A0. A request that still waits in the
+   request channel, for example while every response slot is taken, has no
+   entry and holds no notice.
 #. Each bank raises a sticky flag when a line count saturates, and the top
    ORs the four flags into ``STATUS`` bit 2, which reads 0 in A0. The bit
    stays set until the next core reset.

@@ -238,13 +238,23 @@ A link is up while both ends say so: on the west edge ``west_link_up`` and
 While its link is down a sender sends nothing and sets its credits to zero,
 and a receiver returns no credit. After the link comes up the receiver returns
 one credit per cycle until the sender holds one for every free buffer entry.
-So credits are never lost or duplicated across a reset of either end.
+
+``west_peer_up`` and ``east_peer_up`` stay low for at least two core cycles
+once they fall. The slice registers them, so in the first two cycles of a drop
+it can still return a west credit or send an east flit, which the neighbour
+ignores. It still takes a west flit sent in the first cycle and serves it (a
+request is answered, a notice decrements its line). With drops of two cycles
+or more every free entry is returned as exactly one credit in both
+directions, and credits are not lost or duplicated across a reset of either
+end. A drop of one cycle can leave the router with one west credit too many,
+or the slice with one east credit more than the next stop has entries.
 
 The slice holds eight entries for each west channel. ``west_link_up`` rises
 after the core reset ends and every bank has cleared its tag arrays (see
 `Resets`_), and the slice then returns eight credits on each west channel in
-eight consecutive cycles. The slice ignores ``west_*_valid`` while the west
-link is down.
+eight consecutive cycles. The slice ignores ``west_*_valid`` while
+``west_link_up`` is low, and from the second cycle in which ``west_peer_up``
+is low.
 
 On the east edge the slice starts with no credits and counts up to 31 on each
 channel, so the next stop must never give it more than 31 on one channel.
@@ -297,9 +307,17 @@ order is free, either outcome is correct and a testbench must accept both.
    * - a request that arrives after a notice from any cluster to its region
      - the request is not dispatched before that notice
    * - a notice that arrives after another cluster's request to its region
+       (A0)
      - order free. Served first, the notice can take the region's last count
        to zero, and the request then allocates the region again with a zero
        vector.
+   * - a notice that arrives after another cluster's request to its region
+       (B0)
+     - In B0 a notice is served after an earlier request to its region if
+       that request left the request channel before the notice left the
+       notice channel. Otherwise the order is free, as in A0. A request that
+       still waits in the request channel (for example while every response
+       slot is taken) has no table entry and holds no notice.
    * - a request or notice to a region chosen as a victim
      - waits until the victim's last invalidate has left the east pins, then
        is served against a filter that no longer tracks the region; the
@@ -308,7 +326,8 @@ order is free, either outcome is correct and a testbench must accept both.
    * - a victim's invalidates against responses
      - an invalidate leaves the east pins only after every response that left
        a bank before the victim was chosen
-   * - an invalidate against a later response
+   * - an invalidate against the response of a transfer that waited on its
+       set or region
      - the invalidate leaves first; the next stop must deliver them to each
        cluster in the order they leave the slice
    * - responses of different banks
@@ -362,13 +381,15 @@ A node forwards every packet not addressed to it three ``clk_ring`` cycles
 after it reached the input pins (two input registers and the output register).
 A read or write addressed to it is taken off the ring, and its response goes
 to the source node with the same register address. The response's data word
-holds the value read, or zero after a write. A read or write addressed to the
-node while it is still serving an earlier one is forwarded unchanged. An
-access to an address other than 0x00 to 0x07 and 0x10 is answered with
-status 2, and a write to a read-only register changes nothing and is answered
-with status 0. A response is inserted between packets. A packet that arrives while a response is being inserted waits in a
-one-packet buffer, and forwarded words then lag by two cycles until the ring
-has a gap.
+holds the value read, or zero after a write or with status 1 or 2. A response
+addressed to the node is forwarded unchanged, and so is a read or write
+addressed to it while it is still serving an earlier one. An access to an
+address other than 0x00 to 0x07 and 0x10 is answered with status 2, and a
+write to a read-only register changes nothing and is answered with status 0.
+A response is inserted between packets. A packet that arrives while a
+response is being inserted waits in a one-packet buffer, and forwarded words
+then lag by up to two cycles, one cycle less for each cycle in which no word
+arrives to be forwarded.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -454,9 +475,14 @@ four banks are done, at most 300 core cycles after the synchronized reset ends.
 Minimum length: 40 ns (three ring periods and the core synchronizer).
 
 ``rst_ring_n`` alone clears the ring node and both halves of the handshake.
-A packet being received or inserted is lost. A core-register access in
-progress loses its response, and a write that the core had already taken
-stays applied. The core keeps serving the mesh.
+A packet passing through or being inserted during a ring reset is lost whole,
+unless its header has already left the node, in which case its data word
+still follows. Packets that reach the input pins after the reset has ended
+are framed and forwarded from their first word, and an access whose header
+reaches the ring pins in the first ``clk_ring`` cycle after ``rst_ring_n``
+rises is served. A core-register access in progress loses its response, and
+a write that the core had already taken stays applied. The core keeps
+serving the mesh.
 Minimum length: 30 ns (three ring periods).
 
 Asserted together, both resets clear everything. No port takes a transfer

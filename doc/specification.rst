@@ -321,8 +321,8 @@ one unless it is at 15, and the way is written back.
 
 A request that misses in a set whose pending bit is set changes nothing and
 completes as a pending wait, because its region may be the victim still
-being invalidated. Otherwise it takes the first invalid way, or else the
-tree-pLRU victim. The new entry has only C present and count L at one, and the
+being invalidated. Otherwise it takes the lowest-numbered invalid way, or else
+the tree-pLRU victim. The new entry has only C present and count L at one, and the
 response is zero. A valid victim needs one of the bank's store credits. With
 a credit the victim goes to the sequencer and the set's pending bit is set.
 Without one the request completes as a credit wait and changes nothing. A hit
@@ -453,17 +453,18 @@ entry until a wake for its bank and set, which makes every entry waiting on
 that set ready. A credit wait parks it until any wake of its bank, which
 makes the oldest credit waiter of that bank ready, chosen among those whose
 wait reached the table before the wake. A request that goes back to wait
-returns its response slot and takes a new one when it is replayed.
+returns its response slot and takes a new one when it is replayed. The delay
+from a waiter becoming ready to its replay is free.
 
 Rates
 ~~~~~
 
 Dispatch takes at most one transfer per cycle. With addresses spread evenly
-each bank sees one transfer in four against its peak of one in two, and about
-seven table entries are live, so 16 leave room for waiters. The target is
-1,000 transfers accepted per 1,000 cycles with both channels offered every
-cycle and east credits returned at once (the testbench's
-``FIGURE throughput_permille``).
+(the four banks in turn) each bank sees one transfer in four against its peak
+of one in two, and about seven table entries are live, so 16 leave room for
+waiters. The target is 1,000 transfers accepted per 1,000 cycles with both
+channels offered every cycle and east credits returned at once (the
+testbench's ``FIGURE throughput_permille``).
 
 Transfers to one region are served one at a time, and each holds its entry
 from dispatch in cycle 1 until its completion is applied in cycle 7. The next
