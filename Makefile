@@ -104,10 +104,11 @@ ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) ci-early
 
-# The top's mutants are drawn over every module, the bank's included.
+# Coverage at both levels, since the RTL is frozen. The top's mutants are
+# drawn over every module, the bank's included.
 ci-function: | $(BUILD)
-	signoff run signoff/sf_bank.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/sf_bank.function
-	signoff run signoff/sf_slice.toml --only lock,design,bench,mutants -j $(MUTANT_THREADS) --out $(CI_OUT)/sf_slice.function
+	signoff run signoff/sf_bank.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/sf_bank.function
+	signoff run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_THREADS) --out $(CI_OUT)/sf_slice.function
 
 # The bank is carried through detailed placement, since the floorplan check
 # judges keep-outs and utilization on legal placement.

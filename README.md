@@ -188,7 +188,7 @@ each runs. Nothing else is installed by the build.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | function sign-off of both levels (lock, design, bench, mutants), the bank flow through detailed placement with its setup, legality and supply checks, equivalence of the placed netlist with the RTL, the floorplan check and its bad case, and the early sign-off of both levels |
+| `make ci` | function sign-off of both levels (lock, design, bench and coverage, with mutants at the top, drawn over every module), the bank flow through detailed placement with its setup, legality and supply checks, equivalence of the placed netlist with the RTL, the floorplan check and its bad case, and the early sign-off of both levels |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the protocol model check (needs `rumur`; outside CI) |
 | `make bank-place`, `make slice-place` | each level through detailed placement |
