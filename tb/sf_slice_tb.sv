@@ -675,6 +675,44 @@ module sf_slice_tb;
   longint    ring_forwarded = 0;
   longint    ring_responses = 0;
 
+  // Back-to-back stream through the node, checked word by word
+  bit        stream_on = 1'b0;
+  bit        stream_drive = 1'b0;
+  packet_t   stream_expect[$];
+  int        stream_sequence = 0;
+  bit        stream_data_due = 1'b0;
+  bit [31:0] stream_data_word;
+  bit        stream_pins_header = 1'b0;
+  bit        stream_sampled_header = 1'b0;
+  real       stream_sampled_time = 0.0;
+  bit        stream_rx_half = 1'b0;
+  bit [31:0] stream_rx_header;
+  longint    stream_rx_cycle;
+  bit        stream_rx_lag = 1'b0;
+  int        stream_low_edges = 0;
+  bit        stream_access_request = 1'b0;
+  bit        stream_access_write = 1'b0;
+  bit [7:0]  stream_access_address;
+  bit [31:0] stream_access_value;
+  bit [31:0] stream_access_expected;
+  bit        stream_access_open = 1'b0;
+  bit        stream_access_cut = 1'b0;
+  bit        stream_access_answered = 1'b0;
+  longint    stream_access_cycle = -1;
+  longint    stream_response_cycle = -1;
+  longint    stream_rise_cycle = 0;
+  string     stream_reset_text = "no ring reset yet";
+  real       stream_fall_time = 0.0;
+  longint    stream_sent = 0;
+  longint    stream_passed = 0;
+  longint    stream_lost = 0;
+  longint    stream_answered = 0;
+  longint    stream_cut = 0;
+  longint    stream_first_cycle = 0;
+  // ring resets by edge (fall, rise), word last sampled (data, header) and
+  // quarter of the ring period since that sampling edge
+  int        stream_phases[2][2][4];
+
   always @(negedge clk_ring) begin : ring_side
     word_t w;
     packet_t p;
@@ -693,13 +731,16 @@ module sf_slice_tb;
       if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
         fail("unknown ring word");
     end
-    if (ring_judge && !rst_ring_n && ring_low_cycles >= 4 && ring_out_valid !== 1'b0)
+    // the stream checker counts rising edges instead
+    if (ring_judge && !rst_ring_n && ring_low_cycles >= 4 && ring_out_valid !== 1'b0 && !stream_on)
       fail("ring word sent while the ring node is in reset");
 
     if (ring_trace && (ring_out_valid === 1'b1 || ring_in_valid === 1'b1 || !rst_ring_n || !rst_core_n))
       $display("ring %0d at %0.1f ns: in %b %h out %b %h resets core %b ring %b", ring_cycle, $realtime,
                ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, rst_core_n, rst_ring_n);
-    if (ring_judge && rst_ring_n) begin
+    if (stream_on) begin
+      stream_receive();
+    end else if (ring_judge && rst_ring_n) begin
       if (ring_out_valid === 1'b1) begin
         if (!ring_rx_half) begin
           ring_rx_half = 1'b1;
@@ -715,9 +756,13 @@ module sf_slice_tb;
       end
     end
 
-    ring_in_valid = 1'b0;
-    ring_in_data = ring_rnd();
-    if (rst_ring_n) begin
+    if (stream_on) begin
+      stream_send();
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = ring_rnd();
+    end
+    if (rst_ring_n && !stream_on) begin
       if (ring_tx.size() == 0 && ring_forward_on && ring_high_cycles > ring_forward_hold && ring_rnd() % 100 < ring_forward_percent)
         forward_packet();
       if (ring_tx.size() != 0) begin
@@ -815,6 +860,231 @@ module sf_slice_tb;
     end
     ring_reset_cycle = ring_cycle;
   endfunction
+
+  // Stream sender: packets to other nodes with no idle cycle, kept up through
+  // every ring reset because the node upstream is not reset with this one
+  function automatic void stream_send();
+    packet_t p;
+    bit [5:0] destination;
+    bit [5:0] source;
+    if (stream_data_due) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = stream_data_word;
+      stream_data_due = 1'b0;
+      stream_pins_header = 1'b0;
+      return;
+    end
+    stream_pins_header = stream_drive;
+    if (!stream_drive) begin
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+      return;
+    end
+    ring_in_valid = 1'b1;
+    stream_data_due = 1'b1;
+
+    // own access in the next packet slot
+    if (stream_access_request && !stream_access_open && rst_ring_n) begin
+      stream_access_request = 1'b0;
+      stream_access_open = 1'b1;
+      stream_access_cut = 1'b0;
+      stream_access_answered = 1'b0;
+      stream_access_cycle = ring_cycle;
+      if (ring_cycle == stream_rise_cycle + 1)
+        stream_first_cycle++;
+      ring_in_data = {stream_access_write ? 2'd2 : 2'd1, NODE, MASTER, 2'b00, 8'h00, stream_access_address};
+      stream_data_word = stream_access_write ? stream_access_value : 32'h0;
+      return;
+    end
+
+    // A data word never has bits 15:8 zero, so a data word taken for a
+    // header makes a packet that was never sent.
+    stream_sequence++;
+    destination = 6'(ring_rnd());
+    if (destination == NODE)
+      destination++;
+    source = 6'(ring_rnd());
+    if (source == NODE)
+      source--;
+    p.header = {2'(1 + ring_rnd() % 3), destination, source, 2'(ring_rnd()), 8'h00, 8'(stream_sequence)};
+    p.data = {16'(stream_sequence), 8'h5A, 8'(stream_sequence >> 16) ^ 8'hC3};
+    p.cycle = ring_cycle;
+    p.optional = !rst_ring_n;
+    stream_expect.push_back(p);
+    stream_sent++;
+    ring_in_data = p.header;
+    stream_data_word = p.data;
+  endfunction
+
+  // Stream checker: every word at the output pins, framed by position alone,
+  // in and out of reset
+  function automatic void stream_receive();
+    packet_t p;
+
+    // The node is in reset from the third rising edge after the fall, behind
+    // its two-stage synchronizer. In that cycle it may still send the data
+    // word of a packet whose header has left, and nothing after it.
+    if (!rst_ring_n && ring_out_valid === 1'b1) begin
+      if (stream_low_edges == 3 && !stream_rx_half)
+        fail($sformatf("ring packet started with %h in the node's first reset cycle; %s", ring_out_data, stream_reset_text));
+      if (stream_low_edges >= 4)
+        fail($sformatf("ring word %h sent while the ring node is in reset; %s", ring_out_data, stream_reset_text));
+    end
+
+    if (ring_out_valid === 1'b1) begin
+      if (!stream_rx_half) begin
+        stream_rx_half = 1'b1;
+        stream_rx_header = ring_out_data;
+        stream_rx_cycle = ring_cycle;
+        stream_rx_lag = stream_response_cycle > stream_rise_cycle;
+      end else begin
+        stream_rx_half = 1'b0;
+        stream_packet(stream_rx_header, ring_out_data, stream_rx_cycle, stream_rx_lag);
+      end
+    end else if (stream_rx_half) begin
+      fail($sformatf("ring word %h left the output alone, no data word followed; %s", stream_rx_header, stream_reset_text));
+      stream_rx_half = 1'b0;
+    end
+
+    // overdue packets: a lagged header leaves after five cycles, its data word after six
+    while (stream_expect.size() != 0 && ring_cycle - stream_expect[0].cycle > RING_FORWARD + 4) begin
+      p = stream_expect.pop_front();
+      if (p.optional)
+        stream_lost++;
+      else
+        fail($sformatf("packet %h %h sent in ring cycle %0d never left the ring output; %s",
+                       p.header, p.data, p.cycle, stream_reset_text));
+    end
+
+    if (stream_access_open && !stream_access_cut && ring_cycle - stream_access_cycle > 200) begin
+      fail($sformatf("no ring response to the access to %h sent in ring cycle %0d", stream_access_address, stream_access_cycle));
+      stream_access_open = 1'b0;
+    end
+  endfunction
+
+  function automatic void stream_packet(bit [31:0] header, bit [31:0] data, longint when, bit lag);
+    packet_t p;
+    int found;
+    longint latency;
+
+    // response from this node
+    if (header[31:30] == 2'd3 && header[23:18] == NODE) begin
+      if (!stream_access_open) begin
+        fail($sformatf("ring response %h %h with no access open; %s", header, data, stream_reset_text));
+        return;
+      end
+      if (header != {2'd3, MASTER, NODE, 2'b00, 8'h00, stream_access_address} || data != stream_access_expected)
+        fail($sformatf("ring response %h %h to the access to %h, expected data %h", header, data,
+                       stream_access_address, stream_access_expected));
+      stream_access_open = 1'b0;
+      stream_access_answered = 1'b1;
+      stream_response_cycle = when;
+      stream_answered++;
+      return;
+    end
+
+    found = -1;
+    foreach (stream_expect[i])
+      if (found < 0 && stream_expect[i].header == header && stream_expect[i].data == data)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("ring output packet %h %h matches no packet sent (a data word taken for a header, or a packet sent twice); %s",
+                     header, data, stream_reset_text));
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      p = stream_expect.pop_front();
+      if (p.optional)
+        stream_lost++;
+      else
+        fail($sformatf("packet %h %h sent in ring cycle %0d lost, %h %h sent after it left; %s",
+                       p.header, p.data, p.cycle, header, data, stream_reset_text));
+    end
+    p = stream_expect.pop_front();
+    stream_passed++;
+
+    // up to two cycles more behind a response inserted since the last reset
+    latency = when - p.cycle;
+    if (latency != RING_FORWARD && !(lag && latency > RING_FORWARD && latency <= RING_FORWARD + 2))
+      fail($sformatf("packet %h %h sent in ring cycle %0d left after %0d ring cycles%s; %s", header, data, p.cycle,
+                     latency, lag ? "" : " with no response inserted", stream_reset_text));
+  endfunction
+
+  always @(posedge clk_ring)
+    if (stream_on) begin
+      stream_sampled_header = stream_pins_header;
+      stream_sampled_time = $realtime;
+      stream_low_edges = rst_ring_n ? 0 : stream_low_edges + 1;
+    end
+
+  function automatic string word_name(bit header);
+    string name;
+    name = header ? "header" : "data";
+    return name;
+  endfunction
+
+  function automatic void stream_phase(int edge_kind);
+    real since;
+    since = $realtime - stream_sampled_time;
+    stream_phases[edge_kind][stream_sampled_header][since < 2.5 ? 0 : since < 5.0 ? 1 : since < 7.5 ? 2 : 3]++;
+  endfunction
+
+  // Every packet not yet out when the reset starts may be lost whole
+  task automatic stream_reset_pulse(real length_ns, bit access_after);
+    rst_ring_n = 1'b0;
+    stream_fall_time = $realtime;
+    stream_phase(0);
+    stream_reset_text = $sformatf("ring reset fell at %0.1f ns, %0.1f ns after a %s word was sampled", $realtime,
+                                  $realtime - stream_sampled_time, word_name(stream_sampled_header));
+    if (ring_trace)
+      $display("%s", stream_reset_text);
+    foreach (stream_expect[i])
+      stream_expect[i].optional = 1'b1;
+    if (stream_access_open)
+      stream_access_cut = 1'b1;
+    #(length_ns);
+
+    rst_ring_n = 1'b1;
+    stream_rise_cycle = ring_cycle;
+    stream_phase(1);
+    stream_reset_text = $sformatf("%s, rose at %0.1f ns (%0.1f ns long), %0.1f ns after a %s word was sampled",
+                                  stream_reset_text, $realtime, $realtime - stream_fall_time,
+                                  $realtime - stream_sampled_time, word_name(stream_sampled_header));
+    if (ring_trace)
+      $display("%s", stream_reset_text);
+    if (stream_access_open) begin
+      stream_access_open = 1'b0;
+      stream_cut++;
+    end
+    if (access_after)
+      stream_access_request = 1'b1;
+  endtask
+
+  task automatic stream_access(bit write, bit [7:0] register_address, bit [31:0] value, bit [31:0] expected);
+    stream_access_write = write;
+    stream_access_address = register_address;
+    stream_access_value = value;
+    stream_access_expected = expected;
+  endtask
+
+  // A header goes onto the pins at the falling clock edge, so offsets below
+  // 5 ns start the reset before the rising edge that samples it
+  task automatic stream_align(real offset_ns);
+    do begin
+      @(negedge clk_ring);
+      #0.1;
+    end while (!stream_pins_header);
+    #(offset_ns - 0.1);
+  endtask
+
+  task automatic stream_settle();
+    longint start;
+    repeat (8) @(negedge clk_ring);
+    start = ring_cycle;
+    while ((stream_access_request || stream_access_open) && ring_cycle - start < 250)
+      @(negedge clk_ring);
+    repeat (4) @(negedge clk_ring);
+  endtask
 
   task automatic ring_access(input bit write, input bit [7:0] register_address, input bit [31:0] value,
                              output bit answered, output bit [1:0] status, output bit [31:0] data);
@@ -2014,6 +2284,104 @@ module sf_slice_tb;
     ring_forward_on = 1'b0;
   endtask
 
+  // Ring resets through a back-to-back stream of packets to other nodes
+  task automatic test_ring_stream();
+    real offsets[6] = '{0.3, 2.5, 4.7, 5.3, 7.5, 9.7};
+    real lengths[7] = '{30.0, 40.0, 50.0, 60.0, 32.2, 37.8, 45.6};
+    bit [7:0] addresses[3] = '{8'h00, 8'h01, 8'h10};
+    bit [31:0] expected[3] = '{ID_VALUE, 32'h0, 32'h0};
+    longint delay;
+    int answered;
+    int cut;
+
+    stream_on = 1'b1;
+    stream_drive = 1'b1;
+    stream_rise_cycle = ring_cycle;
+    repeat (12) @(negedge clk_ring);
+
+    // Each length with the reset starting at six offsets within each word of
+    // a packet. After every other reset the first packet is a read of ID.
+    stream_access(1'b0, 8'h00, 32'h0, ID_VALUE);
+    for (int l = 0; l < 7; l++)
+      for (int word = 0; word < 2; word++)
+        for (int o = 0; o < 6; o++) begin
+          stream_align(10.0 * word + offsets[o]);
+          stream_reset_pulse(lengths[l], (l + word + o) % 2 == 0);
+          stream_settle();
+        end
+
+    // Resets around the response of an access, from before it is inserted to
+    // after it has left. A reset first clears any lag.
+    for (int r = 0; r < 3; r++) begin
+      stream_access(r == 1, addresses[r], 32'h1, expected[r]);
+      stream_align(2.5);
+      stream_reset_pulse(30.0, 1'b0);
+      stream_settle();
+      stream_access_request = 1'b1;
+      stream_settle();
+      if (!stream_access_answered) begin
+        fail($sformatf("access to %h in the stream not answered", addresses[r]));
+        continue;
+      end
+      delay = stream_response_cycle - stream_access_cycle;
+      answered = 0;
+      cut = 0;
+      for (longint k = delay - 6; k <= delay + 1; k++)
+        for (int half = 0; half < 2; half++) begin
+          stream_align(2.5);
+          stream_reset_pulse(30.0, 1'b0);
+          stream_settle();
+          stream_access_request = 1'b1;
+          do begin
+            @(negedge clk_ring);
+            #0.1;
+          end while (stream_access_request || ring_cycle < stream_access_cycle + (k < 1 ? 1 : k));
+          #(2.4 + 5.0 * half);
+          stream_reset_pulse(30.0 + 10.0 * half, 1'b0);
+          if (stream_access_answered)
+            answered++;
+          else
+            cut++;
+          stream_settle();
+        end
+      $display("ring_stream: access to %h answered after %0d ring cycles undisturbed; around its response %0d answered, %0d lost to the reset",
+               addresses[r], delay, answered, cut);
+      if (answered == 0 || cut == 0)
+        fail($sformatf("the resets around the response to %h did not both keep and lose it", addresses[r]));
+    end
+
+    // drain and stop
+    stream_drive = 1'b0;
+    repeat (12) @(negedge clk_ring);
+    foreach (stream_expect[i])
+      if (!stream_expect[i].optional)
+        fail($sformatf("packet %h %h sent in ring cycle %0d never left", stream_expect[i].header, stream_expect[i].data,
+                       stream_expect[i].cycle));
+    stream_on = 1'b0;
+
+    $display("ring_stream: %0d packets sent, %0d forwarded, %0d lost to a reset; %0d responses, %0d accesses lost to a reset, %0d accesses in the first cycle after a reset",
+             stream_sent, stream_passed, stream_lost, stream_answered, stream_cut, stream_first_cycle);
+    for (int e = 0; e < 2; e++)
+      for (int w = 0; w < 2; w++) begin
+        string direction;
+        direction = e ? "rising" : "falling";
+        $display("ring_stream: resets %s after a %s word was sampled, by quarter of the ring period after it: %0d %0d %0d %0d",
+                 direction, word_name(w),
+                 stream_phases[e][w][0], stream_phases[e][w][1], stream_phases[e][w][2], stream_phases[e][w][3]);
+        for (int q = 0; q < 4; q++)
+          if (stream_phases[e][w][q] == 0)
+            fail($sformatf("no ring reset %s in quarter %0d after a %s word", e ? "rose" : "fell", q, word_name(w)));
+      end
+    if (stream_first_cycle < 10)
+      fail($sformatf("only %0d accesses in the first ring cycle after a reset", stream_first_cycle));
+    if (stream_lost == 0)
+      fail("no packet was lost to a reset");
+
+    // the idle ring after the stream
+    reg_expect(8'h00, ID_VALUE);
+    reg_expect(8'h10, 32'h0);
+  endtask
+
   task automatic test_random();
     int phase_cycles;
     ring_forward_on = 1'b1;
@@ -2194,6 +2562,7 @@ module sf_slice_tb;
       "ecc":       test_ecc();
       "reset_mid": test_reset_mid();
       "reset_min": test_reset_min();
+      "ring_stream": test_ring_stream();
       "random":    test_random();
       "workload":  test_workload();
       "latency":   test_latency();
