@@ -5,6 +5,9 @@
 // at the next packet boundary, while words arriving during the insertion wait
 // in a one-packet buffer. Core registers are reached through a four-phase
 // handshake, and an access during a core reset is answered with status 1.
+// Across the node's own reset the stream keeps its framing: a packet whose
+// header is on the output pins when the reset starts still sends its data
+// word, and every other packet met by the reset is dropped whole.
 module sf_ring (
   input  logic        clk,
   input  logic        rst_n,
@@ -65,16 +68,19 @@ module sf_ring (
   );
 
   // packet framing at the input
+  // The framing follows the stream through the node's reset, since the node
+  // upstream keeps sending. The ring is idle while the whole ring powers up,
+  // which settles it.
   logic expect_data;
   logic in_header;
+  logic in_data_word;
+  logic keep_data;
 
   assign in_header = in_valid & ~expect_data;
+  assign in_data_word = in_valid & expect_data;
 
   always_ff @(posedge clk)
-    if (!rst_n)
-      expect_data <= 1'b0;
-    else
-      expect_data <= in_header;
+    expect_data <= in_header;
 
   // node state
   typedef enum logic [2:0] {
@@ -97,7 +103,7 @@ module sf_ring (
   logic        send_data;
   logic        core_register;
 
-  assign take_header = in_header & (state == IDLE) & (in_data[29:24] == ring_node_id)
+  assign take_header = rst_n & in_header & (state == IDLE) & (in_data[29:24] == ring_node_id)
                      & ((in_data[31:30] == TYPE_READ) | (in_data[31:30] == TYPE_WRITE));
   assign core_register = request_address[7:3] == 5'd0;
 
@@ -230,17 +236,27 @@ module sf_ring (
   logic [31:0] response_header;
 
   assign response_header = {TYPE_RESPONSE, request_source, ring_node_id, response_status, 8'h00, request_address};
-  assign forward = in_valid & ~take_header & (state != DATA);
+  // a data word follows its header, forwarded or dropped
+  assign forward = (rst_n & in_header & ~take_header) | (in_data_word & keep_data);
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      keep_data <= 1'b0;
+    else
+      keep_data <= in_header & ~take_header;
+
   assign buffer_empty = buffer_count == 2'd0;
   assign send_data = response_phase;
-  assign send_header = (state == RESPOND) & ~response_phase & buffer_empty & ~out_header;
+  assign send_header = rst_n & (state == RESPOND) & ~response_phase & buffer_empty & ~out_header;
   assign use_buffer = ~send_header & ~send_data & ~buffer_empty;
   assign pass = ~send_header & ~send_data & buffer_empty;
   assign push = forward & ~pass;
 
+  // A header on the output pins when the reset starts still gets its data
+  // word, which is the next word out whatever its source.
   always_ff @(posedge clk)
     if (!rst_n) begin
-      ring_out_valid <= 1'b0;
+      ring_out_valid <= out_header & (send_data | use_buffer | (pass & forward));
       out_header <= 1'b0;
       response_phase <= 1'b0;
       buffer_count <= 2'd0;
