@@ -740,7 +740,9 @@ module sf_slice_tb;
                ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, rst_core_n, rst_ring_n);
     if (stream_on) begin
       stream_receive();
-    end else if (ring_judge && rst_ring_n) begin
+    end else if (ring_judge) begin
+      // Framed by position in and out of reset: the node still sends the
+      // data word of a header that left before its reset began.
       if (ring_out_valid === 1'b1) begin
         if (!ring_rx_half) begin
           ring_rx_half = 1'b1;
@@ -762,8 +764,10 @@ module sf_slice_tb;
       ring_in_valid = 1'b0;
       ring_in_data = ring_rnd();
     end
-    if (rst_ring_n && !stream_on) begin
-      if (ring_tx.size() == 0 && ring_forward_on && ring_high_cycles > ring_forward_hold && ring_rnd() % 100 < ring_forward_percent)
+    // The node upstream is not reset with this one, so a packet whose header
+    // has been sent still gets its data word.
+    if (!stream_on && (rst_ring_n || (ring_tx.size() != 0 && !ring_tx[0].first))) begin
+      if (rst_ring_n && ring_tx.size() == 0 && ring_forward_on && ring_high_cycles > ring_forward_hold && ring_rnd() % 100 < ring_forward_percent)
         forward_packet();
       if (ring_tx.size() != 0) begin
         w = ring_tx.pop_front();
@@ -808,6 +812,11 @@ module sf_slice_tb;
     longint latency;
     if (header[31:30] == 2'd3 && header[23:18] == NODE) begin
       if (!access_open) begin
+        // a response whose header left before the node's reset began
+        if (access_lost && header[7:0] == access_address && when <= ring_reset_cycle + 3) begin
+          ring_responses++;
+          return;
+        end
         fail($sformatf("ring response %h %h with no access open", header, data));
         return;
       end
@@ -850,8 +859,15 @@ module sf_slice_tb;
   endfunction
 
   function automatic void ring_reset_actions();
-    ring_rx_half = 1'b0;
+    // packets not yet started are dropped, a data word already due is kept
+    word_t due;
+    bit keep;
+    keep = ring_tx.size() != 0 && !ring_tx[0].first;
+    if (keep)
+      due = ring_tx[0];
     ring_tx.delete();
+    if (keep)
+      ring_tx.push_back(due);
     foreach (fwd_expect[i])
       fwd_expect[i].optional = 1'b1;
     if (access_open) begin
