@@ -90,9 +90,11 @@ differ between the columns.
 | B0 frozen layers | through M1 as A0 | 0 changes at both levels | 0 | B0 sign-off `frozen` |
 | B0 timing | | bank setup +140.7 ps; top +133.6 ps | bank setup +74.6 ps; top +22.6 ps | B0 sign-off `slack` |
 
-RTL freeze is declared at commit 51d87e6, the last change to `rtl/` (the
-request head's search results kept as nets for the respin; function
-unchanged).
+RTL freeze is declared at commit 51d87e6 (the request head's search results
+kept as nets for the respin; function unchanged). The one change to `rtl/`
+since then is the ring node's framing across its own reset (705b45c), a
+fault found after the freeze; CI takes coverage at both levels from the
+freeze on.
 
 ## Status
 
