@@ -69,7 +69,6 @@
       "+test=ecc",
       "+test=reset_mid",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=ring_stream",
       "+test=random +seed=17",
       "+test=random +seed=2",
       "+test=workload",

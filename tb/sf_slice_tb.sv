@@ -2577,7 +2577,10 @@ module sf_slice_tb;
       "store":     test_store();
       "ecc":       test_ecc();
       "reset_mid": test_reset_mid();
-      "reset_min": test_reset_min();
+      "reset_min": begin
+        test_reset_min();
+        test_ring_stream();
+      end
       "ring_stream": test_ring_stream();
       "random":    test_random();
       "workload":  test_workload();
