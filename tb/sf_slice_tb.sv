@@ -2579,6 +2579,14 @@ module sf_slice_tb;
       "reset_mid": test_reset_mid();
       "reset_min": begin
         test_reset_min();
+        // the stream starts on an idle ring with every forwarded packet out
+        while (ring_tx.size() != 0 || access_open)
+          @(negedge clk_ring);
+        repeat (8) @(negedge clk_ring);
+        foreach (fwd_expect[i])
+          if (!fwd_expect[i].optional)
+            fail($sformatf("forwarded ring packet %h %h never came out", fwd_expect[i].header, fwd_expect[i].data));
+        fwd_expect.delete();
         test_ring_stream();
       end
       "ring_stream": test_ring_stream();
