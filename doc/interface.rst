@@ -483,7 +483,11 @@ reaches the ring pins in the first ``clk_ring`` cycle after ``rst_ring_n``
 rises is served. A core-register access in progress loses its response, and
 a write that the core had already taken stays applied. The core keeps
 serving the mesh.
-Minimum length: 30 ns (three ring periods).
+Minimum length: 30 ns (three ring periods), and 40 ns (four ring periods)
+from power-up. The node's reset synchronizer starts in an unknown state and
+takes two periods to settle, and until then the node can take its own
+unknown state for a header that has left, whose data word then follows in
+the first period of its reset.
 
 Asserted together, both resets clear everything. No port takes a transfer
 while the logic behind it is in reset.

@@ -2553,16 +2553,18 @@ module sf_slice_tb;
     real core_length;
     real ring_length;
     #0;
+    // From power-up the ring reset needs four ring periods, two more than the
+    // node's synchronizer, whose start state is unknown
     if ($test$plusargs("min_start")) begin
       core_length = 40.0;
-      ring_length = 30.0;
+      ring_length = 40.0;
     end else begin
       core_length = 100.0;
       ring_length = 50.0;
     end
     if (test_name == "reset_min") begin
       core_length = 40.0;
-      ring_length = 30.0;
+      ring_length = 40.0;
     end
     // invalidate credits withheld from the start
     if (test_name == "races")
