@@ -127,10 +127,13 @@ Closed:
   both B0 levels proved equal to B0's RTL); both ran by hand in r6's clone
   after make stopped on flat timing.
   The hand-off of A0 and B0 ran to exit 0 by hand as well (28 files each).
-- CI (`.ci/run`) passes on clean clones of cda09d0 (13 minutes) and
-  34c0b22 (12 minutes), and
-  release 1.1's commit c15444d still passes its own `.ci/run` (14 minutes,
-  run before release 1.2).
+- CI (`.ci/run`, with coverage at both levels since 1871ee0's parent
+  bf60ad8) passes on a clean clone of 1871ee0 in 13 minutes with an empty
+  HOME, beside a release run on the same machine: bench and coverage pass at
+  both levels (coverage 161 s at the bank, 155 s at the top) and the top's
+  mutants in 627 s. It passed on cda09d0 and 34c0b22 before (13 and 12
+  minutes), and release 1.1's commit c15444d still passes its own `.ci/run`
+  (14 minutes, run before release 1.2).
 
 Open (see `signoff/pending`):
 
