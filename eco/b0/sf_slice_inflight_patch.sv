@@ -16,7 +16,16 @@ module sf_slice_inflight_patch (
   output logic        ntc_wait
 );
 
-  assign dep_source = (req_match & {16{take_req}}) | (ntc_match & {16{take_req_inverted}});
+  // Each choice drives sixteen mux pins across the table, so it goes
+  // through a spare buffer: A0's layout may leave either on a small gate
+  // (an AOI22xp5 drove the complement in run r7, 0.53 ns of slew at SS).
+  logic select_req;
+  logic select_ntc;
+
+  BUFx2_ASAP7_75t_L u_req_select (.A(take_req), .Y(select_req));
+  BUFx2_ASAP7_75t_L u_ntc_select (.A(take_req_inverted), .Y(select_ntc));
+
+  assign dep_source = (req_match & {16{select_req}}) | (ntc_match & {16{select_ntc}});
 
   // a buffer, so that the OR's last gate drives one pin; it takes the
   // reserve buffer beside A0's notice wait driver, whose master it keeps
