@@ -429,6 +429,28 @@ view at the top, are estimates.
      - 0 (B0 rewiring)
      - \-
      - `release_1_2.rst`_
+   * - r7
+     - both levels, A0 and B0, both grades
+     - 8
+     - ``make signoff`` on a clean clone of 1871ee0 (the ring node's framing fix), sign-off 1.6d, six jobs a sign-off: A0 SIGNOFF PASS at 900 MHz at both levels and OPEN at 1 GHz on the reset_mid rows only, B0's bank likewise; B0's top SIGNOFF FAIL at both grades (setup, slew and one capacitance on the dependence muxes); flat timing passes at both grades (hold +8.9 ps at FF), own checks and respin checks pass by hand
+     - +0.139 bank, +0.195 top A0, -0.078 top B0 (1.111 ns); +0.075 bank, +0.084 top A0, -0.189 top B0 (1.000 ns)
+     - not read
+     - +0.013 bank, +0.009 top (FF); flat +0.0089 (FF)
+     - not read
+     - 0
+     - not read
+     - `run_r7.rst`_
+   * - t8
+     - ``sf_slice`` B0
+     - 4
+     - after r7: the two choices of the dependence muxes through spare buffers (19 patch cells), B0's top rewired on r7's A0, sign-off's slack and electrical items alone
+     - +0.032 (1.111 ns); -0.079 (1.000 ns)
+     - not read
+     - +0.009 (FF)
+     - \-
+     - 0 (B0 rewiring)
+     - \-
+     - `run_r7.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -453,4 +475,6 @@ give the cause and fix of each run that decided something.
 .. _bench_order.rst: bench_order.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_2_r5.rst: release_1_2_r5.rst
+.. _ring_reset_framing.rst: ring_reset_framing.rst
+.. _run_r7.rst: run_r7.rst
 .. _b0_wait_timing.rst: b0_wait_timing.rst

@@ -39,13 +39,16 @@ served as before.
 Bench
 -----
 
-Commit 7f7577b adds the run ``ring_stream``: back-to-back packets to other
+Commit 7f7577b adds the sweep ``ring_stream``: back-to-back packets to other
 nodes through 132 ring resets of 30 to 60 ns, whose edges fall at six
 offsets in each word of a packet, 48 of them around the node's own response.
 Every output word is framed by position in and out of reset, and each packet
 must equal one that was sent, in order and once, or be lost whole. Commit
 adb4d71 makes the other runs' checker frame the output through resets, and
-their sender finish a packet whose header it has sent.
+their sender finish a packet whose header it has sent. Sign-off allows at
+most twelve bench runs (its design check failed CI on thirteen), so the
+sweep runs at the end of ``reset_min`` after the ring has drained (b903219,
+6b25dd7), and stays selectable alone as ``ring_stream``.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +79,28 @@ still fails at 4473.3 ns, as listed in the pending rows; ``ring_stream``,
 ``reset_min`` and ``basic`` pass there, and the other runs were not run at
 1.0 ns outside sign-off.
 
-Weaknesses of the new run: the stream never has an idle cycle, so the
+Power-up
+--------
+
+The first release run on 6b25dd7 stopped in the bank's gate-level runs at
+1 GHz: ``reset_min`` from a random start (seed 1) saw a lone ring word at
+33.3 ns, after the 30 ns power-up reset::
+
+   BENCH FAIL: reset_min at 43.300 ns (core cycle 43, ring cycle 4): ring packet 64d6337f without its data word
+
+The node's reset synchronizer starts in an unknown state, so with three ring
+edges in the reset the node can run one edge on its unknown state and send
+what it takes for a header. Since the node now completes a packet whose
+header has left, the data word of that stray header follows in the first
+edge of the node's reset, which falls after the pin has risen. The node
+cannot tell that case from a reset in operation with the same three edges,
+so the interface now asks for 40 ns (four ring periods) from power-up and
+keeps 30 ns for a ring reset in operation (1871ee0). The bench's minimum
+start powers up with 40 ns; ``reset_min`` then passes from seeds 1 to 5 at
+1.0 ns and from seed 7 at 1.111 ns in the simulator outside sign-off.
+
+Weaknesses of the new sweep: its latency check has not been seen to fail
+on a faulty node, only on an error in the checker itself; the stream never has an idle cycle, so the
 shrinking of the lag after an inserted response is not exercised; the sweep
 is fixed, not random, and never meets a core reset; the reset-cycle check
 assumes the two-stage synchronizer without metastability; whether a reset in
@@ -87,5 +111,8 @@ Layout
 ------
 
 The change is in the top's ring block of A0, so B0, made from A0, carries
-it too. Both levels and revisions were laid out again and signed off in
-release 1.2's run r7 (``release_1_2.rst``); the bank's RTL did not change.
+it too. Run r7 laid both levels out again and signed them off
+(``run_r7.rst``): A0 passes at 900 MHz at both levels and is open at 1 GHz
+only on the listed rows, B0's bank likewise, and B0's top fails setup and
+slew at both grades on the new A0, where the respin's dependence muxes met
+a weak driver and scattered spares. The bank's RTL did not change.

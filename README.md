@@ -11,14 +11,45 @@ evict. It is built in ASAP7 for 900 MHz and 1 GHz at the slow corner (SS, 0.63 V
 
 <img src="doc/images/sf_slice_routed.png" alt="routed slice" width="480">
 
-The routed top of revision A0 as released (`make slice-routed-image`): four
+The routed top of revision A0 on the main branch, from the layout of run r7
+(`make slice-routed-image`): four
 banks in two rows about the west-east spine, the ingress, table and dispatch
 in the west region, and the sequencer with the victim store in the east
 region. `doc/images` also holds the placed top and the placed and routed bank.
 
-## Release 1.2
+## Main branch (after release 1.2, not released)
 
-Release 1.2 is commit 6fa8d9a, and its figures come from run r6, `make
+The main branch carries two changes that release 1.2 lacks: the ring node
+keeps its packet framing across its own reset (705b45c, a fault found
+after the RTL freeze; `runs/ring_reset_framing.rst`), and the top's flow
+gives the core inputs 10 ps of hold margin (250fc6a). Run r7, `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_SIDE_JOBS=6` on a clean clone of 1871ee0 with
+the locked limits beside it (sign-off 1.6d), laid both levels out again and
+stopped (exit 2) when B0's top failed; flat timing, the own checks and the
+respin's checks then passed by hand in the same clone, and the hand-off was
+not run (`runs/run_r7.rst`). The figures in this section come from r7.
+
+| level | revision | 900 MHz, 1.111 ns (run r7) | 1 GHz, 1.000 ns (run r7) |
+|---|---|---|---|
+| `sf_bank` | A0 | **SIGNOFF PASS** (setup +139.1 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps) |
+| `sf_slice` | A0 | **SIGNOFF PASS** (setup +195.4 ps, hold +8.9 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +84.4 ps) |
+| `sf_bank` | B0 | **SIGNOFF PASS** (setup +140.7 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps) |
+| `sf_slice` | B0 | SIGNOFF FAIL: slack, electrical (setup -78.0 ps) | SIGNOFF FAIL: slack, electrical (setup -189.0 ps) |
+
+On the new A0 the respin's sixteen dependence muxes take `take_req`'s
+complement from a small gate that layout repair made (an AOI22xp5, 26.8 fF
+against 23.04, 0.53 ns of slew) and spares up to 28 um apart. The main
+branch's head puts both choices through spare buffers (19 patch cells of
+30); trial t8 on r7's A0 then reads setup +32.3 ps at 900 MHz and -78.7 ps
+at 1 GHz, with 13 mux loads still 1.4 ps over the slew limit. B0's top is
+therefore not signed off on the main branch. Flat timing across both levels
+now passes at both grades (hold +8.9 ps at FF, setup +195.4 and +84.4 ps),
+which closes release 1.2's flat hold miss on this layout.
+
+## Release 1.2 (current release)
+
+Release 1.2 is commit 6fa8d9a, and its figures, here and under Targets,
+come from run r6, `make
 signoff SIGNOFF_ARGS=--record` on a clean clone of 6fa8d9a with the locked
 limits beside it (sign-off 1.6d), in the order of commit 18c1297, from 06:53
 to 11:37, where make stopped (exit 2) on the project's flat hold check;
@@ -57,9 +88,9 @@ stand.
 Beside sign-off, the project's flat timing of both levels at once misses
 hold at the fast corner by 1.5 ps on one top input in release 1.2's layouts
 (both revisions and grades), which stopped the release run; the own
-checks, the respin's checks and the hand-off then passed by hand. The
-main branch's head (after 250fc6a) carries a fix of the top's flow that a
-trial reads at +6.0 ps, and that no whole run has judged yet (Status below).
+checks, the respin's checks and the hand-off then passed by hand. Release
+1.2 also carries the ring node's framing fault across a ring reset, which
+the main branch mends (above).
 
 ## Targets
 
@@ -100,8 +131,17 @@ freeze on.
 
 Closed:
 
-- `sf_bank` and `sf_slice`, A0 and B0, at 900 MHz: SIGNOFF PASS in run r6,
-  every check of each run passing, B0's frozen item included.
+- Release 1.2: `sf_bank` and `sf_slice`, A0 and B0, at 900 MHz: SIGNOFF
+  PASS in run r6, every check of each run passing, B0's frozen item
+  included.
+- Main branch: A0 at both levels and B0's bank at 900 MHz, SIGNOFF PASS in
+  run r7 with the ring node's framing fix; the ring node keeps framing
+  across its own reset, and the bench's `reset_min` now sweeps ring resets
+  through a back-to-back stream, which fails on the node before the fix
+  (`runs/ring_reset_framing.rst`). Flat timing passes at both grades on r7's
+  layouts (hold +8.9 ps at FF), and so do the own checks, the respin's
+  checks and the floorplan checks (bank utilization 51.8%, plain channels
+  10.82 um).
 - At 1 GHz every check of timing, power, drop, DRC, LVS, equivalence and
   the frozen layers passes at both levels and revisions in run r6; B0's
   notice wait meets 1 GHz by 22.6 ps, after A0's top kept its OR tree's
@@ -137,19 +177,23 @@ Closed:
 
 Open (see `signoff/pending`):
 
-- Flat timing across both levels misses hold at the fast corner by 1.5 ps
-  on one top input path (`west_ntc_flit[36]` into the notice channel's pin
-  register), in A0 and B0, at both grades; setup and the slow corner pass.
-  The top's own sign-off, which reads the banks through their views, counts
-  +6.4 ps there. Run r6's make stopped on it (exit 2). Commit 250fc6a,
-  after the release, gives the core inputs 10 ps of hold margin in the
-  top's flow; its trial t7 reads flat hold +6.0 ps at FF and keeps A0 and
-  B0 within their setup (B0 +17.7 ps at 1 GHz, slack alone), but the
-  layouts of the main branch's head are not signed off until a whole
-  `make signoff` runs on them.
+- Main branch: B0's top fails setup and slew at both grades on r7's A0
+  (-78.0 ps at 900 MHz, -189.0 ps at 1 GHz; the respin's dependence muxes
+  on a small A0 gate and scattered spares). The patch buffers on the
+  head bring a trial to +32.3 ps at 900 MHz and -78.7 ps at 1 GHz, with 13
+  loads 1.4 ps over the slew limit (rows in `signoff/pending`,
+  `runs/run_r7.rst`). The main branch is not released, and the hand-off
+  and `make own-checks-bad` were not run on its layouts.
+- Release 1.2: flat timing across both levels misses hold at the fast
+  corner by 1.5 ps on one top input path in its layouts (run r6), and its
+  ring node loses packet framing across a ring reset; the main branch
+  mends both (above).
+- The ring reset needs 40 ns from power-up, where the node's reset
+  synchronizer starts unknown, against 30 ns in operation (*Slice
+  interface*, Resets).
 - At 1 GHz the sign-off's simulator drops a ring clock edge in reset_mid
   (a `tool:` row with a committed case, the same failure in every 1 GHz run
-  of r6); the four-state simulator runs it to BENCH PASS. Coverage and
+  of r6 and r7); the four-state simulator runs it to BENCH PASS. Coverage and
   mutants at 1 GHz are therefore not taken (`tool:` rows); at 900 MHz they
   pass.
 - Seven random seeds make too few evictions at 1.0 ns for the random run's
@@ -165,7 +209,8 @@ Open (see `signoff/pending`):
   blocks break too are not judged (19,457 at the bank and 274,053 at the top
   in run r6) and were not read one by one.
 - The floorplan checks were not run on release 1.2's layouts; the
-  utilization and channel figures above are release 1.1's.
+  utilization and channel figures under Targets are release 1.1's, and
+  equal those of r7's layouts.
 
 ## Releases 1.1 and 1.0 (previous)
 
