@@ -11,7 +11,7 @@ top's sign-offs from about 110 to about 55 minutes; at most two top
 sign-offs ran at once, and the kernel killed nothing. It started at 02:08
 and stopped at 03:57 with exit status 2, when B0's top failed at both grades.
 Flat timing, the own checks and the respin's checks then ran by hand in the
-same clone (03:58 to 04:10); the hand-off was not run.
+same clone (03:58 to 04:10), and A0's hand-off after them.
 
 Three earlier starts of the same command stopped before any verdict that
 counts: on adb4d71 (stopped by hand when CI's design check counted thirteen
@@ -144,8 +144,11 @@ Not run or not met
 
 - B0's top fails setup and slew at both grades (above); B0 is not signed off
   on this commit's A0.
-- The hand-off (``make handoff``) and ``make own-checks-bad`` were not run on
-  r7's layouts.
+- The hand-off ran for A0 alone (``make THREADS=4 handoff
+  HANDOFF_REVISIONS=a0``, 04:13 to 04:18, exit 0, 28 files, the manifest
+  noting ``runs/signoff.csv`` rewritten by ``--record``); B0's was not run,
+  since B0's top fails. ``make own-checks-bad`` (04:13 to 04:19) ended with
+  exit 0, every bad input failing as it must.
 - At 1 GHz no level is SIGNOFF PASS: the ``reset_mid`` rows of the
   sign-off's simulator stand (``bench_1ghz.rst``).
 - Global routing's overflow was not read from r7's logs.

@@ -26,8 +26,8 @@ gives the core inputs 10 ps of hold margin (250fc6a). Run r7, `make signoff
 SIGNOFF_ARGS=--record SIGNOFF_SIDE_JOBS=6` on a clean clone of 1871ee0 with
 the locked limits beside it (sign-off 1.6d), laid both levels out again and
 stopped (exit 2) when B0's top failed; flat timing, the own checks and the
-respin's checks then passed by hand in the same clone, and the hand-off was
-not run (`runs/run_r7.rst`). The figures in this section come from r7.
+respin's checks then passed by hand in the same clone, as did A0's
+hand-off and `make own-checks-bad` (`runs/run_r7.rst`). The figures in this section come from r7.
 
 | level | revision | 900 MHz, 1.111 ns (run r7) | 1 GHz, 1.000 ns (run r7) |
 |---|---|---|---|
@@ -167,9 +167,9 @@ Closed:
   both B0 levels proved equal to B0's RTL); both ran by hand in r6's clone
   after make stopped on flat timing.
   The hand-off of A0 and B0 ran to exit 0 by hand as well (28 files each).
-- CI (`.ci/run`, with coverage at both levels since 1871ee0's parent
-  bf60ad8) passes on a clean clone of 1871ee0 in 13 minutes with an empty
-  HOME, beside a release run on the same machine: bench and coverage pass at
+- CI (`.ci/run`, with coverage at both levels since bf60ad8) passes on a
+  clean clone of 110057b in 12 minutes with an empty HOME, and on 1871ee0
+  in 13 minutes beside a sign-off run on the same machine: bench and coverage pass at
   both levels (coverage 161 s at the bank, 155 s at the top) and the top's
   mutants in 627 s. It passed on cda09d0 and 34c0b22 before (13 and 12
   minutes), and release 1.1's commit c15444d still passes its own `.ci/run`
@@ -182,8 +182,9 @@ Open (see `signoff/pending`):
   on a small A0 gate and scattered spares). The patch buffers on the
   head bring a trial to +32.3 ps at 900 MHz and -78.7 ps at 1 GHz, with 13
   loads 1.4 ps over the slew limit (rows in `signoff/pending`,
-  `runs/run_r7.rst`). The main branch is not released, and the hand-off
-  and `make own-checks-bad` were not run on its layouts.
+  `runs/run_r7.rst`). The main branch is not released; A0's hand-off and
+  `make own-checks-bad` passed on r7's layouts, and B0's hand-off was not
+  run.
 - Release 1.2: flat timing across both levels misses hold at the fast
   corner by 1.5 ps on one top input path in its layouts (run r6), and its
   ring node loses packet framing across a ring reset; the main branch
