@@ -105,7 +105,11 @@ In t8 the worst path ends on the spare mux of a dependence bit driving its
 sixteen entries (168 ps), and those muxes' loads carry the slew misses.
 Weighting each spare's choice toward its output's loads (three times) made
 it worse in a second trial (-144.1 ps in the respin's own timing at 1 GHz,
-against -91.5 ps for t8), so that change was dropped. B0's top needs either
+against -91.5 ps for t8), so that change was dropped. A third, t9, split
+each choice over two spare buffers of eight loads (21 patch cells): the slew
+misses cleared at both grades, but the nearest-spare choice then moved the
+muxes and setup fell to -66.3 ps at 900 MHz and -177.3 ps at 1 GHz, so the
+head keeps t8's patch. B0's top needs either
 a stronger complement of ``take_req`` kept in A0's layout (an A0 change, then
 new A0 sign-offs) or the dependence bits split over more spares; neither
 was tried.
