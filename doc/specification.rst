@@ -1021,8 +1021,12 @@ read after the tree is built and again after repair. That is a flow-only
 requirement that sizes the search as a live path and that B0's sign-off
 replaces with the real paths.
 
-B0 then needs 16 AO22 gates and a buffer for the table's change (17 cells,
-on the reserve beside the gates they replace), and 4 cells in each bank for
+B0 then needs 19 cells for the table's change: 16 AO22 gates on the
+reserve, each beside its bit's A0 gate, which it drives on both inputs so
+that the gate (an AND2 that layout repair sized for the bit's loads) stands
+as the bit's buffer; two spare buffers that carry ``take_req`` and its
+complement to the 16 choices; and the reserve buffer for the wait. It needs
+4 cells in each bank for
 the flag (a spare flop, an inverter and two NOR2, reading
 ``count_saturating`` and the reset). The top needs no gate for the flag.
 Each change uses at most 30 gates and is made by rewiring

@@ -81,9 +81,25 @@ for {set bit 0} {$bit < 16} {incr bit} {
   dict set cuts $label [list net [named_net $label [dict get $reference u_inflight.$label]]]
   set label "ntc_match\[$bit\]"
   dict set cuts $label [list net [named_net $label [dict get $reference u_inflight.$label]]]
+  # The choice drives both inputs of A0's gate of the bit, an AND2 of the
+  # fastest threshold that layout repair sized for the bit's sixteen loads
+  # about 50 um away, which then stands as the bit's buffer (AND of a value
+  # with itself). A spare AO22 driving those loads itself took 168 ps at SS
+  # on run r7's A0 and broke the slew limit.
   set label "dep_source\[$bit\]"
-  set net [named_net $label [dict get $reference u_inflight.$label]]
-  dict set cuts $label [list nets [list [$block findNet $net]]]
+  set net [$block findNet [named_net $label [dict get $reference u_inflight.$label]]]
+  set gate {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq {} || ![regexp {^AND2x[0-9p]+_ASAP7_75t_} [[$gate getMaster] getName]]} {
+    error "the A0 top's $label is not driven by an AND2"
+  }
+  $net setDoNotTouch 1
+  puts "found: $label gate [$gate getName] ([[$gate getMaster] getName])"
+  dict set cuts $label [list pins [list [list [$gate getName] A] [list [$gate getName] B]]]
 }
 set take_wait [dict get $reference u_inflight.take_wait]
 set ntc_any_match [named_net ntc_any_match [dict get $reference u_inflight.ntc_any_match]]
@@ -114,9 +130,33 @@ foreach inst [$block getInsts] {
 set ::patch_prefer [dict create u_wait_buffer $reserve_buffer]
 puts "spare reserve: u_wait_buffer on $reserve_buffer"
 
-# dependence vector and the notice's wait, on spares
 set patch [patch_read $::env(ECO_PATCH_DIR)/sf_slice_inflight_patch.v]
 puts "patch cells: [llength [dict get $patch cells]] (notice hold)"
+
+# Each bit's choice takes the reserve AO22 that A0's floorplan put beside
+# that bit's gate: the reserve groups are numbered bit by bit before the wait
+# buffer's. The nearest free AO22 to the centre of each choice's pins gave
+# spares up to 28 um apart on run r7's A0.
+foreach cell [dict get $patch cells] {
+  lassign $cell name master pins
+  foreach {pin net} $pins {
+    if {$pin ne "Y" || ![regexp {^\\?dep_source\[(\d+)\]$} $net - bit]} {
+      continue
+    }
+    set spare spare_[expr {$reserve_number - 16 + $bit}]_mux
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "no reserve $master $spare for the choice of dep_source\[$bit\]"
+    }
+    dict set ::patch_prefer $name $spare
+  }
+}
+if {[dict size $::patch_prefer] != 17} {
+  error "spare reserve: [dict size $::patch_prefer] of 17 patch cells set aside"
+}
+puts "spare reserve: 16 choices on their bits' reserve AO22"
+
+# dependence vector and the notice's wait, on spares
 set touched [patch_apply $block $patch $cuts {} b0_]
 foreach line $::patch_report {
   puts "spare $line"

@@ -221,6 +221,25 @@ proc patch_apply {block patch cuts flops prefix} {
         dict set output_nets $port $first
         continue
       }
+      pins {
+        # input pins of A0 cells, each {instance pin}, that the output drives
+        if {$direction eq "input" || [llength $first] == 0} {
+          error "cut point $port: a list of pins stands only for an output"
+        }
+        foreach pin_spec $first {
+          lassign $pin_spec inst_name pin_name
+          set inst [$block findInst $inst_name]
+          if {$inst eq "NULL"} {
+            error "no instance $inst_name in the design"
+          }
+          set iterm [$inst findITerm $pin_name]
+          if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isInputSignal]} {
+            error "cut point $port: $inst_name has no input pin $pin_name"
+          }
+          dict lappend output_pins $port $iterm
+        }
+        continue
+      }
       clock {
         continue
       }
@@ -249,7 +268,7 @@ proc patch_apply {block patch cuts flops prefix} {
       }
       dict set cut_net $port $net
     } else {
-      dict set output_pins $port $iterm
+      dict lappend output_pins $port $iterm
     }
   }
 
@@ -332,7 +351,9 @@ proc patch_apply {block patch cuts flops prefix} {
       if {[dict exists $cut_net $net]} {
         lappend points {*}[patch_net_points [dict get $cut_net $net]]
       } elseif {[dict exists $output_pins $net]} {
-        lappend points [patch_inst_point [[dict get $output_pins $net] getInst]]
+        foreach iterm [dict get $output_pins $net] {
+          lappend points [patch_inst_point [$iterm getInst]]
+        }
       } elseif {[dict exists $output_nets $net]} {
         foreach output [dict get $output_nets $net] {
           lappend points {*}[patch_net_points $output]
@@ -463,13 +484,15 @@ proc patch_apply {block patch cuts flops prefix} {
   }
 
   # cut points that the patch drives
-  dict for {port iterm} $output_pins {
-    set old [patch_net_of $iterm]
-    if {$old ne {}} {
-      lappend touched $old
-      $iterm disconnect
+  dict for {port iterms} $output_pins {
+    foreach iterm $iterms {
+      set old [patch_net_of $iterm]
+      if {$old ne {}} {
+        lappend touched $old
+        $iterm disconnect
+      }
+      $iterm connect [dict get $patch_net $port]
     }
-    $iterm connect [dict get $patch_net $port]
   }
 
   # nets whose loads the patch now drives

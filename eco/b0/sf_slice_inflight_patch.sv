@@ -2,6 +2,9 @@
 // A taken notice now loads the search results against its own head as a
 // taken request loads those against its head, so each bit is a two-way
 // choice on take_req. take_req_inverted is A0's own complement of take_req.
+// Each bit of dep_source drives both inputs of A0's gate of that bit, which
+// then buffers it to the bit's loads (the respin script checks that the gate
+// is an AND2).
 // The notice waits on any live entry of its region: A0's kept OR of the
 // notice head's search results, through a spare buffer that takes the loads
 // of A0's notice wait. The wait flags need no gate: their loads move to A0's
