@@ -442,9 +442,20 @@ view at the top, are estimates.
      - `run_r7.rst`_
    * - t8
      - ``sf_slice`` B0
-     - 4
+     - 8
      - after r7: the two choices of the dependence muxes through spare buffers (19 patch cells), B0's top rewired on r7's A0, sign-off's slack and electrical items alone
      - +0.032 (1.111 ns); -0.079 (1.000 ns)
+     - not read
+     - +0.009 (FF)
+     - \-
+     - 0 (B0 rewiring)
+     - \-
+     - `run_r7.rst`_
+   * - t10
+     - ``sf_slice`` B0
+     - 8
+     - after r7: each dependence choice on its bit's reserve AO22, driving both inputs of A0's AND2 of the bit (19 patch cells), B0's top rewired on r7's A0, sign-off's slack and electrical items alone: both pass
+     - +0.171 (1.111 ns); +0.060 (1.000 ns)
      - not read
      - +0.009 (FF)
      - \-

@@ -100,6 +100,10 @@ electrical items alone:
      - +32.3 ps
      - -78.7 ps
      - 13 pins over, worst 0.3214 ns (limit 0.32)
+   * - t10 (reserve AO22 into A0's AND2)
+     - +171.1 ps
+     - +60.0 ps
+     - none over
 
 In t8 the worst path ends on the spare mux of a dependence bit driving its
 sixteen entries (168 ps), and those muxes' loads carry the slew misses.
@@ -109,10 +113,21 @@ against -91.5 ps for t8), so that change was dropped. A third, t9, split
 each choice over two spare buffers of eight loads (21 patch cells): the slew
 misses cleared at both grades, but the nearest-spare choice then moved the
 muxes and setup fell to -66.3 ps at 900 MHz and -177.3 ps at 1 GHz, so the
-head keeps t8's patch. B0's top needs either
-a stronger complement of ``take_req`` kept in A0's layout (an A0 change, then
-new A0 sign-offs) or the dependence bits split over more spares; neither
-was tried.
+head kept t8's patch at first.
+
+The cause was read from the layout: in A0 each bit of the dependence source
+is an AND2x6 (AND2x4 for bit 0) of the fastest threshold at about (40, 122)
+um, whose sixteen loads sit about 50 um away, and the reserve AO22 of each
+bit stands within 4 um of that gate; t8's spare muxes drove those loads
+themselves, from AO22x1 gates up to 28 um from the reserve. Trial t10
+(0cd0ce5) puts each choice on its bit's reserve AO22 and lets it drive both
+inputs of the bit's AND2, which then buffers the choice to the loads as in
+A0, with t8's two select buffers (19 patch cells). On r7's A0, sign-off's
+slack and electrical items alone (2.4 minutes each, six jobs) read setup
++171.1 ps at 900 MHz and +60.0 ps at 1 GHz, hold +8.9 ps, and no slew or
+capacitance miss; ``make b0-checks`` passed in the working copy (19 cells of
+30, B0's top proved equal to its RTL, the layers through M1 identical to
+A0's). The two pending rows of B0's top were removed for the next run.
 
 Flat timing and own checks, by hand
 -----------------------------------
