@@ -149,12 +149,12 @@ foreach cell [dict get $patch cells] {
       error "no reserve $master $spare for the choice of dep_source\[$bit\]"
     }
     dict set ::patch_prefer $name $spare
+    puts "spare reserve: $name on $spare"
   }
 }
 if {[dict size $::patch_prefer] != 17} {
   error "spare reserve: [dict size $::patch_prefer] of 17 patch cells set aside"
 }
-puts "spare reserve: 16 choices on their bits' reserve AO22"
 
 # dependence vector and the notice's wait, on spares
 set touched [patch_apply $block $patch $cuts {} b0_]
