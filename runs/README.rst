@@ -462,11 +462,23 @@ view at the top, are estimates.
      - 0 (B0 rewiring)
      - \-
      - `run_r7.rst`_
+   * - r8
+     - both levels, A0 and B0, both grades
+     - 8
+     - ``make signoff`` on a clean clone of 5312773 (the ring node's framing fix, B0's choices on the reserve AO22 into A0's AND2), sign-off 1.6d, six jobs a sign-off, exit 0: A0 and B0 SIGNOFF PASS at 900 MHz at both levels, OPEN at 1 GHz on the reset_mid tool rows only; flat timing, own checks, respin checks and the hand-off pass inside the run
+     - +0.139 bank, +0.195 top A0, +0.171 top B0 (1.111 ns); +0.075 bank, +0.084 top A0, +0.060 top B0 (1.000 ns)
+     - 0
+     - +0.013 bank, +0.009 top (FF); flat +0.0089 (FF)
+     - bank 68, top 22 (47 and 21 after repair)
+     - 0
+     - bank 3,827.6, top 4,524.8 (sign-off's figures)
+     - `run_r8.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
 give the cause and fix of each run that decided something.
 
+.. _run_r8.rst: run_r8.rst
 .. _sf_bank_signoff_pass.rst: sf_bank_signoff_pass.rst
 .. _sf_slice_signoff.rst: sf_slice_signoff.rst
 .. _bank_first_placement.rst: bank_first_placement.rst

@@ -62,64 +62,64 @@ sf_bank_b0_1ghz,wire_length_um,292447
 sf_slice,bench_latency_cycles,9
 sf_slice,bench_region_interval_centicycles,703
 sf_slice,bench_throughput_permille,1000
-sf_slice,cell_area_um2,4532.3
+sf_slice,cell_area_um2,4524.8
 sf_slice,core_area_um2,125831
 sf_slice,die_area_um2,127462
 sf_slice,excepted_endpoints,1040
 sf_slice,exceptions,10
-sf_slice,hold_slack_ns,0.0064
+sf_slice,hold_slack_ns,0.008911
 sf_slice,max_delays_ns,30.222
 sf_slice,period_ns,1.111
-sf_slice,power_mw,242.41
-sf_slice,setup_slack_ns,0.188535
-sf_slice,synth_cells,19051
-sf_slice,timed_endpoints,26234
-sf_slice,wire_length_um,538793
+sf_slice,power_mw,242.339
+sf_slice,setup_slack_ns,0.195445
+sf_slice,synth_cells,19010
+sf_slice,timed_endpoints,26238
+sf_slice,wire_length_um,523244
 sf_slice_1ghz,bench_latency_cycles,9
 sf_slice_1ghz,bench_region_interval_centicycles,703
 sf_slice_1ghz,bench_throughput_permille,1000
-sf_slice_1ghz,cell_area_um2,4532.3
+sf_slice_1ghz,cell_area_um2,4524.8
 sf_slice_1ghz,core_area_um2,125831
 sf_slice_1ghz,die_area_um2,127462
 sf_slice_1ghz,excepted_endpoints,1040
 sf_slice_1ghz,exceptions,10
-sf_slice_1ghz,hold_slack_ns,0.0064
+sf_slice_1ghz,hold_slack_ns,0.008911
 sf_slice_1ghz,max_delays_ns,30
 sf_slice_1ghz,period_ns,1
-sf_slice_1ghz,power_mw,254.078
-sf_slice_1ghz,setup_slack_ns,0.077535
-sf_slice_1ghz,synth_cells,19051
-sf_slice_1ghz,timed_endpoints,26234
-sf_slice_1ghz,wire_length_um,538793
+sf_slice_1ghz,power_mw,254.001
+sf_slice_1ghz,setup_slack_ns,0.084445
+sf_slice_1ghz,synth_cells,19010
+sf_slice_1ghz,timed_endpoints,26238
+sf_slice_1ghz,wire_length_um,523244
 sf_slice_b0,bench_latency_cycles,9
 sf_slice_b0,bench_region_interval_centicycles,703
 sf_slice_b0,bench_throughput_permille,1000
-sf_slice_b0,cell_area_um2,4532.3
+sf_slice_b0,cell_area_um2,4524.8
 sf_slice_b0,core_area_um2,125831
 sf_slice_b0,die_area_um2,127462
 sf_slice_b0,excepted_endpoints,1040
 sf_slice_b0,exceptions,10
-sf_slice_b0,hold_slack_ns,0.0064
+sf_slice_b0,hold_slack_ns,0.008911
 sf_slice_b0,max_delays_ns,30.222
 sf_slice_b0,period_ns,1.111
-sf_slice_b0,power_mw,242.422
-sf_slice_b0,setup_slack_ns,0.133562
-sf_slice_b0,synth_cells,19199
-sf_slice_b0,timed_endpoints,26234
-sf_slice_b0,wire_length_um,539096
+sf_slice_b0,power_mw,242.348
+sf_slice_b0,setup_slack_ns,0.171047
+sf_slice_b0,synth_cells,18913
+sf_slice_b0,timed_endpoints,26238
+sf_slice_b0,wire_length_um,523479
 sf_slice_b0_1ghz,bench_latency_cycles,9
 sf_slice_b0_1ghz,bench_region_interval_centicycles,703
 sf_slice_b0_1ghz,bench_throughput_permille,1000
-sf_slice_b0_1ghz,cell_area_um2,4532.3
+sf_slice_b0_1ghz,cell_area_um2,4524.8
 sf_slice_b0_1ghz,core_area_um2,125831
 sf_slice_b0_1ghz,die_area_um2,127462
 sf_slice_b0_1ghz,excepted_endpoints,1040
 sf_slice_b0_1ghz,exceptions,10
-sf_slice_b0_1ghz,hold_slack_ns,0.0064
+sf_slice_b0_1ghz,hold_slack_ns,0.008911
 sf_slice_b0_1ghz,max_delays_ns,30
 sf_slice_b0_1ghz,period_ns,1
-sf_slice_b0_1ghz,power_mw,254.095
-sf_slice_b0_1ghz,setup_slack_ns,0.022562
-sf_slice_b0_1ghz,synth_cells,19199
-sf_slice_b0_1ghz,timed_endpoints,26234
-sf_slice_b0_1ghz,wire_length_um,539096
+sf_slice_b0_1ghz,power_mw,254.015
+sf_slice_b0_1ghz,setup_slack_ns,0.060048
+sf_slice_b0_1ghz,synth_cells,18913
+sf_slice_b0_1ghz,timed_endpoints,26238
+sf_slice_b0_1ghz,wire_length_um,523479

@@ -11,45 +11,51 @@ evict. It is built in ASAP7 for 900 MHz and 1 GHz at the slow corner (SS, 0.63 V
 
 <img src="doc/images/sf_slice_routed.png" alt="routed slice" width="480">
 
-The routed top of revision A0 on the main branch, from the layout of run r7
-(`make slice-routed-image`): four
+The routed top of revision A0 on the main branch, from the layout of run r8
+(`make slice-routed-image`; r7's layout, and its picture, are the same): four
 banks in two rows about the west-east spine, the ingress, table and dispatch
 in the west region, and the sequencer with the victim store in the east
 region. `doc/images` also holds the placed top and the placed and routed bank.
 
-## Main branch (after release 1.2, not released)
+## Main branch (after release 1.2)
 
-The main branch carries two changes that release 1.2 lacks: the ring node
-keeps its packet framing across its own reset (705b45c, a fault found
-after the RTL freeze; `runs/ring_reset_framing.rst`), and the top's flow
-gives the core inputs 10 ps of hold margin (250fc6a). Run r7, `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_SIDE_JOBS=6` on a clean clone of 1871ee0 with
-the locked limits beside it (sign-off 1.6d), laid both levels out again and
-stopped (exit 2) when B0's top failed; flat timing, the own checks and the
-respin's checks then passed by hand in the same clone, as did A0's
-hand-off and `make own-checks-bad` (`runs/run_r7.rst`). The figures in this section come from r7.
+The main branch carries three changes that release 1.2 lacks: the ring node
+keeps its packet framing across its own reset (705b45c, a fault found after
+the RTL freeze; `runs/ring_reset_framing.rst`), the top's flow gives the
+core inputs 10 ps of hold margin (250fc6a), and B0's notice hold puts each
+dependence choice on its bit's reserve AO22, which drives A0's gate of that
+bit, so that the gate buffers the choice to its loads (0cd0ce5;
+*Specification*, Respin B0). Run r8, `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_SIDE_JOBS=6` on a clean clone of 5312773 with the locked limits
+beside it (sign-off 1.6d), ran whole from 05:09 to 07:40 and ended with
+exit 0: both levels from RTL to GDS, every sign-off of A0 and B0 at both
+grades, flat timing, the own checks, the respin's checks and the hand-off
+of both revisions; `make own-checks-bad` passed after it in the same clone
+(`runs/run_r8.rst`). The figures in this section and under Targets come from
+r8. The main branch is not named a release here.
 
-| level | revision | 900 MHz, 1.111 ns (run r7) | 1 GHz, 1.000 ns (run r7) |
+| level | revision | 900 MHz, 1.111 ns (run r8) | 1 GHz, 1.000 ns (run r8) |
 |---|---|---|---|
-| `sf_bank` | A0 | **SIGNOFF PASS** (setup +139.1 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps) |
-| `sf_slice` | A0 | **SIGNOFF PASS** (setup +195.4 ps, hold +8.9 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +84.4 ps) |
-| `sf_bank` | B0 | **SIGNOFF PASS** (setup +140.7 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps) |
-| `sf_slice` | B0 | SIGNOFF FAIL: slack, electrical (setup -78.0 ps) | SIGNOFF FAIL: slack, electrical (setup -189.0 ps) |
+| `sf_bank` | A0 | **SIGNOFF PASS** (setup +139.1 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps, hold +12.9 ps) |
+| `sf_slice` | A0 | **SIGNOFF PASS** (setup +195.4 ps, hold +8.9 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +84.4 ps, hold +8.9 ps) |
+| `sf_bank` | B0 | **SIGNOFF PASS** (setup +140.7 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps, hold +12.9 ps) |
+| `sf_slice` | B0 | **SIGNOFF PASS** (setup +171.1 ps, hold +8.9 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +60.0 ps, hold +8.9 ps) |
 
-On the new A0 the respin's sixteen dependence muxes take `take_req`'s
-complement from a small gate that layout repair made (an AOI22xp5, 26.8 fF
-against 23.04, 0.53 ns of slew) and spares up to 28 um apart. The main
-branch's head puts both choices through spare buffers (19 patch cells of
-30); trial t8 on r7's A0 then reads setup +32.3 ps at 900 MHz and -78.7 ps
-at 1 GHz, with 13 mux loads still 1.4 ps over the slew limit. B0's top is
-therefore not signed off on the main branch. Flat timing across both levels
-now passes at both grades (hold +8.9 ps at FF, setup +195.4 and +84.4 ps),
-which closes release 1.2's flat hold miss on this layout.
+At 900 MHz both revisions are signed off at both levels. At 1 GHz every
+check but the bench's reset_mid and what follows from it passes at every
+level and revision: in reset_mid at 1.0 ns the sign-off's simulator drops a
+ring clock edge, which `tests/cases/ring_edge_lost.sv` reproduces in 43
+lines (`make check-ring-edge`, run again before r8: one of six edges lost
+there, none in the other two simulators) and which the four-state
+simulator does not (`make check-bench-1ghz`). Coverage and mutants at 1 GHz,
+the gate-level runs of reset_mid and the top's levels item follow from it
+(`tool:` rows, `runs/bench_1ghz.rst`). No 1 GHz verdict is SIGNOFF PASS
+while those rows stand. Flat timing across both levels passes at both
+grades (hold +8.9 ps at FF, setup +195.4 and +84.4 ps at SS).
 
 ## Release 1.2 (current release)
 
-Release 1.2 is commit 6fa8d9a, and its figures, here and under Targets,
-come from run r6, `make
+Release 1.2 is commit 6fa8d9a, and its figures here come from run r6, `make
 signoff SIGNOFF_ARGS=--record` on a clean clone of 6fa8d9a with the locked
 limits beside it (sign-off 1.6d), in the order of commit 18c1297, from 06:53
 to 11:37, where make stopped (exit 2) on the project's flat hold check;
@@ -74,16 +80,8 @@ commit 874b89c (runs r1, r2).
 
 At 900 MHz both revisions are signed off at both levels. B0's frozen item
 passes in all four B0 runs (no M1 change), where release 1.1 counted 9 at
-the bank and 86 at the top. At 1 GHz every check of timing, power, drop,
-DRC, LVS, equivalence and the frozen layers passes at every level and
-revision; the one open item is a testbench run: in reset_mid at 1.0 ns the
-sign-off's simulator drops a ring clock edge, which
-`tests/cases/ring_edge_lost.sv` reproduces in 43 lines (`make
-check-ring-edge`) and which the four-state simulator does not (`make
-check-bench-1ghz`). Coverage and mutants at 1 GHz, the gate-level runs of
-reset_mid and the top's levels item follow from it (`tool:` rows,
-`runs/bench_1ghz.rst`). No 1 GHz verdict is SIGNOFF PASS while those rows
-stand.
+the bank and 86 at the top. At 1 GHz the open items are the reset_mid
+`tool:` rows, as on the main branch.
 
 Beside sign-off, the project's flat timing of both levels at once misses
 hold at the fast corner by 1.5 ps on one top input in release 1.2's layouts
@@ -94,32 +92,33 @@ the main branch mends (above).
 
 ## Targets
 
-Figures of release 1.2, from run r6. Sign-off figures are at the slow corner unless
+Figures of the main branch at 5312773, from run r8; release 1.2's are in
+`runs/release_1_2.rst`. Sign-off figures are at the slow corner unless
 stated. Figures that rest on the SRAMs' typical-only timing view are
 estimates. One layout serves both grades, so only timing, power and drop
 differ between the columns.
 
 | target | specification | 900 MHz (1.111 ns) | 1 GHz (1.000 ns) | from |
 |---|---|---|---|---|
-| clock | 1.111 ns or 1.000 ns at SS, 0.63 V, 100 C | bank setup +139.1 ps, hold +12.9 ps; top setup +188.5 ps, hold +6.4 ps; flat across both levels setup +188.5 ps (SS), hold +15.6 ps (SS) and -1.5 ps (FF, open) | bank setup +74.6 ps, hold +12.9 ps; top setup +77.5 ps, hold +6.4 ps; flat setup +77.5 ps (SS), hold -1.5 ps (FF, open) (SS) | sign-off `slack` of each level; `slice-flat-timing` |
+| clock | 1.111 ns or 1.000 ns at SS, 0.63 V, 100 C | bank setup +139.1 ps, hold +12.9 ps; top setup +195.4 ps, hold +8.9 ps; flat across both levels setup +195.4 ps (SS), hold +23.6 ps (SS) and +8.9 ps (FF) | bank setup +74.6 ps, hold +12.9 ps; top setup +84.4 ps, hold +8.9 ps; flat setup +84.4 ps (SS), hold +23.6 ps (SS) and +8.9 ps (FF) | sign-off `slack` of each level; `slice-flat-timing` |
 | throughput | 1,000 transfers per 1,000 cycles | 1,000 | 1,000 | sign-off `bench` and goals |
 | latency | at most 10 cycles west to east | 9 | 9 | sign-off `bench` and goals |
-| placed cells | about 105,000 | 102,464 (4 x 19,528 + 24,352), -2.4% | same layout | `check-cells` |
-| routed cells | | 134,315 (4 x 26,640 + 27,755) | same layout | `check-cells` |
+| placed cells | about 105,000 | 102,135 (4 x 19,528 + 24,023), -2.7% | same layout | `check-cells` |
+| routed cells | | 134,152 (4 x 26,640 + 27,592) | same layout | `check-cells` |
 | SRAMs | 4 x `WAYS` + 2 | 34 | 34 | `check-cells` |
-| bank utilization | 52% | 51.8% at placement (r4; the floorplan checks were not run on release 1.2's layouts) | same layout | `bank-check` |
-| plain channels | at most 12 um | 10.82 um, no rows or cells (r4, as above) | same layout | `slice-check` |
+| bank utilization | 52% | 51.8% at placement (`make bank-check` on r8's layout) | same layout | `bank-check` |
+| plain channels | at most 12 um | 10.82 um, no rows or cells (`make slice-check` on r8's layout) | same layout | `slice-check` |
 | bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | same | sign-off goals |
 | slice die area | at most 135,000 um² | 127,462 um² (504.90 x 252.45 um) | same | sign-off goals |
-| IR drop | 0.5% bank, 2.5% top | bank 0.35% (VDD), 0.39% (VSS); top 2.22% (VDD), 2.06% (VSS) | bank 0.39% (VDD), 0.43% (VSS); top 2.38% (VDD), 2.21% (VSS) | sign-off `ir` |
-| power on the workload | | bank 55.58 mW, slice 242.4 mW | bank 58.07 mW, slice 254.1 mW | sign-off `power` (typical corner, SRAM loads as stated) |
-| SLVT share | at most 32% | worst bank 22.4%, top 10.2%, slice 19.9% | same layout | `check-slvt` |
-| spares | one of each type within 20 um; a metal-only change | every type within 20 um (bank worst 19.48 um, top worst 17.69 um); every tied or open spare pin on its own via and stub (bank 1,584, top 2,793, tie outputs besides) | same layout | `check-spares` |
+| IR drop | 0.5% bank, 2.5% top | bank 0.39%, top 2.22% (worst rail) | bank 0.43%, top 2.38% (worst rail) | sign-off `ir` |
+| power on the workload | | bank 55.58 mW, slice 242.3 mW | bank 58.07 mW, slice 254.0 mW | sign-off `power` (typical corner, SRAM loads as stated) |
+| SLVT share | at most 32% | worst bank 22.4%, top 9.5%, slice 19.7% | same layout | `check-slvt` |
+| spares | one of each type within 20 um; a metal-only change | every type within 20 um (bank worst 19.48 um, top worst 17.56 um); every tied or open spare pin on its own via and stub (bank 1,584, top 2,792, tie outputs besides) | same layout | `check-spares` |
 | layers | bank to M6, top to M7, M8 and M9 power | as limited | as limited | sign-off `routing` |
-| global-route overflow | zero, or three attempts | bank 68, top 18 tracks over adjusted capacity, none short of raw tracks (open) | same layout | the router's global route |
-| B0 gates per change | at most 30 | notice hold 17, bank flag 4 | same | `b0-gates` |
+| global-route overflow | zero, or three attempts | bank 68, top 22 tracks over adjusted capacity after the first global route (47 and 21 after the flow's repairs), none short of raw tracks (open) | same layout | the router's global route |
+| B0 gates per change | at most 30 | notice hold 19, bank flag 4 | same | `b0-gates` |
 | B0 frozen layers | through M1 as A0 | 0 changes at both levels | 0 | B0 sign-off `frozen` |
-| B0 timing | | bank setup +140.7 ps; top +133.6 ps | bank setup +74.6 ps; top +22.6 ps | B0 sign-off `slack` |
+| B0 timing | | bank setup +140.7 ps; top +171.1 ps | bank setup +74.6 ps; top +60.0 ps | B0 sign-off `slack` |
 
 RTL freeze is declared at commit 51d87e6 (the request head's search results
 kept as nets for the respin; function unchanged). The one change to `rtl/`
@@ -131,27 +130,30 @@ freeze on.
 
 Closed:
 
-- Release 1.2: `sf_bank` and `sf_slice`, A0 and B0, at 900 MHz: SIGNOFF
-  PASS in run r6, every check of each run passing, B0's frozen item
-  included.
-- Main branch: A0 at both levels and B0's bank at 900 MHz, SIGNOFF PASS in
-  run r7 with the ring node's framing fix; the ring node keeps framing
-  across its own reset, and the bench's `reset_min` now sweeps ring resets
-  through a back-to-back stream, which fails on the node before the fix
-  (`runs/ring_reset_framing.rst`). Flat timing passes at both grades on r7's
-  layouts (hold +8.9 ps at FF), and so do the own checks, the respin's
-  checks and the floorplan checks (bank utilization 51.8%, plain channels
-  10.82 um).
+- Main branch at 5312773: `sf_bank` and `sf_slice`, A0 and B0, at 900 MHz:
+  SIGNOFF PASS in run r8, one whole `make signoff` with exit 0, B0's frozen
+  item included; flat timing passes at both grades (hold +8.9 ps at FF),
+  and so do the own checks, the respin's checks and the hand-off of A0 and
+  B0 (28 files each) inside the run, and `make own-checks-bad` after it.
+- The ring node keeps its packet framing across its own reset, and the
+  bench's `reset_min` sweeps ring resets through a back-to-back stream,
+  which fails on the node before the fix (`runs/ring_reset_framing.rst`).
+- B0's notice hold on the new A0: each of the sixteen dependence choices
+  sits on its bit's reserve AO22 and drives both inputs of A0's AND2 of the
+  bit, which buffers it to the bit's sixteen loads about 50 um away (19
+  cells of 30). B0's top meets 900 MHz by 171.1 ps and 1 GHz by 60.0 ps with
+  no electrical miss, and is proved equal to B0's RTL (`runs/run_r7.rst`,
+  trials t8 to t10; `runs/run_r8.rst`).
 - At 1 GHz every check of timing, power, drop, DRC, LVS, equivalence and
-  the frozen layers passes at both levels and revisions in run r6; B0's
-  notice wait meets 1 GHz by 22.6 ps, after A0's top kept its OR tree's
-  gates and a strong reserve buffer for it (`runs/b0_wait_timing.rst`).
+  the frozen layers passes at both levels and revisions in run r8.
+- Release 1.2 (6fa8d9a): A0 and B0 at 900 MHz, SIGNOFF PASS at both levels
+  in run r6.
 - B0's frozen item at both levels and grades: every spare pin leaves
-  through its own via and stub in A0 (bank 1,657, top 2,934, placed before
-  detailed routing), B0 reaches each pin through A0's via and holds every
-  other wire, and the check finds no M1 change (`runs/b0_frozen_stubs.rst`).
-  The spares check judges every tied or open spare pin's via and stub at
-  both levels and fails on a layout with one stub missing.
+  through its own via and stub in A0, B0 reaches each pin through A0's via
+  and holds every other wire, and the check finds no M1 change
+  (`runs/b0_frozen_stubs.rst`). The spares check judges every tied or open
+  spare pin's via and stub at both levels and fails on a layout with one
+  stub missing.
 - The testbench's order fault: the model accepts a miss and a later notice
   in either order and still fails a slice that fills a way no order allows
   (`make bench-seeds-bad`); 120 random seeds pass at 1.111 ns, and at
@@ -159,59 +161,38 @@ Closed:
   evictions; mutants and coverage pass at 900 MHz (`runs/bench_order.rst`).
 - The lost ring edge: a 43-line case shows it in the sign-off's simulator
   and in no other (`make check-ring-edge`, `runs/bench_1ghz.rst`).
-- The own checks pass on r6's layouts (cell counts and 34 SRAMs, SLVT share,
-  spare coverage and access, clock skew, four-state start, scan shift
-  through all 24 chains, reset_mid at 1.0 ns in the four-state simulator),
-  and so do the respin's checks (`make b0-checks`: gates per change 4 and
-  17 of 30, B0's bench fails on A0's RTL, layer XOR through M1 identical,
-  both B0 levels proved equal to B0's RTL); both ran by hand in r6's clone
-  after make stopped on flat timing.
-  The hand-off of A0 and B0 ran to exit 0 by hand as well (28 files each).
-- CI (`.ci/run`, with coverage at both levels since bf60ad8) passes on a
-  clean clone of 110057b in 12 minutes with an empty HOME, and on 1871ee0
-  in 13 minutes beside a sign-off run on the same machine: bench and coverage pass at
-  both levels (coverage 161 s at the bank, 155 s at the top) and the top's
-  mutants in 627 s. It passed on cda09d0 and 34c0b22 before (13 and 12
-  minutes), and release 1.1's commit c15444d still passes its own `.ci/run`
+- CI (`.ci/run`, with coverage at both levels) passes on a clean clone of
+  5312773 in 13 minutes with an empty HOME, beside the first minutes of run
+  r8 on the same machine; it passed on 110057b (12 minutes) and 1871ee0 (13)
+  before, and release 1.1's commit c15444d still passes its own `.ci/run`
   (14 minutes, run before release 1.2).
 
 Open (see `signoff/pending`):
 
-- Main branch: B0's top fails setup and slew at both grades on r7's A0
-  (-78.0 ps at 900 MHz, -189.0 ps at 1 GHz; the respin's dependence muxes
-  on a small A0 gate and scattered spares). The patch buffers on the
-  head bring a trial to +32.3 ps at 900 MHz and -78.7 ps at 1 GHz, with 13
-  loads 1.4 ps over the slew limit (rows in `signoff/pending`,
-  `runs/run_r7.rst`). The main branch is not released; A0's hand-off and
-  `make own-checks-bad` passed on r7's layouts, and B0's hand-off was not
-  run.
-- Release 1.2: flat timing across both levels misses hold at the fast
-  corner by 1.5 ps on one top input path in its layouts (run r6), and its
-  ring node loses packet framing across a ring reset; the main branch
-  mends both (above).
+- At 1 GHz the sign-off's simulator drops a ring clock edge in reset_mid
+  (a `tool:` row with a committed case, the same failure in every 1 GHz run
+  of r6, r7 and r8); the four-state simulator runs it to BENCH PASS.
+  Coverage and mutants at 1 GHz are therefore not taken (`tool:` rows); at
+  900 MHz they pass.
 - The ring reset needs 40 ns from power-up, where the node's reset
   synchronizer starts unknown, against 30 ns in operation (*Slice
   interface*, Resets).
-- At 1 GHz the sign-off's simulator drops a ring clock edge in reset_mid
-  (a `tool:` row with a committed case, the same failure in every 1 GHz run
-  of r6 and r7); the four-state simulator runs it to BENCH PASS. Coverage and
-  mutants at 1 GHz are therefore not taken (`tool:` rows); at 900 MHz they
-  pass.
 - Seven random seeds make too few evictions at 1.0 ns for the random run's
   own floor (`make bench-seeds`, a row of its own).
 - Global routing ends over the adjusted capacity at both levels (bank 68,
-  top 18 tracks in r6), after three attempts at each level on release 1.1's
+  top 22 tracks in r8), after three attempts at each level on release 1.1's
   layouts, with no edge short of raw tracks and no router violation after
   detailed routing (`runs/sf_bank_1ghz.rst`, `runs/slice_grid_overflow.rst`).
 - SRAM timing and power are estimates: the kit's SRAMs have a typical view
   only, which serves every corner.
-- DRC is sampled: the deck runs on windows drawn by seed, so part of each
-  layout was never checked, and markers in the rules that the kit's own
-  blocks break too are not judged (19,457 at the bank and 274,053 at the top
-  in run r6) and were not read one by one.
-- The floorplan checks were not run on release 1.2's layouts; the
-  utilization and channel figures under Targets are release 1.1's, and
-  equal those of r7's layouts.
+- DRC is sampled: the deck runs on windows drawn by seed (in r8, 40 of the
+  bank's 198 and 266 of the top's 1,326), so part of each layout was never
+  checked, and markers in the rules that the kit's own blocks break too are
+  not judged (19,457 at the bank and 276,262 at the top in run r8) and were
+  not read one by one.
+- Release 1.2 lacks the ring node's framing fix, and its flat timing misses
+  hold at the fast corner by 1.5 ps on one top input path (run r6); the
+  main branch mends both, but is not named a release here.
 
 ## Releases 1.1 and 1.0 (previous)
 
@@ -243,7 +224,7 @@ each runs. Nothing else is installed by the build.
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the protocol model check (needs `rumur`; outside CI) |
 | `make bank-place`, `make slice-place` | each level through detailed placement |
-| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off at each grade beside the top's layout, then the top's at each grade side by side with B0's bank and top rewiring, then B0's top at each grade, flat timing at both grades, the own checks, the respin's checks and the hand-off of A0 and B0; run r6 reached the end of B0's top runs in 4 hours 36 minutes on 15 cores, and flat timing, the own checks and the respin's checks, side by side, took about 18 minutes after them |
+| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off at each grade beside the top's layout, then the top's at each grade side by side with B0's bank and top rewiring, then B0's top at each grade, flat timing at both grades, the own checks, the respin's checks and the hand-off of A0 and B0; with `SIGNOFF_SIDE_JOBS=6` run r8 ran whole in 2 hours 31 minutes on 15 cores, the last 36 minutes of it flat timing, the own checks, the respin's checks and the hand-off |
 | `make own-checks`, `make own-checks-bad` | the project's own layout checks, and each on its bad input |
 | `make b0-bench` | the respin's RTL and bench, patched from `eco/` into the build folder |
 | `make b0-checks` | the respin's checks: gates per change, B0's bench on A0, layer XOR, equivalence of both B0 levels, with their bad cases |
