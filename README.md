@@ -163,7 +163,7 @@ Closed:
   and in no other (`make check-ring-edge`, `runs/bench_1ghz.rst`).
 - CI (`.ci/run`, with coverage at both levels) passes on a clean clone of
   5312773 in 13 minutes with an empty HOME, beside the first minutes of run
-  r8 on the same machine; it passed on 110057b (12 minutes) and 1871ee0 (13)
+  r8 on the same machine, and on 982c501 (r8's record) in 12 minutes; it passed on 110057b (12 minutes) and 1871ee0 (13)
   before, and release 1.1's commit c15444d still passes its own `.ci/run`
   (14 minutes, run before release 1.2).
 
