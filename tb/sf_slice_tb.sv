@@ -214,6 +214,7 @@ module sf_slice_tb;
   int     gen_bad_notice_percent = 10;
   bit     order_ok = 1'b1;
   longint sent_requests = 0;
+  longint req_returns = 0;
   longint sent_notices = 0;
   longint window_start = -1;
   longint window_end = -1;
@@ -616,6 +617,7 @@ module sf_slice_tb;
     if (west_link) begin
       req_credits += req_pulse;
       ntc_credits += ntc_pulse;
+      req_returns += req_pulse;
     end
   end
 
@@ -1587,6 +1589,42 @@ module sf_slice_tb;
     end
   endtask
 
+  // The response slots (Specification, Back-invalidation and egress): a
+  // request takes one of 12 at dispatch and returns it when its response
+  // leaves the east output register. With every response held, exactly 12
+  // requests to free regions leave the request channel, each returning its
+  // request credit, and the rest wait there until credits come back.
+  task automatic response_slots();
+    localparam int SLOTS = 12;
+    longint returns_before;
+    longint start;
+    longint taken;
+
+    // the slice holds no response credit, and exactly one credit for each
+    // response still held lets those leave, so every slot is free
+    spend_response_credits(2);
+    rsp_rx.extra = model.outstanding.size();
+    start = cycle;
+    while ((rsp_rx.extra != 0 || model.outstanding.size() != 0) && cycle - start < 200)
+      cycles(1);
+    cycles(20);
+    if (rsp_rx.given != 0 || model.outstanding.size() != 0)
+      fail($sformatf("response slots not emptied: %0d credits in the slice, %0d responses held",
+                     rsp_rx.given, model.outstanding.size()));
+
+    returns_before = req_returns;
+    for (int k = 0; k < SLOTS + WEST_ENTRIES + 4; k++)
+      void'(push_req(6'(k), address(k % 4, 60 + k / 4, 12000 + k, k % 8)));
+    cycles(200);
+    taken = req_returns - returns_before;
+    if (taken != SLOTS)
+      fail($sformatf("%0d requests left the request channel while every response was held, against %0d response slots",
+                     taken, SLOTS));
+    rsp_rx.policy = POLICY_AT_ONCE;
+    wait_quiet();
+    check_registers();
+  endtask
+
   task automatic test_races();
     int victim;
     bit [15:0] h;
@@ -1656,6 +1694,7 @@ module sf_slice_tb;
     end
     check_registers();
     stamp_rounds();
+    response_slots();
 
     // an invalidate must not overtake an earlier response of its bank
     fill_set(3, 10, 700, WAYS, 0);
