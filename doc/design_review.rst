@@ -103,7 +103,8 @@ run record where the case was found and the change was measured.
      - Withheld east response credits overflow the egress response queue.
      - minor
      - Dispatch takes an egress slot for each request.
-     - ``test=store`` (responses withheld)
+     - ``test=store`` (responses withheld); ``test=races`` (exactly 12
+       requests leave the request channel while every response is held)
    * - DR-14
      - The mux spare uses up the group's only inverter.
      - minor

@@ -473,12 +473,24 @@ view at the top, are estimates.
      - 0
      - bank 3,827.6, top 4,524.8 (sign-off's figures)
      - `run_r8.rst`_
+   * - t11
+     - ``sf_slice``
+     - 8
+     - bench on 2c2267f: the races run requires exactly 12 requests to leave the request channel while every response is held; dispatch with 11 slots fails it with 11 counted, and with 13 slots on the egress queue's overflow assertion
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_response_slots.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
 give the cause and fix of each run that decided something.
 
 .. _run_r8.rst: run_r8.rst
+.. _bench_response_slots.rst: bench_response_slots.rst
 .. _sf_bank_signoff_pass.rst: sf_bank_signoff_pass.rst
 .. _sf_slice_signoff.rst: sf_slice_signoff.rst
 .. _bank_first_placement.rst: bank_first_placement.rst

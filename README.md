@@ -159,10 +159,16 @@ Closed:
   (`make bench-seeds-bad`); 120 random seeds pass at 1.111 ns, and at
   1.0 ns all but seven that stay under the run's own floor of ten
   evictions; mutants and coverage pass at 900 MHz (`runs/bench_order.rst`).
+- The response slot count: the races run requires exactly 12 requests to
+  leave the request channel while every response is held, and fails on
+  dispatch with 11 slots and with 13
+  (`runs/bench_response_slots.rst`, bench commit 2c2267f; run r8 at
+  5312773 signed off with the bench before it).
 - The lost ring edge: a 43-line case shows it in the sign-off's simulator
   and in no other (`make check-ring-edge`, `runs/bench_1ghz.rst`).
 - CI (`.ci/run`, with coverage at both levels) passes on a clean clone of
-  5312773 in 13 minutes with an empty HOME, beside the first minutes of run
+  2c2267f (the response slot test) in 15 minutes with an empty HOME, and
+  passed on 5312773 in 13 minutes with an empty HOME, beside the first minutes of run
   r8 on the same machine, and on 982c501 (r8's record) in 12 minutes; it passed on 110057b (12 minutes) and 1871ee0 (13)
   before, and release 1.1's commit c15444d still passes its own `.ci/run`
   (14 minutes, run before release 1.2).
