@@ -484,6 +484,17 @@ view at the top, are estimates.
      - \-
      - \-
      - `bench_response_slots.rst`_
+   * - r9
+     - both levels, A0 and B0, both grades
+     - 8
+     - ``make signoff`` on a clean clone of 2c2267f (r8's RTL and layout scripts, the races run's response slot count), sign-off 1.6d, six jobs a sign-off, exit 0: A0 and B0 SIGNOFF PASS at 900 MHz at both levels, OPEN at 1 GHz on the reset_mid tool rows only; every figure read equals r8's
+     - +0.139 bank, +0.195 top A0, +0.171 top B0 (1.111 ns); +0.075 bank, +0.084 top A0, +0.060 top B0 (1.000 ns)
+     - 0
+     - +0.013 bank, +0.009 top (FF); flat +0.0089 (FF)
+     - not read
+     - 0
+     - not read
+     - `run_r9.rst`_
 
 Every stage of the later layouts, with the commit it was built from, is in
 ``sf_bank_runs.csv`` and ``sf_slice_runs.csv``, and the records named there
@@ -491,6 +502,7 @@ give the cause and fix of each run that decided something.
 
 .. _run_r8.rst: run_r8.rst
 .. _bench_response_slots.rst: bench_response_slots.rst
+.. _run_r9.rst: run_r9.rst
 .. _sf_bank_signoff_pass.rst: sf_bank_signoff_pass.rst
 .. _sf_slice_signoff.rst: sf_slice_signoff.rst
 .. _bank_first_placement.rst: bank_first_placement.rst

@@ -12,7 +12,9 @@ evict. It is built in ASAP7 for 900 MHz and 1 GHz at the slow corner (SS, 0.63 V
 <img src="doc/images/sf_slice_routed.png" alt="routed slice" width="480">
 
 The routed top of revision A0 on the main branch, from the layout of run r8
-(`make slice-routed-image`; r7's layout, and its picture, are the same): four
+(`make slice-routed-image`; r7's layout, and its picture, are the same; run
+r9 builds the layout from the same RTL and scripts and every figure read
+equals r8's, but the picture was not drawn again from it): four
 banks in two rows about the west-east spine, the ingress, table and dispatch
 in the west region, and the sequencer with the victim store in the east
 region. `doc/images` also holds the placed top and the placed and routed bank.
@@ -25,27 +27,30 @@ the RTL freeze; `runs/ring_reset_framing.rst`), the top's flow gives the
 core inputs 10 ps of hold margin (250fc6a), and B0's notice hold puts each
 dependence choice on its bit's reserve AO22, which drives A0's gate of that
 bit, so that the gate buffers the choice to its loads (0cd0ce5;
-*Specification*, Respin B0). Run r8, `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_SIDE_JOBS=6` on a clean clone of 5312773 with the locked limits
-beside it (sign-off 1.6d), ran whole from 05:09 to 07:40 and ended with
-exit 0: both levels from RTL to GDS, every sign-off of A0 and B0 at both
-grades, flat timing, the own checks, the respin's checks and the hand-off
-of both revisions; `make own-checks-bad` passed after it in the same clone
-(`runs/run_r8.rst`). The figures in this section and under Targets come from
-r8. The main branch is not named a release here.
+*Specification*, Respin B0). Its testbench also counts the response slots
+(2c2267f, `runs/bench_response_slots.rst`). Run r9, `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_SIDE_JOBS=6` on a clean clone of 2c2267f with
+the locked limits beside it (sign-off 1.6d), ran whole from 22:10 to 02:15
+and ended with exit 0: both levels from RTL to GDS, every sign-off of A0
+and B0 at both grades, flat timing, the own checks, the respin's checks and
+the hand-off of both revisions; `make own-checks-bad` and the floorplan
+checks passed after it in the same clone (`runs/run_r9.rst`). Run r8 on
+5312773, the same RTL and scripts with the bench before the slot count,
+gave the same figures (`runs/run_r8.rst`). The figures in this section and
+under Targets come from r9. The main branch is not named a release here.
 
-| level | revision | 900 MHz, 1.111 ns (run r8) | 1 GHz, 1.000 ns (run r8) |
+| level | revision | 900 MHz, 1.111 ns (run r9) | 1 GHz, 1.000 ns (run r9) |
 |---|---|---|---|
 | `sf_bank` | A0 | **SIGNOFF PASS** (setup +139.1 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps, hold +12.9 ps) |
 | `sf_slice` | A0 | **SIGNOFF PASS** (setup +195.4 ps, hold +8.9 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +84.4 ps, hold +8.9 ps) |
 | `sf_bank` | B0 | **SIGNOFF PASS** (setup +140.7 ps, hold +12.9 ps) | SIGNOFF OPEN: reset_mid rows (setup +74.6 ps, hold +12.9 ps) |
-| `sf_slice` | B0 | **SIGNOFF PASS** (setup +171.1 ps, hold +8.9 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +60.0 ps, hold +8.9 ps) |
+| `sf_slice` | B0 | **SIGNOFF PASS** (setup +171.0 ps, hold +8.9 ps) | SIGNOFF OPEN: reset_mid rows, levels (setup +60.0 ps, hold +8.9 ps) |
 
 At 900 MHz both revisions are signed off at both levels. At 1 GHz every
 check but the bench's reset_mid and what follows from it passes at every
 level and revision: in reset_mid at 1.0 ns the sign-off's simulator drops a
 ring clock edge, which `tests/cases/ring_edge_lost.sv` reproduces in 43
-lines (`make check-ring-edge`, run again before r8: one of six edges lost
+lines (`make check-ring-edge`, run again before r9: one of six edges lost
 there, none in the other two simulators) and which the four-state
 simulator does not (`make check-bench-1ghz`). Coverage and mutants at 1 GHz,
 the gate-level runs of reset_mid and the top's levels item follow from it
@@ -92,7 +97,7 @@ the main branch mends (above).
 
 ## Targets
 
-Figures of the main branch at 5312773, from run r8; release 1.2's are in
+Figures of the main branch at 2c2267f, from run r9; release 1.2's are in
 `runs/release_1_2.rst`. Sign-off figures are at the slow corner unless
 stated. Figures that rest on the SRAMs' typical-only timing view are
 estimates. One layout serves both grades, so only timing, power and drop
@@ -106,8 +111,8 @@ differ between the columns.
 | placed cells | about 105,000 | 102,135 (4 x 19,528 + 24,023), -2.7% | same layout | `check-cells` |
 | routed cells | | 134,152 (4 x 26,640 + 27,592) | same layout | `check-cells` |
 | SRAMs | 4 x `WAYS` + 2 | 34 | 34 | `check-cells` |
-| bank utilization | 52% | 51.8% at placement (`make bank-check` on r8's layout) | same layout | `bank-check` |
-| plain channels | at most 12 um | 10.82 um, no rows or cells (`make slice-check` on r8's layout) | same layout | `slice-check` |
+| bank utilization | 52% | 51.8% at placement (`make bank-check` on r9's layout) | same layout | `bank-check` |
+| plain channels | at most 12 um | 10.82 um, no rows or cells (`make slice-check` on r9's layout) | same layout | `slice-check` |
 | bank die area | at most 19,000 um² | 18,251 um² (171.92 x 106.16 um) | same | sign-off goals |
 | slice die area | at most 135,000 um² | 127,462 um² (504.90 x 252.45 um) | same | sign-off goals |
 | IR drop | 0.5% bank, 2.5% top | bank 0.39%, top 2.22% (worst rail) | bank 0.43%, top 2.38% (worst rail) | sign-off `ir` |
@@ -130,8 +135,8 @@ freeze on.
 
 Closed:
 
-- Main branch at 5312773: `sf_bank` and `sf_slice`, A0 and B0, at 900 MHz:
-  SIGNOFF PASS in run r8, one whole `make signoff` with exit 0, B0's frozen
+- Main branch at 2c2267f: `sf_bank` and `sf_slice`, A0 and B0, at 900 MHz:
+  SIGNOFF PASS in run r9, one whole `make signoff` with exit 0, B0's frozen
   item included; flat timing passes at both grades (hold +8.9 ps at FF),
   and so do the own checks, the respin's checks and the hand-off of A0 and
   B0 (28 files each) inside the run, and `make own-checks-bad` after it.
@@ -145,7 +150,7 @@ Closed:
   no electrical miss, and is proved equal to B0's RTL (`runs/run_r7.rst`,
   trials t8 to t10; `runs/run_r8.rst`).
 - At 1 GHz every check of timing, power, drop, DRC, LVS, equivalence and
-  the frozen layers passes at both levels and revisions in run r8.
+  the frozen layers passes at both levels and revisions in runs r8 and r9.
 - Release 1.2 (6fa8d9a): A0 and B0 at 900 MHz, SIGNOFF PASS at both levels
   in run r6.
 - B0's frozen item at both levels and grades: every spare pin leaves
@@ -162,8 +167,7 @@ Closed:
 - The response slot count: the races run requires exactly 12 requests to
   leave the request channel while every response is held, and fails on
   dispatch with 11 slots and with 13
-  (`runs/bench_response_slots.rst`, bench commit 2c2267f; run r8 at
-  5312773 signed off with the bench before it).
+  (`runs/bench_response_slots.rst`); run r9 signs off with it.
 - The lost ring edge: a 43-line case shows it in the sign-off's simulator
   and in no other (`make check-ring-edge`, `runs/bench_1ghz.rst`).
 - CI (`.ci/run`, with coverage at both levels) passes on a clean clone of
@@ -177,7 +181,7 @@ Open (see `signoff/pending`):
 
 - At 1 GHz the sign-off's simulator drops a ring clock edge in reset_mid
   (a `tool:` row with a committed case, the same failure in every 1 GHz run
-  of r6, r7 and r8); the four-state simulator runs it to BENCH PASS.
+  of r6 to r9); the four-state simulator runs it to BENCH PASS.
   Coverage and mutants at 1 GHz are therefore not taken (`tool:` rows); at
   900 MHz they pass.
 - The ring reset needs 40 ns from power-up, where the node's reset
@@ -230,7 +234,7 @@ each runs. Nothing else is installed by the build.
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the protocol model check (needs `rumur`; outside CI) |
 | `make bank-place`, `make slice-place` | each level through detailed placement |
-| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off at each grade beside the top's layout, then the top's at each grade side by side with B0's bank and top rewiring, then B0's top at each grade, flat timing at both grades, the own checks, the respin's checks and the hand-off of A0 and B0; with `SIGNOFF_SIDE_JOBS=6` run r8 ran whole in 2 hours 31 minutes on 15 cores, the last 36 minutes of it flat timing, the own checks, the respin's checks and the hand-off |
+| `make signoff` | the release run: both levels from RTL to GDS at eight threads, the bank's whole sign-off at each grade beside the top's layout, then the top's at each grade side by side with B0's bank and top rewiring, then B0's top at each grade, flat timing at both grades, the own checks, the respin's checks and the hand-off of A0 and B0; with `SIGNOFF_SIDE_JOBS=6` run r8 ran whole in 2 hours 31 minutes on 15 cores, the last 36 minutes of it flat timing, the own checks, the respin's checks and the hand-off; run r9 took 4 hours 5 minutes on the machine of this session |
 | `make own-checks`, `make own-checks-bad` | the project's own layout checks, and each on its bad input |
 | `make b0-bench` | the respin's RTL and bench, patched from `eco/` into the build folder |
 | `make b0-checks` | the respin's checks: gates per change, B0's bench on A0, layer XOR, equivalence of both B0 levels, with their bad cases |
