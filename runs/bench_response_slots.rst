@@ -92,9 +92,10 @@ Runs on the unchanged RTL
   races and reset_mid runs with B0's own lines, and the races run does not
   fail on the new step there.
 
-Not run for this record: the 1 GHz bench in the sign-off's simulator, and
-the netlist simulations of the layouts with the new bench, which belong to
-the next whole sign-off.
+Run r9 (``run_r9.rst``), one whole sign-off on 2c2267f, ran the new races
+run in the sign-off's simulator at both grades, at both levels and
+revisions, on the RTL and on the synthesis and layout netlists from every
+start: it passed everywhere.
 
 Weakness: the count is taken over a fixed 200-cycle window. A slice that
 took a thirteenth request later than 200 cycles after the first offer would
